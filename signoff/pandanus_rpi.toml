@@ -4,7 +4,9 @@
 
 include = "signoff/pandanus_rpi.limits.toml"
 design  = "design.json"
-patience = 8
+# The constraint audit on the routed layout times each of the 1,291 ports
+# alone at the slow corner, about 6 s a port (run 005): give it room.
+patience = 20
 
 # The idle run gives the idle power: make power-idle sets it with -D.
 [vars]
