@@ -29,7 +29,8 @@ step "layout to GDS"        make eco -o build/synth/pandanus_rpi.v
 step "hand-off views"       make views
 
 # Sign-off
-step "sign-off"             signoff run signoff/pandanus_rpi.toml -j 4 --out build/signoff/pandanus_rpi
+# SIGNOFF_FLAGS=--record makes this run the project's record.
+step "sign-off"             signoff run signoff/pandanus_rpi.toml -j 4 ${SIGNOFF_FLAGS:-} --out build/signoff/pandanus_rpi
 step "idle power"           make power-idle
 
 # Own checks
