@@ -69,8 +69,10 @@ module pandanus_rpi_tb;
     #0.468 clk_core = 1'b0;
   end
 
+  realtime pclk_half = 5.0;
+
   initial forever #1.0 clk_emu  = ~clk_emu;
-  initial forever #5.0 pclk     = ~pclk;
+  initial forever #(pclk_half) pclk = ~pclk;
   initial forever #5.0 scan_clk = ~scan_clk;
 
   longint core_cycles = 0;
@@ -935,6 +937,23 @@ module pandanus_rpi_tb;
     shift_restore(2048);
     config_word[7] = 0;
     replay(config_word[6][31:0], config_word[15][0]);
+
+    // DIV_* copied late
+    // A 4 us pclk puts the copy into pclk after window 2 has closed, so DIV_*
+    // must still hold the values latched at the mismatch of window 1.
+    load_case("diverge");
+    restart_case();
+    wait_vectors(1900, 20000.0);
+    pclk_half = 2000.0;
+    note("pclk slowed to 4 us until the replay has ended");
+    while ((u_emulator.received < int'(config_word[5]) || u_emulator.return_count > 0) &&
+           $realtime - arm_time < case_limit())
+      @(negedge clk_emu);
+    check(u_emulator.received == int'(config_word[5]), "replay ended at the slow pclk");
+    pclk_half = 5.0;
+    repeat (2) @(negedge pclk);
+    wait_end(case_limit(), ended);
+    check_end(config_word[6][31:0], config_word[15][0]);
   endtask
 
   // stamp below the last, DELTA twice, PAD and stamp mismatch after a long
