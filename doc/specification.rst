@@ -356,9 +356,11 @@ rst_pclk_n      Clears the registers. A running replay goes on, since its
 No port accepts a transfer while the logic behind it is in reset or waits for
 the other side of its crossing: ``axi_arvalid``, ``inj_valid`` and
 ``ret_ready`` are low, ``axi_rready`` is low, and ``apb_pready`` is low in
-pclk reset. Outside reset ``axi_rready`` is low only while the reader's input
-buffer is full, because a unit cannot take the next record, and it is high
-while bursts are drained.
+pclk reset. The exception is a vector that ``inj_valid`` already presents
+when rst_core_n falls, which stays valid until the emulator takes it, as
+described below. Outside reset ``axi_rready`` is low only while the
+reader's input buffer is full, because a unit cannot take the next record,
+and it is high while bursts are drained.
 
 A vector never goes out in part. The clk_emu side starts a vector only when
 both of its beats are in the injection crossing, and takes both into its own
