@@ -356,9 +356,10 @@ rst_pclk_n      Clears the registers. A running replay goes on, since its
 No port accepts a transfer while the logic behind it is in reset or waits for
 the other side of its crossing: ``axi_arvalid``, ``inj_valid`` and
 ``ret_ready`` are low, ``axi_rready`` is low, and ``apb_pready`` is low in
-pclk reset. The exception is a vector that ``inj_valid`` already presents
-when rst_core_n falls, which stays valid until the emulator takes it, as
-described below. Outside reset ``axi_rready`` is low only while the
+pclk reset. The exception is a vector that ``inj_valid`` presents when the
+core reset reaches the clk_emu side, at most three clk_core and three
+clk_emu periods after rst_core_n falls. It stays valid until the emulator
+takes it, as described below. Outside reset ``axi_rready`` is low only while the
 reader's input buffer is full, because a unit cannot take the next record,
 and it is high while bursts are drained.
 

@@ -36,6 +36,7 @@ module emulator_model #(
 
   int          ready_mode         = READY_ALWAYS;
   bit          hold               = 1'b0;
+  int          hold_on_beat       = -1;
   int          return_gap_percent = 0;
   realtime     return_hold_ns     = 0.0;
   bit          trace              = 1'b0;
@@ -233,6 +234,12 @@ module emulator_model #(
         end
         default: inj_ready = 1'b1;
       endcase
+
+      // stall from a chosen beat
+      if (hold_on_beat >= 0 && inj_valid === 1'b1 && half == (hold_on_beat == 1)) begin
+        hold         = 1'b1;
+        hold_on_beat = -1;
+      end
       if (hold) inj_ready = 1'b0;
 
       // return beat

@@ -365,6 +365,30 @@ module pandanus_rpi_tb;
     rule_errors++;
   endfunction
 
+  // Beats owed at the core reset
+  bit link_half  = 1'b0;
+  int beats_owed = 0;
+
+  always @(posedge clk_emu)
+    if (rst_emu_n !== 1'b1) begin
+      link_half  = 1'b0;
+      beats_owed = 0;
+    end else if (inj_valid === 1'b1 && inj_ready === 1'b1) begin
+      link_half = !link_half;
+      if (beats_owed > 0) beats_owed--;
+    end
+
+  // A vector presented when the core reset reaches the clk_emu side is still
+  // completed, so inj_valid may stay high in the core reset until its beats
+  // are taken. The port is read 9 ns after the fall, the bound of three
+  // clk_core and three clk_emu periods for the reset to get there.
+  always @(negedge rst_core_n) begin
+    #9.0;
+    if (link_half)               beats_owed = 1;
+    else if (inj_valid === 1'b1) beats_owed = 2;
+    else                         beats_owed = 0;
+  end
+
   always @(negedge clk_core) begin
     #0.03;
     if (first_reset_done && !test_mode) begin
@@ -372,8 +396,10 @@ module pandanus_rpi_tb;
         rule_fail("axi_arvalid high in core reset");
       if (held_low(rst_emu_n, emu_fall, 40.0) && axi_arvalid !== 1'b0)
         rule_fail("axi_arvalid high in emu reset");
-      if ((held_low(rst_core_n, core_fall, 20.0) || held_low(rst_emu_n, emu_fall, 10.0)) && inj_valid !== 1'b0)
-        rule_fail("inj_valid high in reset");
+      if (held_low(rst_core_n, core_fall, 20.0) && beats_owed == 0 && inj_valid !== 1'b0)
+        rule_fail("inj_valid high in core reset");
+      if (held_low(rst_emu_n, emu_fall, 10.0) && inj_valid !== 1'b0)
+        rule_fail("inj_valid high in emu reset");
       if ((held_low(rst_core_n, core_fall, 20.0) || held_low(rst_emu_n, emu_fall, 10.0)) && ret_ready !== 1'b0)
         rule_fail("ret_ready high in reset");
     end
@@ -385,8 +411,9 @@ module pandanus_rpi_tb;
       rule_fail("apb_pready high in pclk reset");
   end
 
-  // The injection hold rule is not judged while the core reset empties the crossing.
-  assign hold_check_off = !rst_core_n || ($realtime - core_rise < 50.0);
+  // The injection hold rule is not judged while the core reset empties the
+  // crossing, except for the beats owed at the fall.
+  assign hold_check_off = (!rst_core_n || ($realtime - core_rise < 50.0)) && beats_owed == 0;
 
   // ===========================================================================
   // Drain of the read channel
@@ -1171,6 +1198,62 @@ module pandanus_rpi_tb;
     clear_flags();
   endtask
 
+  // Core reset while the emulator stalls a vector on the given beat. The
+  // emulator takes the vector 30 ns into the reset, or 200 ns after the
+  // release when late is set.
+  task automatic core_reset_stalled(input int beat, input bit late);
+    bit          idle;
+    logic [31:0] value;
+    int          delivered;
+    int          beats;
+    int          owed;
+
+    restart_case();
+    wait_vectors(40, 20000.0);
+    u_emulator.hold_on_beat = beat;
+    wait (u_emulator.hold);
+    repeat (4) @(negedge clk_emu);
+    delivered = u_emulator.received;
+    beats     = u_emulator.total_beats;
+    owed      = 2 - beat;
+    check(inj_valid === 1'b1 && u_emulator.half == (beat == 1),
+          $sformatf("beat %0d of vector %0d stalled before the core reset", beat, delivered));
+
+    // reset
+    pulse_core     = 1'b1;
+    pulse_emu      = 1'b0;
+    pulse_register = 1'b0;
+    pulse_request  = 1'b1;
+    wait (rst_core_n === 1'b0);
+    #10.0;
+    check(beats_owed == owed, $sformatf("%0d beats owed in the core reset (seen %0d)", owed, beats_owed));
+    if (!late) begin
+      #20.0;
+      u_emulator.hold = 1'b0;
+    end
+    wait (!pulse_request);
+    check(u_emulator.total_beats - beats == (late ? 0 : owed),
+          $sformatf("%0d beats taken in the core reset", u_emulator.total_beats - beats));
+    check(inj_valid === (late ? 1'b1 : 1'b0), $sformatf("inj_valid %0d at the release", late));
+    if (late) begin
+      #200.0;
+      check(inj_valid === 1'b1, "stalled vector still presented after the release");
+      u_emulator.hold = 1'b0;
+    end
+
+    // delivery and flags
+    wait_idle(4000.0, idle);
+    check(u_emulator.received == delivered + 1 && u_emulator.total_beats - beats == owed && !u_emulator.half,
+          $sformatf("stalled vector delivered whole and once (%0d vectors, %0d beats)",
+                    u_emulator.received - delivered, u_emulator.total_beats - beats));
+    check(u_emulator.mismatches == 0 && u_emulator.extra == 0, "vectors up to the stalled one match");
+    reg_read(ERROR, value);
+    check(value[5:0] === ERROR_CORE_RESET[5:0], $sformatf("ERROR.CORE_RESET alone set (seen %h)", value));
+    reg_read(INT_STATUS, value);
+    check(value[0] === 1'b0, "no divergence after the stalled core reset");
+    wait_returns(4000.0);
+  endtask
+
   task automatic test_reset_alone();
     bit          ended;
     bit          idle;
@@ -1257,6 +1340,17 @@ module pandanus_rpi_tb;
     wait_end(case_limit(), ended);
     check_end(32'h0, 1'b0);
     u_emulator.return_hold_ns = 0.0;
+
+    // core reset with a vector stalled on each beat, taken in and after the reset
+    load_case("small");
+    for (int variant = 0; variant < 4; variant++) begin
+      recover(failures);
+      failures = total_errors();
+      core_reset_stalled(variant % 2, variant / 2);
+      restart_case();
+      wait_end(case_limit(), ended);
+      check_end(32'h0, 1'b0);
+    end
   endtask
 
   task automatic test_reset_all();
