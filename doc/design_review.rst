@@ -238,3 +238,41 @@ The cases of the second review are listed below.
        (S 9.1, I 2.1).
      - passes: bench run +test=workload, whose log has a HOST record on
        every cycle, delivers 250.000 M design cycles/s at 256 ns latency
+
+
+4 Findings during implementation
+================================
+
+The findings below came from the bench and its mutant runs after the RTL
+freeze. Neither called for an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The emulator holds ``inj_ready`` low on a vector and rst_core_n
+       falls. The port rule (``inj_valid`` low in reset) and the rule that
+       no vector goes out in part contradict each other. The design starts
+       vectors until the reset reaches the clk_emu side, about 8 ns after
+       the fall.
+     - low
+     - The vector that ``inj_valid`` presents when the core reset reaches
+       the clk_emu side stays valid until taken, within three clk_core and
+       three clk_emu periods of the fall (S 6). The bench's port rule
+       follows it.
+     - passes: bench run +test=reset_alone (stall on either beat, taken
+       in the reset or after it)
+   * - 2
+     - A mismatch in window 1, then window 2 closes before pclk copies the
+       DIV registers. A design that overwrote the latched values would
+       report window 2.
+     - low
+     - None needed. The bench slows pclk to a 4 us period in this case and
+       checks the values of window 1 (S 3.6).
+     - passes: bench run +test=diverge
