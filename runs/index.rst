@@ -25,11 +25,12 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 005   sign-off (326a6db)         04:43        +15.6     0         +7.0      111       0      8,643 um2   005_signoff.rst
 006   clean rebuild, sign-off    5341f96      +43.0     0         +9.3      108       0      8,564 um2   006_clean_rebuild.rst
 007   whole sign-off: PASS       5341f96      +43.0     0         +9.3      108       0      8,564 um2   007_whole_signoff.rst
+008   make signoff: PASS         81338f0      +43.0     0         +9.3      108       0      8,564 um2   008_make_signoff.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
 
-Run 005's and run 007's slack is sign-off's, worst of both modes. The file
+The slack of runs 005, 007 and 008 is sign-off's, worst of both modes. The file
 runs/signoff.csv beside this table is written by the sign-off command
 (``signoff run --record``) and holds the figures of run 007, with which
 later whole runs are compared. The netlist column gives

@@ -16,7 +16,8 @@ asynchronous clocks, 19 SRAM macros and about 56,000 placed cells.
 **Status: signed off, with one own target open.** One whole run of the
 sign-off command on the layout built from a clean checkout ended in
 SIGNOFF PASS (run 007: 28 checks passed, 6 not applicable, in both modes at
-SS, TT and FF). The project's own checks pass on the same layout, except
+SS, TT and FF), and `make signoff` rebuilt the same layout from a fresh
+clone and passed every step (run 008). The project's own checks pass on the same layout, except
 the skew of scan_clk across the three domains in shift mode, which is open
 in `signoff/pending` (see below). The RTL is frozen at commit bb07075.
 
@@ -109,7 +110,7 @@ It takes about 15 minutes. Other targets:
 | `make synth` | synthesis of `rtl/` into `build/synth/` |
 | `make place`, `make cts`, `make route`, `make gds`, `make eco` | the layout stages into `build/layout/` (`make eco` builds all of them) |
 | `make views` | the hand-off views in `build/layout/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and both SDCs |
-| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks (its steps have been run one by one on a clean checkout, not yet as one run) |
+| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, in about 4 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS=--record` writes the record (run 008 passed every step) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets` | the project's own checks on the final layout, each with a `-fault` twin that must fail |
 
