@@ -86,3 +86,12 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_replay_mcps"
 min    = 250.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: 2:1 core at 53% starting utilization
+# (core 302.4 x 151.2 um, 2.16 um margin, die 47,701.1 um2)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 47702.0
