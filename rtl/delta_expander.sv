@@ -111,6 +111,7 @@ module delta_expander #(
   logic [INDEX_BITS-1:0] queue_write;
   logic [INDEX_BITS-1:0] queue_count;
   logic [INDEX_BITS:0]   held;
+  logic [SPARE-1:0]      read_entry;
 
   logic                  head_valid;
   logic [2:0]            head_kind;
@@ -134,6 +135,31 @@ module delta_expander #(
   assign load_push  = head_free & (queue_count == '0) & push;
   assign queue_push = push & ~load_push;
   assign head_stamp = head_record[55:8];
+
+  // The ring holds one entry fewer than its index can name. Reads select
+  // by a decoded index, so that the unused value reads as zero, not as a
+  // read past the end of the arrays.
+  for (genvar k = 0; k < SPARE; k++) begin : g_read_entry
+    assign read_entry[k] = queue_read == INDEX_BITS'(k);
+  end
+
+  logic [2:0]            queue_kind_out;
+  logic                  queue_below_out;
+  logic [15:0]           queue_update_out;
+  logic [511:0]          queue_record_out;
+
+  always_comb begin
+    queue_kind_out   = '0;
+    queue_below_out  = 1'b0;
+    queue_update_out = '0;
+    queue_record_out = '0;
+    for (int k = 0; k < SPARE; k++) begin
+      queue_kind_out   |= queue_kind[k]   & {3{read_entry[k]}};
+      queue_below_out  |= queue_below[k]  & read_entry[k];
+      queue_update_out |= queue_update[k] & {16{read_entry[k]}};
+      queue_record_out |= queue_record[k] & {512{read_entry[k]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -161,10 +187,10 @@ module delta_expander #(
     end
 
     if (load_queue) begin
-      head_kind   <= queue_kind[queue_read];
-      head_below  <= queue_below[queue_read];
-      head_update <= queue_update[queue_read];
-      head_record <= queue_record[queue_read];
+      head_kind   <= queue_kind_out;
+      head_below  <= queue_below_out;
+      head_update <= queue_update_out;
+      head_record <= queue_record_out;
     end else if (load_push) begin
       head_kind   <= push_kind;
       head_below  <= push_below;
@@ -183,14 +209,21 @@ module delta_expander #(
     localparam int BITS = $clog2((i < 12 ? i : 12) + 1);
 
     logic [BITS-1:0] queued [SPARE];
+    logic [BITS-1:0] queued_out;
     logic [BITS-1:0] head;
+
+    always_comb begin
+      queued_out = '0;
+      for (int k = 0; k < SPARE; k++)
+        queued_out |= queued[k] & {BITS{read_entry[k]}};
+    end
 
     always_ff @(posedge clk) begin
       if (queue_push)
         queued[queue_write] <= push_select[i][BITS-1:0];
 
       if (load_queue)
-        head <= queued[queue_read];
+        head <= queued_out;
       else if (load_push)
         head <= push_select[i][BITS-1:0];
     end
