@@ -55,8 +55,10 @@ $(SYNTH_SDC): $(SYNTH_FUNC_SDC)
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with its inputs copied into in/. The scan outputs
 # are taken off both designs, since the layout stitches the chains to them.
-# Where the RTL leaves values open (x, reads past the end of an array), the
-# job lets an x of the reference take any value, as synthesis was free to.
+# The job gives an x of the reference no freedom: the netlist has to agree
+# whatever value an x holds. The x findings of the reference are listed
+# first. The select defaults of case and if chains show there as x constants
+# and are harmless where no path reads them, which the proof decides.
 # The rest of the project asks for 'equivalence' with EQUIVALENCE_NETLIST.
 EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_NETLIST     ?= $(EQUIVALENCE_NETLIST)
@@ -71,11 +73,9 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	  > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/reference.log; exit 1; }
 	python3 tools/eqcheck/remove_port.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v pandanus_rpi scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/reference.findings || true
 	libraries=$$(printf "'%s', " $(SYNTH_LIBS)); \
-	  golden_x=free; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/reference.findings; then golden_x=dont_care; fi; \
-	  sed -e "s|@LIBERTY_FILES@|$${libraries%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
-	    tools/eqcheck/netlist.yaml.in > $(EQCHECK_DIR)/job.yaml
+	  sed -e "s|@LIBERTY_FILES@|$${libraries%, }|" tools/eqcheck/netlist.yaml.in > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 
 equivalence: eqcheck-synth
