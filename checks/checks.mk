@@ -28,7 +28,7 @@ signoff-function:
 # ------------------------------------------------------------------------------
 
 check-floorplan: $(PLACED_DEF)
-	python3 checks/floorplan_check.py $(PLACED_DEF)
+	python3 checks/floorplan_check.py --floorplan build/layout/floorplan.def $(PLACED_DEF)
 	sh checks/floorplan_fault.sh $(PLACED_DEF) build/checks/damaged.def
 
 equivalence-placed: $(PLACED_DEF)

@@ -16,6 +16,9 @@ from collections import defaultdict
 
 ASPECT_RATIO       = 2.0
 ASPECT_TOLERANCE   = 0.01
+CORE_SIZE_UM       = (302.4, 151.2)
+CORE_MARGIN_UM     = 2.16
+OUTLINE_TOLERANCE  = 0.001
 UTILIZATION_RANGE  = (50.0, 57.0)
 MACRO_KEEPOUT_UM   = 2.0
 MACRO_ORIENTS      = {"N", "FN"}
@@ -150,7 +153,34 @@ def check_outline(design, masters, rows_core):
     print(f"core {width:.2f} x {height:.2f} um, aspect {ratio:.3f}")
     if abs(ratio - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
         fail(f"aspect ratio {ratio:.3f}, target {ASPECT_RATIO}")
+    if not outline_equal((width, height), CORE_SIZE_UM):
+        fail(f"core {width:.2f} x {height:.2f} um, the frozen outline is "
+             f"{CORE_SIZE_UM[0]:.2f} x {CORE_SIZE_UM[1]:.2f}")
 
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_size = ((die_x1 - die_x0) / units, (die_y1 - die_y0) / units)
+    frozen_die = tuple(size + 2 * CORE_MARGIN_UM for size in CORE_SIZE_UM)
+    print(f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, {die_size[0] * die_size[1]:.1f} um2")
+    if not outline_equal(die_size, frozen_die):
+        fail(f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, the frozen outline is "
+             f"{frozen_die[0]:.2f} x {frozen_die[1]:.2f}")
+    if (core_x0 - die_x0) / units < CORE_MARGIN_UM - OUTLINE_TOLERANCE \
+            or (core_y0 - die_y0) / units < CORE_MARGIN_UM - OUTLINE_TOLERANCE:
+        fail(f"core starts at ({core_x0 / units:.2f}, {core_y0 / units:.2f}), "
+             f"inside the {CORE_MARGIN_UM} um margin")
+
+    utilization = 100.0 * placed_area(design, masters) / (width * height)
+    print(f"utilization {utilization:.1f} % placed")
+    if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
+        fail(f"utilization {utilization:.1f} % outside {UTILIZATION_RANGE}")
+    return width * height
+
+
+def outline_equal(size, frozen):
+    return all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(size, frozen))
+
+
+def placed_area(design, masters):
     area = 0.0
     for name, (master, x, y, orient) in design["components"].items():
         kind = masters.get(master)
@@ -160,10 +190,18 @@ def check_outline(design, masters, rows_core):
         if master.startswith(("FILLER", "DECAP")):
             continue
         area += kind["size"][0] * kind["size"][1]
-    utilization = 100.0 * area / (width * height)
-    print(f"utilization {utilization:.1f} %")
-    if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
-        fail(f"utilization {utilization:.1f} % outside {UTILIZATION_RANGE}")
+    return area
+
+
+# The floorplan database holds the netlist with its scan flops, the macros
+# and the taps, before any buffer of placement or repair.
+def report_starting_utilization(path, masters, core_area):
+    design = read_def(path)
+    if not design.get("components"):
+        fail(f"{path} holds no floorplan")
+        return
+    utilization = 100.0 * placed_area(design, masters) / core_area
+    print(f"utilization {utilization:.1f} % at the floorplan (netlist with scan, macros, taps)")
 
 
 def macro_boxes(design, masters):
@@ -340,10 +378,21 @@ def check_settings(settings):
     print(f"routing layers {settings.get('MIN_ROUTING_LAYER')} to {top}")
     if top != TOP_ROUTING_LAYER:
         fail(f"MAX_ROUTING_LAYER is {top}, signal routing must stop at {TOP_ROUTING_LAYER}")
-    if settings.get("CORE_UTILIZATION") != "53":
-        fail(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, the outline is sized at 53")
-    if settings.get("CORE_ASPECT_RATIO") != "0.5":
-        fail(f"CORE_ASPECT_RATIO is {settings.get('CORE_ASPECT_RATIO')}, height over width must be 0.5")
+    width, height = CORE_SIZE_UM
+    margin = CORE_MARGIN_UM
+    core = [margin, margin, margin + width, margin + height]
+    die = [0.0, 0.0, width + 2 * margin, height + 2 * margin]
+    for name, frozen in (("CORE_AREA", core), ("DIE_AREA", die)):
+        try:
+            value = [float(word) for word in settings.get(name, "").split()]
+        except ValueError:
+            value = []
+        if len(value) != 4 or not outline_equal(value, frozen):
+            fail(f"{name} is '{settings.get(name)}', the frozen outline is "
+                 f"{' '.join(f'{number:g}' for number in frozen)}")
+    for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO"):
+        if name in settings:
+            fail(f"{name} is set, the outline is fixed by CORE_AREA and DIE_AREA")
 
 
 def core_from_rows(path, units):
@@ -371,6 +420,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
@@ -385,7 +435,9 @@ def main():
         return 1
     rows_core = core_from_rows(arguments.def_file, design["units"])
 
-    check_outline(design, masters, rows_core)
+    core_area = check_outline(design, masters, rows_core)
+    if arguments.floorplan:
+        report_starting_utilization(arguments.floorplan, masters, core_area)
     check_macros(design, masters, rows_core)
     check_pins(design)
     check_scan(design, masters)

@@ -523,10 +523,28 @@ Injection and return crossings    8      fakeregfile_64x64  8.36 x 28.0   1,872.
 Total                             19                                      16,619.7
 ================================  =====  =================  ============  ============
 
-The core area is A = (cell area + 16,620 um2) / 0.53, with a width of
-sqrt(2A) and a height of sqrt(A/2). The first estimate of 7,200 um2 of
-standard cells gives A = 44,940 um2, a core of 300 x 150 um. The outline is
-recomputed from the cell area of the first synthesis.
+The core area is A = (cell area + scan growth + 16,620 um2) / 0.53, with a
+width of sqrt(2A) and a height of sqrt(A/2), rounded up to whole rows
+(0.27 um) and sites (0.054 um). The scan growth is the area that each flop
+gains when it is replaced by its scan twin after the floorplan.
+
+The outline is fixed at the figures of the synthesis at the RTL freeze,
+listed below, so that a later change of the netlist does not move the die.
+Core and die are settings of the floorplan, and the floorplan check holds
+them to these figures and reports the starting utilization of the current
+netlist in the fixed core.
+
+==============================  =====================================
+Figure                          Value at the RTL freeze
+==============================  =====================================
+Standard cells                  6,750.0 um2
+Scan growth (11,733 flops)      855.3 um2
+Macros                          16,619.7 um2
+Core area A at 53%              45,707.5 um2
+Core, rounded up                302.4 x 151.2 um (560 rows, 45,722.9 um2)
+Margin                          2.16 um on every side
+Die                             306.72 x 155.52 um (47,701.1 um2)
+==============================  =====================================
 
 The macro band and the crossing strip need a core of at least 288 x 144 um
 (41,470 um2), which holds at 53% only with 41,470 x 0.53 - 16,620 = 5,360 um2

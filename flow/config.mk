@@ -36,10 +36,10 @@ export FAST_LIB_FILES                 =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-export CORE_UTILIZATION               =  53
-export CORE_ASPECT_RATIO              =  0.5
-export CORE_MARGIN                    =  2.16
-export PRE_FLOORPLAN_TCL              =  $(FLOW_DIR)/outline.tcl
+# Outline fixed at the RTL freeze: 2:1 core at 53% starting utilization,
+# 2.16 um margin.
+export CORE_AREA                      =  2.16 2.16 304.56 153.36
+export DIE_AREA                       =  0 0 306.72 155.52
 export POST_FLOORPLAN_TCL             =  $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS                 =  $(FLOW_DIR)/pins.tcl
 
