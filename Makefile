@@ -32,11 +32,11 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -gui flow/picture.tcl
 
-# The README's picture of the routed layout, kept small.
-doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+# The README's picture shows the placed cells by unit, the macros and the pin
+# edges of the final layout.
+doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/unit_picture.py
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -gui flow/picture.tcl
+	python3 flow/unit_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $< $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views
