@@ -14,6 +14,12 @@ source $::env(DESIGN_SDC_FILE)
 estimate_parasitics -placement
 write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 
+source [file join [file dirname [info script]] scan_clock_balance.tcl]
+balance_scan_legs 1
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------

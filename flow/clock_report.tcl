@@ -18,15 +18,19 @@ proc clock_arrival {pin_name scene clocks} {
 
 # Earliest, mean and latest arrival over the registers of a clock, and the
 # latest late arrival, which is the insertion delay. Macros and clock gates
-# are no registers of the tree.
-proc register_arrivals {clock scene} {
+# are no registers of the tree. The arrival may be taken of another clock
+# that reaches the same registers.
+proc register_arrivals {clock scene {arriving ""}} {
+  if {$arriving eq ""} {
+    set arriving $clock
+  }
   set times {}
   set insertion 0.0
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro]} continue
     if {[string match ICG* [get_property $cell ref_name]]} continue
-    set arrival [clock_arrival [get_full_name $pin] $scene $clock]
+    set arrival [clock_arrival [get_full_name $pin] $scene $arriving]
     if {$arrival ne ""} {
       lappend times [lindex $arrival 1]
       set insertion [expr {max($insertion, [lindex $arrival 2])}]
@@ -57,6 +61,23 @@ proc write_clock_report {file_name} {
       dict set means $name $scene $mean
       puts $report [format "%-9s %-5s %9.1f %9.1f %9.1f %9.1f %9.1f" $name $scene $earliest $mean $latest \
         [expr {$latest - $earliest}] $insertion]
+    }
+  }
+
+  # In shift mode scan_clk reaches each functional tree through its mux.
+  if {[llength [get_clocks -quiet scan_clk]]} {
+    puts $report ""
+    puts $report [format "%-18s %-5s %9s %9s %9s %9s" "scan_clk over" scene earliest mean latest spread]
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      if {$name eq "scan_clk"} continue
+      foreach scene {slow fast} {
+        set arrivals [register_arrivals $name $scene scan_clk]
+        if {$arrivals eq ""} continue
+        lassign $arrivals earliest mean latest
+        puts $report [format "%-18s %-5s %9.1f %9.1f %9.1f %9.1f" "scan_clk/$name" $scene $earliest $mean \
+          $latest [expr {$latest - $earliest}]]
+      }
     }
   }
 

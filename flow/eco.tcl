@@ -39,6 +39,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] scan_clock_balance.tcl]
+balance_scan_legs 0
+global_connect
+
 repair_timing_helper
 detailed_placement
 
