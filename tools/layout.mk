@@ -22,6 +22,26 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP
 # set on the macro clock pins are built as skew and then removed.
 LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -latency_as_skew
 
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+LAYOUT_INPUTS_floorplan = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
+  flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl
+LAYOUT_INPUTS_place     = flow/scan_stitch.tcl
+LAYOUT_INPUTS_cts       = constraints/pandanus_rpi.flow.sdc flow/clock_prepare.tcl \
+  flow/clock_finish.tcl flow/clock_report.tcl flow/scan_clock_balance.tcl
+LAYOUT_INPUTS_route     =
+LAYOUT_INPUTS_gds       = flow/final_prepare.tcl
+
+LAYOUT_SETTINGS_floorplan = DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+LAYOUT_SETTINGS_cts       = CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+
+LAYOUT_INPUTS = $(foreach stage,floorplan place cts route gds,$(LAYOUT_INPUTS_$(stage)))
+
+# The flow compares dates of the hooks it knows. Every stage input is marked
+# old for it, so that a touched file redoes nothing and only the stamps below
+# restart a stage.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(LAYOUT_DIR)/orfs \
@@ -29,27 +49,26 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-  CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  $(LAYOUT_SETTINGS_floorplan) \
+  $(LAYOUT_SETTINGS_cts) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v \
-  -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+  -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+  $(addprefix -o ,$(abspath $(LAYOUT_INPUTS)))
 
 LAYOUT_RUN = $(LAYOUT_FLOW) run RUN_LOG_NAME_STEM
 
-.PHONY: floorplan place cts route gds eco layout-netlist
+.PHONY: floorplan place cts route gds eco layout-netlist layout-hooks layout-always
 
 # ------------------------------------------------------------------------------
 # Netlist into the flow
 # ------------------------------------------------------------------------------
 
 # The flow is called with the netlist marked old, so that it never tries to
-# synthesize. A new netlist or SDC therefore removes the first stage by hand.
+# synthesize. A new netlist or SDC restarts the floorplan through its stamp.
 layout-netlist: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	mkdir -p $(LAYOUT_RESULTS)
-	cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v \
-	  || { cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; rm -f $(LAYOUT_RESULTS)/1_synth.*; }
-	cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc \
-	  || { cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc; rm -f $(LAYOUT_RESULTS)/1_synth.*; }
+	cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -59,35 +78,69 @@ layout-netlist: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 # reports, which are redone only when the stage's database is newer.
 LAYOUT_FILES = $(MAKE) --no-print-directory
 
-# A stage whose own scripts are newer than its database is run again, and the
-# stages after it follow.
-restart_stage = for script in $(2); do \
-  if [ $$script -nt $(LAYOUT_RESULTS)/$(1) ]; then rm -f $(LAYOUT_RESULTS)/$(1); break; fi; done
+# A stage's stamp lists the checksums of its inputs and of the stamp before
+# it. When the list differs from the one of the last good run, the stage's
+# results are removed, and the flow redoes it and the stages after it.
+# $(1) stage, $(2) stage before it, $(3) results of the stage
+LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 
-floorplan: layout-netlist
+stage_check = mkdir -p $(LAYOUT_STAMPS) && \
+  { $(if $(2),(cd $(LAYOUT_STAMPS) && sha256sum $(2).sha256) &&) \
+    $(if $(LAYOUT_INPUTS_$(1)),sha256sum $(LAYOUT_INPUTS_$(1)) &&) \
+    echo '$(LAYOUT_SETTINGS_$(1))'; } > $(LAYOUT_STAMPS)/$(1).new && \
+  { cmp -s $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1).sha256 \
+    || { echo "Inputs of $(1) differ from its stamp, its results are removed"; \
+         rm -f $(LAYOUT_STAMPS)/$(1).sha256 $(addprefix $(LAYOUT_RESULTS)/,$(3)); }; }
+
+stage_done = mv $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1).sha256
+
+# A hook named in the settings but in no stage's inputs would be missed.
+layout-hooks:
+	@for hook in $$(grep -o '[A-Za-z0-9_]*\.tcl' flow/config.mk); do \
+	  case " $(LAYOUT_INPUTS) " in *" flow/$$hook "*) ;; \
+	    *) echo "flow/$$hook is named in flow/config.mk but is no stage input"; exit 1;; esac; \
+	done
+
+floorplan: layout-netlist layout-hooks
+	$(call stage_check,floorplan,,1_synth.* 2_*)
 	$(LAYOUT_FLOW) floorplan
+	$(call stage_done,floorplan)
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/floorplan.def
 
 place: floorplan
+	$(call stage_check,place,floorplan,3_*)
 	$(LAYOUT_FLOW) place
+	$(call stage_done,place)
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.rpt
 
 cts: place
-	$(call restart_stage,4_1_cts.odb,flow/clock_prepare.tcl flow/clock_finish.tcl flow/clock_report.tcl \
-	  constraints/pandanus_rpi.flow.sdc)
+	$(call stage_check,cts,place,4_*)
 	$(LAYOUT_FLOW) cts
+	$(call stage_done,cts)
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.rpt
 
 route: cts
+	$(call stage_check,route,cts,5_*)
 	$(LAYOUT_FLOW) grt
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/grt.def $(LAYOUT_DIR)/grt.rpt
 	$(LAYOUT_FLOW) route
+	$(call stage_done,route)
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/route.def
 
 gds: route
-	$(call restart_stage,6_1_fill.odb,flow/final_prepare.tcl)
+	$(call stage_check,gds,route,6_*)
 	$(LAYOUT_FLOW) finish
+	$(call stage_done,gds)
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.rpt $(LAYOUT_DIR)/final.png
+
+# The report scripts count by content too. Their stamp is rewritten only when
+# it changes, so that its date moves with the content.
+$(LAYOUT_STAMPS)/report.sha256: layout-always
+	mkdir -p $(@D)
+	sha256sum flow/report_stage.tcl flow/clock_report.tcl > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+layout-always:
 
 # ------------------------------------------------------------------------------
 # Stage files
@@ -101,7 +154,7 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_RUN)=write_placed RUN_SCRIPT=$(abspath flow/write_stage.tcl) \
 	  STAGE_ODB=3_place.odb STAGE_DEF=$@ STAGE_VERILOG=$(LAYOUT_DIR)/placed.v
 
-$(LAYOUT_DIR)/placed.rpt: $(LAYOUT_RESULTS)/3_place.odb flow/report_stage.tcl
+$(LAYOUT_DIR)/placed.rpt: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_STAMPS)/report.sha256
 	$(LAYOUT_RUN)=report_placed RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
 	  STAGE_ODB=3_place.odb STAGE_REPORT=$@
 
@@ -109,7 +162,7 @@ $(LAYOUT_DIR)/cts.def: $(LAYOUT_RESULTS)/4_cts.odb
 	$(LAYOUT_RUN)=write_cts RUN_SCRIPT=$(abspath flow/write_stage.tcl) \
 	  STAGE_ODB=4_cts.odb STAGE_DEF=$@
 
-$(LAYOUT_DIR)/cts.rpt: $(LAYOUT_RESULTS)/4_cts.odb flow/report_stage.tcl flow/clock_report.tcl
+$(LAYOUT_DIR)/cts.rpt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/report.sha256
 	$(LAYOUT_RUN)=report_cts RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
 	  STAGE_ODB=4_cts.odb STAGE_REPORT=$@
 
@@ -117,7 +170,7 @@ $(LAYOUT_DIR)/grt.def: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(LAYOUT_RUN)=write_grt RUN_SCRIPT=$(abspath flow/write_stage.tcl) \
 	  STAGE_ODB=5_1_grt.odb STAGE_DEF=$@
 
-$(LAYOUT_DIR)/grt.rpt: $(LAYOUT_RESULTS)/5_1_grt.odb flow/report_stage.tcl flow/clock_report.tcl
+$(LAYOUT_DIR)/grt.rpt: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_STAMPS)/report.sha256
 	$(LAYOUT_RUN)=report_grt RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
 	  STAGE_ODB=5_1_grt.odb STAGE_REPORT=$@ STAGE_PARASITICS=global_routing
 
@@ -132,7 +185,7 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/6_final.odb
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds
 	cp $< $@
 
-$(LAYOUT_DIR)/final.rpt: $(LAYOUT_RESULTS)/6_final.odb flow/report_stage.tcl flow/clock_report.tcl
+$(LAYOUT_DIR)/final.rpt: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_STAMPS)/report.sha256
 	$(LAYOUT_RUN)=report_final RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
 	  STAGE_ODB=6_final.odb STAGE_REPORT=$@ STAGE_PARASITICS=extraction
 
@@ -156,6 +209,7 @@ eco: gds
 	cp $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/final.v
 	cp $(LAYOUT_DIR)/eco.rpt $(LAYOUT_DIR)/final.rpt
+	cp $(LAYOUT_DIR)/eco.spef $(LAYOUT_DIR)/final.spef
 	cp $(LAYOUT_DIR)/eco.clocks $(LAYOUT_DIR)/final.clocks
 	cp $(LAYOUT_ECO)/6_final.gds $(LAYOUT_DIR)/final.gds
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/final.png
