@@ -19,6 +19,8 @@ HOLD_AREA_PCT        = 10.0
 SLVT_CELLS_PCT       = 28.0
 IDLE_POWER_PCT       = 15.0
 DOMAINS              = ("clk_core", "clk_emu", "pclk")
+# In shift mode every register runs on scan_clk, through all three trees.
+SHIFT_CLOCK          = "scan_clk"
 CORNERS              = ("slow", "fast")
 
 findings = []
@@ -71,17 +73,18 @@ def check_clocks(path):
     seen = set()
     for line in text.splitlines():
         words = line.split()
-        if len(words) == 7 and words[0] in DOMAINS and words[1] in CORNERS:
+        if len(words) == 7 and words[0] in DOMAINS + (SHIFT_CLOCK,) and words[1] in CORNERS:
             clock, corner = words[0], words[1]
             spread = float(words[5])
             insertion = float(words[6])
             seen.add((clock, corner))
-            judge(f"{clock} skew at {corner}", f"{spread:.1f} ps", f"<= {SKEW_LIMIT_PS:.0f} ps",
+            label = f"{clock} skew across domains" if clock == SHIFT_CLOCK else f"{clock} skew"
+            judge(f"{label} at {corner}", f"{spread:.1f} ps", f"<= {SKEW_LIMIT_PS:.0f} ps",
                   spread <= SKEW_LIMIT_PS)
             if clock == "clk_core" and corner == "slow":
                 judge("clk_core insertion delay at slow", f"{insertion:.1f} ps",
                       f"<= {INSERTION_LIMIT_PS:.0f} ps", insertion <= INSERTION_LIMIT_PS)
-    for clock in DOMAINS:
+    for clock in DOMAINS + (SHIFT_CLOCK,):
         for corner in CORNERS:
             if (clock, corner) not in seen:
                 print(f"FAIL {path}: no arrival line for {clock} at {corner}")
