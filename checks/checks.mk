@@ -51,13 +51,51 @@ ci: test-model signoff-function
 # Targets on the final layout
 # ------------------------------------------------------------------------------
 
-.PHONY: power-full power-idle check-targets check-targets-fault
+.PHONY: power-full power-idle power-reports power-report-files power-reports-fault
+.PHONY: check-targets check-targets-fault
+
+POWER_CORES ?= 4
 
 power-full:
-	signoff run $(SIGNOFF_CONFIG) --only power --out build/signoff/power_full
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(POWER_CORES) --out build/signoff/power_full
 
 power-idle:
-	signoff run $(SIGNOFF_CONFIG) -D workload=test=idle --only power --out build/signoff/power_idle
+	signoff run $(SIGNOFF_CONFIG) -D workload=test=idle --only power -j $(POWER_CORES) --out build/signoff/power_idle
+
+# REPORT_LAYOUT names the run and commit that built build/layout, for the
+# generated reports.
+REPORT_LAYOUT ?= commit $(shell git rev-parse --short HEAD)
+
+power-reports:
+	$(MAKE) --no-print-directory power-full
+	$(MAKE) --no-print-directory power-idle
+	$(MAKE) --no-print-directory power-report-files
+
+power-report-files:
+	python3 checks/power_report.py --layout "$(REPORT_LAYOUT)" \
+	  --full build/signoff/power_full --idle build/signoff/power_idle \
+	  --full-report runs/power_full.txt --idle-report runs/power_idle.txt
+
+# A copy of the idle run without its sequential power figure must fail, and
+# no report may be written.
+POWER_FAULT_DIR := build/checks/power_fault
+
+power-reports-fault:
+	rm -rf $(POWER_FAULT_DIR)
+	mkdir -p $(POWER_FAULT_DIR)/idle
+	for part in activity layout parasitics power; do \
+	  ln -s $(abspath build/signoff/power_idle)/$$part $(POWER_FAULT_DIR)/idle/$$part; \
+	done
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  del report["figures"]["sequential_power_mw"]; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+	  build/signoff/power_idle/report.json $(POWER_FAULT_DIR)/idle/report.json
+	! python3 checks/power_report.py --layout "$(REPORT_LAYOUT)" \
+	  --full build/signoff/power_full --idle $(POWER_FAULT_DIR)/idle \
+	  --full-report $(POWER_FAULT_DIR)/power_full.txt --idle-report $(POWER_FAULT_DIR)/power_idle.txt \
+	  > $(POWER_FAULT_DIR)/report.log
+	grep -q "POWER REPORT FAIL .*no figure sequential_power_mw" $(POWER_FAULT_DIR)/report.log
+	test ! -e $(POWER_FAULT_DIR)/power_full.txt -a ! -e $(POWER_FAULT_DIR)/power_idle.txt
+	@echo "power report fails on the idle run without its sequential power figure, as it must"
 
 check-targets:
 	python3 checks/targets_check.py
@@ -69,6 +107,66 @@ check-targets-fault:
 	! python3 checks/targets_check.py --no-power --clocks build/checks/damaged.clocks > build/checks/damaged.clocks.log
 	grep -q "clk_core insertion delay at slow *400.0 ps.*FAIL" build/checks/damaged.clocks.log
 	@echo "targets check fails on the damaged clock table, as it must"
+
+# ------------------------------------------------------------------------------
+# Scheduled macro clock offsets
+# ------------------------------------------------------------------------------
+
+.PHONY: offset-table check-offsets-fault
+
+# Each mode and corner is timed in a session of its own on the repaired
+# layout and its extraction, as sign-off times them.
+OFFSET_DIR     := $(LAYOUT_DIR)/offsets
+OFFSET_THREADS ?= 4
+OFFSET_TIMING  := $(foreach mode,func shift,$(foreach corner,slow fast,$(OFFSET_DIR)/$(mode)_$(corner).tsv))
+OFFSET_FAULT   := build/checks/offsets_fault
+
+# Cycle-match loop of the staging banks, by instance name in the netlist
+OFFSET_STAGING_BANKS     := u_replay_core.u_host_staging.u_host_bank.* u_replay_core.u_vector_staging.g_bank*
+OFFSET_COMPARE_REGISTERS := u_replay_core.u_host_staging.match_result* u_replay_core.u_host_staging.log_error*
+OFFSET_RELEASE_REGISTERS := u_replay_core.u_host_staging.match_result*
+OFFSET_LOOP = OFFSET_STAGING_BANKS='$(OFFSET_STAGING_BANKS)' OFFSET_COMPARE_REGISTERS='$(OFFSET_COMPARE_REGISTERS)' \
+  OFFSET_RELEASE_REGISTERS='$(OFFSET_RELEASE_REGISTERS)'
+
+offset_session = $(LAYOUT_RUN)=offsets_$(1) RUN_SCRIPT=$(abspath flow/offset_timing.tcl) FLOW_VARIANT=eco \
+  NUM_CORES=$(OFFSET_THREADS) CORNERS=$(3) STAGE_ODB=6_final.odb \
+  MODE_SDC=$(abspath constraints/pandanus_rpi.$(2).sdc) MODE_SPEF=$(LAYOUT_DIR)/eco.spef $(OFFSET_LOOP)
+
+$(OFFSET_DIR)/%.tsv: $(LAYOUT_ECO)/6_final.odb $(LAYOUT_DIR)/eco.spef flow/offset_timing.tcl flow/clock_report.tcl \
+    flow/config.mk constraints/pandanus_rpi.func.sdc constraints/pandanus_rpi.shift.sdc checks/checks.mk
+	mkdir -p $(@D)
+	$(call offset_session,$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) OFFSET_REPORT=$@ \
+	  > $(OFFSET_DIR)/$*.log 2>&1 || { tail -n 20 $(OFFSET_DIR)/$*.log; exit 1; }
+
+offset-table: $(OFFSET_TIMING)
+	python3 checks/offset_table.py $(OFFSET_DIR) --doc doc/clock_offsets.rst --layout "$(REPORT_LAYOUT)"
+
+# Three damaged copies of the timing must fail: one whose scheduled offset at
+# SS is 20 ps larger, one whose fast function-mode session stops short and one
+# that lost a macro clock pin. A session whose compare register pattern names
+# no register must fail as well.
+check-offsets-fault: $(OFFSET_TIMING)
+	rm -rf $(OFFSET_FAULT)
+	for damage in intended truncated pins; do \
+	  mkdir -p $(OFFSET_FAULT)/$$damage && cp $(OFFSET_TIMING) $(OFFSET_FAULT)/$$damage/ || exit 1; \
+	done
+	awk -F '\t' -v OFS='\t' '$$1 == "intended" { $$2 += 20 } { print }' $(OFFSET_DIR)/func_slow.tsv \
+	  > $(OFFSET_FAULT)/intended/func_slow.tsv
+	head -n 1000 $(OFFSET_DIR)/func_fast.tsv > $(OFFSET_FAULT)/truncated/func_fast.tsv
+	awk -F '\t' '!($$1 == "macro" && $$2 ~ /u_return_port.*\/rclk$$/ && !dropped++)' $(OFFSET_DIR)/func_slow.tsv \
+	  > $(OFFSET_FAULT)/pins/func_slow.tsv
+	for damage in intended truncated pins; do \
+	  ! python3 checks/offset_table.py $(OFFSET_FAULT)/$$damage --doc $(OFFSET_FAULT)/$$damage/clock_offsets.rst \
+	    > $(OFFSET_FAULT)/$$damage.log || exit 1; \
+	done
+	grep "^FAIL" $(OFFSET_FAULT)/intended.log
+	grep "^FAIL  offset table: .*func_fast.tsv ends before its last record" $(OFFSET_FAULT)/truncated.log
+	grep "^FAIL  macro clock pins in func at SS: 26" $(OFFSET_FAULT)/pins.log
+	! $(MAKE) --no-print-directory OFFSET_DIR=$(abspath $(OFFSET_FAULT))/pattern \
+	  OFFSET_COMPARE_REGISTERS='u_replay_core.u_host_staging.stamp_compare*' \
+	  $(abspath $(OFFSET_FAULT))/pattern/func_slow.tsv > $(OFFSET_FAULT)/pattern.log 2>&1
+	grep "pattern 'u_replay_core.u_host_staging.stamp_compare\*' matches no instance" $(OFFSET_FAULT)/pattern/func_slow.log
+	@echo "offset check fails on every damaged copy and on the unmatched pattern, as it must"
 
 # ------------------------------------------------------------------------------
 # Gate-level scan shift and four-state reset
