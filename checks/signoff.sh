@@ -31,7 +31,10 @@ step "hand-off views"       make views
 # Sign-off
 # SIGNOFF_FLAGS=--record makes this run the project's record.
 step "sign-off"             signoff run signoff/pandanus_rpi.toml -j 4 ${SIGNOFF_FLAGS:-} --out build/signoff/pandanus_rpi
-step "idle power"           make power-idle
+step "power reports"        make power-reports
+step "power report fault"   make power-reports-fault
+step "offset table"         make offset-table
+step "offset table fault"   make check-offsets-fault
 
 # Own checks
 step "floorplan and scan"   make check-floorplan
