@@ -42,20 +42,80 @@ doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/unit_picture.py
 # Hand-off views
 # ------------------------------------------------------------------------------
 
+VIEW_DIR    := $(LAYOUT_DIR)/views
+VIEW_MODES  := func shift
+VIEW_CHECKS := $(abspath build/checks/views)
+
+# The final DEF and SPEF are those of the repair.
+VIEW_SPEF := $(LAYOUT_DIR)/final.spef
+
+VIEW_THREADS ?= 2
+VIEW_SESSION  = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(VIEW_DIR) \
+  VIEW_DEF=$(LAYOUT_DIR)/final.def VIEW_SPEF=$(VIEW_SPEF)
+VIEW_OPENROAD = openroad -exit -no_init -threads $(VIEW_THREADS)
+
+.PHONY: views check-views-sdc check-views-sdc-fault
+
+views: $(foreach corner,SS FF,$(VIEW_DIR)/pandanus_rpi_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/pandanus_rpi.$(mode).sdc) \
+       $(VIEW_DIR)/readback.txt $(VIEW_DIR)/final.gds $(VIEW_DIR)/final.v $(VIEW_DIR)/final.spef
+
+$(VIEW_DIR)/final.gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/final.v: $(LAYOUT_DIR)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/final.spef: $(VIEW_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
 # The timing views are written from an SDC without the input driving cell,
 # which the timing model would otherwise count into every arc.
-VIEW_DIR := $(LAYOUT_DIR)/views
+$(VIEW_DIR)/pandanus_rpi.sdc: constraints/pandanus_rpi.func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
 
-.PHONY: views
+# The SS session also writes the abstract LEF and the list of ports whose
+# arcs pass a macro.
+$(VIEW_DIR)/pandanus_rpi_%.lib: $(VIEW_DIR)/pandanus_rpi.sdc $(LAYOUT_DIR)/final.def $(VIEW_SPEF) \
+                                flow/views.tcl flow/view_libraries.tcl
+	$(VIEW_SESSION) VIEW_CORNER=$* VIEW_SDC=$< \
+	  $(VIEW_OPENROAD) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/views_$*.log; rm -f $@; exit 1; }
 
-views: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
-	mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' constraints/pandanus_rpi.func.sdc > $(VIEW_DIR)/pandanus_rpi.sdc
-	for corner in SS FF; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
-	  VIEW_DEF=$(LAYOUT_DIR)/final.def VIEW_SPEF=$(LAYOUT_DIR)/final.spef VIEW_SDC=$(VIEW_DIR)/pandanus_rpi.sdc \
-	    openroad -exit -no_init flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+# Stand-alone constraints of each mode, with the port budgets as numbers
+$(VIEW_DIR)/pandanus_rpi.%.sdc: constraints/pandanus_rpi.%.sdc $(LAYOUT_DIR)/final.def $(VIEW_SPEF) \
+                                flow/views_sdc.tcl flow/view_libraries.tcl
+	mkdir -p $(@D)
+	$(VIEW_SESSION) VIEW_CORNER=SS MODE_SDC=$< MODE_OUT=$@ \
+	  $(VIEW_OPENROAD) flow/views_sdc.tcl > $(VIEW_DIR)/views_sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/views_sdc_$*.log; rm -f $@; exit 1; }
+
+$(VIEW_DIR)/readback.txt: $(VIEW_DIR)/pandanus_rpi_SS.lib $(VIEW_DIR)/pandanus_rpi_FF.lib \
+                          $(VIEW_DIR)/pandanus_rpi.func.sdc checks/views_readback.py flow/views_readback.tcl
+	python3 checks/views_readback.py $(VIEW_DIR) --out $@
+
+# Each written SDC against its source on the block's netlist and extraction
+check-views-sdc: views
+	for mode in $(VIEW_MODES); do \
+	  python3 checks/views_sdc_check.py $(VIEW_DIR)/pandanus_rpi.$$mode.sdc constraints/pandanus_rpi.$$mode.sdc \
+	    --netlist $(VIEW_DIR)/final.v --spef $(VIEW_DIR)/final.spef --out $(VIEW_CHECKS) \
+	    --threads $(VIEW_THREADS) || exit 1; \
 	done
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(VIEW_DIR)/
-	cp constraints/pandanus_rpi.func.sdc constraints/pandanus_rpi.shift.sdc $(VIEW_DIR)/
+
+# A copy of the function-mode SDC with the clk_core period at 1000 ps must fail.
+check-views-sdc-fault: views
+	mkdir -p $(VIEW_CHECKS)
+	sed -e 's/^\(create_clock -name clk_core -period \)[0-9.]*/\11000.0000/' \
+	  $(VIEW_DIR)/pandanus_rpi.func.sdc > $(VIEW_CHECKS)/damaged.func.sdc
+	! grep -q "^create_clock -name clk_core -period 937" $(VIEW_CHECKS)/damaged.func.sdc
+	! python3 checks/views_sdc_check.py $(VIEW_CHECKS)/damaged.func.sdc constraints/pandanus_rpi.func.sdc \
+	  --netlist $(VIEW_DIR)/final.v --spef $(VIEW_DIR)/final.spef --out $(VIEW_CHECKS) --reuse-original \
+	  --threads $(VIEW_THREADS) \
+	  > $(VIEW_CHECKS)/damaged.func.log
+	grep -q "FAIL views SDC: clock clk_core differs" $(VIEW_CHECKS)/damaged.func.log
+	grep -q "FAIL views SDC: worst setup slack of clk_core moved" $(VIEW_CHECKS)/damaged.func.log
+	@echo "views SDC check fails on the damaged clk_core period, as it must"

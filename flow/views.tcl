@@ -4,30 +4,13 @@
 
 # One corner a session, since a timing model written with several corners
 # loaded takes the slow clock-to-output at every corner.
-set platform $::env(PLATFORM_DIR)
-set corner   $::env(VIEW_CORNER)
-set out      $::env(VIEW_DIR)
+set out $::env(VIEW_DIR)
 
 # ------------------------------------------------------------------------------
 # Libraries and layout
 # ------------------------------------------------------------------------------
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
-  read_lef $platform/lef/$macro.lef
-}
-
-foreach flavour {LVT SLVT} {
-  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-                 SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavour}_$corner] $group]
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] view_libraries.tcl]
 
 read_def $::env(VIEW_DEF)
 read_spef $::env(VIEW_SPEF)
@@ -44,6 +27,49 @@ read_sdc $::env(VIEW_SDC)
 # ------------------------------------------------------------------------------
 
 write_timing_model -library_name pandanus_rpi_$corner $out/pandanus_rpi_$corner.lib
+
+# The writer leaves the semicolon off the cell's area, which stricter Liberty
+# readers refuse, so it is added here.
+set stream [open $out/pandanus_rpi_$corner.lib]
+set model [read $stream]
+close $stream
+regsub -line {^(\s*area\s*:\s*[0-9.eE+-]+)\s*$} $model {\1;} model
+set stream [open $out/pandanus_rpi_$corner.lib w]
+puts -nonewline $stream $model
+close $stream
+
 if {$corner eq "SS"} {
   write_abstract_lef $out/pandanus_rpi.lef
+}
+
+# ------------------------------------------------------------------------------
+# Ports whose arcs pass a macro
+# ------------------------------------------------------------------------------
+
+# The macros have a typical view only, so every arc that ends or starts at
+# one of their data pins is an estimate at this corner.
+if {$corner eq "SS"} {
+  set macro_inputs {}
+  set macro_outputs {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+    if {[sta::is_clock $pin]} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend macro_inputs $pin
+    } else {
+      lappend macro_outputs $pin
+    }
+  }
+  set report [open $out/macro_ports.txt w]
+  puts $report "macros [llength [get_cells -filter "ref_name =~ fake*" *]]"
+  foreach pin [get_fanin -to $macro_inputs -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      puts $report "input [get_full_name $pin]"
+    }
+  }
+  foreach pin [get_fanout -from $macro_outputs -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      puts $report "output [get_full_name $pin]"
+    }
+  }
+  close $report
 }
