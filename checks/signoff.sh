@@ -27,6 +27,8 @@ step() {
 step "synthesis"            make synth
 step "layout to GDS"        make eco -o build/synth/pandanus_rpi.v
 step "hand-off views"       make views
+step "views SDC"            make check-views-sdc
+step "views SDC fault"      make check-views-sdc-fault
 
 # Sign-off
 # SIGNOFF_FLAGS=--record makes this run the project's record.
