@@ -17,4 +17,6 @@ Pandanus-RPI replay input injector         log format, replay rules, floorplan
 Pandanus-RPI ports and registers           ports and register map
 Pandanus-RPI integration notes             what the chip top must provide
 Pandanus-RPI design review                 review findings and their tests
+Pandanus-RPI scheduled macro clock         macro clock arrivals and their paths
+offsets                                    on the final layout (generated)
 =========================================  =====================================

@@ -11,7 +11,7 @@ outputs that the emulator returns are checked with CRC-32C over windows of
 (clk_core), with clk_emu (500 MHz), pclk (100 MHz) and scan_clk (100 MHz) as
 asynchronous clocks, 19 SRAM macros and about 56,000 placed cells.
 
-![Routed layout](doc/images/layout.png)
+![Placed cells by unit, macros and pin edges](doc/images/layout.png)
 
 **Status: signed off, with one own target open.** One whole run of the
 sign-off command on the layout built from a clean checkout ended in
@@ -122,8 +122,8 @@ files.
 The project needs the sign-off command `signoff`, which judges every
 sign-off check, and the synthesis, layout, simulation and equivalence tools
 named with their versions in [tools/README.rst](tools/README.rst). OpenROAD
-(pictures), KLayout (GDS merge), Yosys, Verilator and Python 3 with pytest
-are used as installed. The ASAP7 kit and OpenROAD-flow-scripts are read from
+(stage pictures), KLayout (GDS merge, and with NumPy the README picture),
+Yosys, Verilator and Python 3 with pytest are used as installed. The ASAP7 kit and OpenROAD-flow-scripts are read from
 `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 ## Contents
