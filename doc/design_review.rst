@@ -243,8 +243,9 @@ The cases of the second review are listed below.
 4 Findings during implementation
 ================================
 
-The findings below came from the bench and its mutant runs after the RTL
-freeze. Neither called for an RTL change.
+The findings below came after the RTL freeze, from the bench and its mutant
+runs and from a review of the equivalence setting. Only the third called for
+an RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +277,13 @@ freeze. Neither called for an RTL change.
      - None needed. The bench slows pclk to a 4 us period in this case and
        checks the values of window 1 (S 3.6).
      - passes: bench run +test=diverge
+   * - 3
+     - The expander's 7-entry queue arrays are read with a 3-bit index, so
+       the RTL reads an eighth entry that does not exist. Equivalence passed
+       only with every X of the RTL free to take any value in the netlist,
+       which could hide a real mismatch elsewhere.
+     - low
+     - The reads select by a decoded index, and the unused value reads as
+       zero (commit 61c6da5). The equivalence job gives an X no freedom.
+     - passes: equivalence of the synthesized and placed netlists; bench,
+       coverage and mutants rerun (run 009)

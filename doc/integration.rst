@@ -9,13 +9,47 @@ Pandanus-RPI integration notes
 1 Placement on the chip
 =======================
 
+1.1 Outline and pins
+--------------------
+
 The chip carries four instances of ``pandanus_rpi``, one for each emulator
-board connector. Each is the same hardened block, delivered as GDS, LEF,
-Liberty, netlist, SPEF and SDC. The log memory port is on the north edge next
-to the memory controller, the emulator ports are on the south edge toward the
-serializers, and the register port is on the west edge. Ports are listed in
-*Pandanus-RPI ports and registers*, section 1, and the floorplan is given in
-*Pandanus-RPI replay input injector*, section 10.
+board connector. Each is the same hardened block, with a die of
+306.72 x 155.52 um and its signal pins on M4 and M5 at the die edge. The pins
+are grouped by the partner that they face, as listed below. Ports are listed
+in *Pandanus-RPI ports and registers*, section 1, and the floorplan is given
+in *Pandanus-RPI replay input injector*, section 10.
+
+=====  =====  ==================================================
+Edge   Pins   Ports
+=====  =====  ==================================================
+North  594    ``axi_*``, clk_core, rst_core_n
+South  657    ``inj_*``, ``ret_*``, clk_emu, rst_emu_n
+West   84     ``apb_*``, irq, pclk, rst_pclk_n
+East   35     scan_clk, test_mode, scan_en, scan_in, scan_out
+=====  =====  ==================================================
+
+1.2 Orientation
+---------------
+
+An instance is placed N or FN, never rotated and never flipped north to
+south, so that its log port faces the memory controller to the north and its
+emulator ports face the serializer of its connector to the south. FN mirrors
+the block about its vertical axis, which moves the register port and pclk to
+the east edge and the scan ports to the west edge. The orientation of each
+instance follows from the side on which the host CPU bus arrives, as listed
+below.
+
+=========  =========  ===========================  ===========================  =================
+Instance   Connector  North edge                   South edge                   Orientation
+=========  =========  ===========================  ===========================  =================
+0 to 3     0 to 3     memory controller port of    serializer of the same       N where the APB
+                      the same connector           connector                    bus comes from
+                                                                                the west, else FN
+=========  =========  ===========================  ===========================  =================
+
+Both orientations use the same views. The abstract LEF carries obstructions
+on M1 to M8 over most of the outline, so the top routes over the block on M9
+alone, between the block's supply straps (section 7).
 
 
 2 Log memory
@@ -53,27 +87,57 @@ replay as log data.
 3 Clocks and resets
 ===================
 
+3.1 Clocks
+----------
+
 The top provides the four clocks listed below. They are asynchronous to each
 other, and the block contains the synchronizers.
 
 ============  ==================================  ==========================
 Clock         Source                              Use
 ============  ==================================  ==========================
-clk_core      memory PLL, also the AXI port       function
-clk_emu       emulator link                       function
-pclk          host CPU subsystem                  function
-scan_clk      tester                              scan shift only
+clk_core      memory PLL, also the AXI port       function, 1.0667 GHz
+clk_emu       emulator link                       function, 500 MHz
+pclk          host CPU subsystem                  function, 100 MHz
+scan_clk      tester                              scan shift only, 100 MHz
 ============  ==================================  ==========================
 
-The clk_core tree of the block has at most 350 ps of insertion delay at the
-slow corner, root gates included, so that the top can balance it with the
-trees of the neighbouring blocks (*Pandanus-RPI replay input injector*,
-section 11.2).
+Each functional clock passes a clock mux that selects scan_clk when
+test_mode is 1, so that in shift mode every register runs on scan_clk. The
+insertion delay of each tree and the mean arrival at its registers, from the
+clock port, are listed below for the layout of run 010. The clk_core tree
+stays within the 350 ps that the top balances against the trees of the
+neighbouring blocks (*Pandanus-RPI replay input injector*, section 11.2).
+
+=====================  ==============  ==============  ==============  ==============
+Clock                  Insertion, SS   Insertion, FF   Mean, SS        Mean, FF
+=====================  ==============  ==============  ==============  ==============
+clk_core               299.2 ps        199.9 ps        267.2 ps        176.8 ps
+clk_emu                248.9 ps        161.2 ps        225.1 ps        145.7 ps
+pclk                   144.2 ps        94.3 ps         130.2 ps        84.9 ps
+scan_clk (shift mode)  521.9 ps        304.9 ps        477.2 ps        275.9 ps
+=====================  ==============  ==============  ==============  ==============
+
+The macro clock pins are clocked ahead of the registers by a scheduled
+offset of 50 ps at SS and 33 ps at FF. Each pin's achieved offset and the
+paths that it serves are listed in *Pandanus-RPI scheduled macro clock
+offsets*. The offsets are internal to the block and need nothing from the
+top.
+
+3.2 Resets
+----------
 
 Each reset port is active low and may be asserted and released at any time,
-in any order with the others. A reset must be held low for the minimum length
-of the specification, with all clocks running (*Pandanus-RPI replay input
-injector*, section 6). The same section gives the effect of each reset alone.
+in any order with the others. A reset must be held low for at least 60 ns
+with all four functional clocks running (*Pandanus-RPI replay input
+injector*, section 6, which also gives the effect of each reset alone). The
+ports feed synchronizers, so the top needs no timing between a reset and a
+clock edge. At power-up the top asserts all three resets, starts the clocks,
+holds the resets for 60 ns and then releases them in any order, with
+rst_core_n released together with the reset of the memory controller port
+(section 2.2). Software then waits for STATUS.CORE_IN_RESET and
+STATUS.EMU_IN_RESET to read 0 before the first arm (*Pandanus-RPI ports and
+registers*, section 2).
 
 
 4 Emulator link
@@ -149,23 +213,42 @@ estimates.
 7 Power
 =======
 
-The supply pins of the block are its M8 and M9 straps. The M9 straps line up
-with bump columns 50 um apart for each rail, and each bump is assumed to feed
-the straps along the full width of its 16 um pad, not at one point.
+The supply pins of the block are its M8 and M9 straps. The chip's bumps must
+stand over the M9 strap columns listed below, in block coordinates of an N
+instance, with one bump row every 50 um.
+
+=========================  ==========================================================
+Item                       Value
+=========================  ==========================================================
+VDD columns                x = 14.34 um + 50 um x k, k = 0 to 5
+VSS columns                x = 39.34 um + 50 um x k, k = 0 to 5
+Column                     two M9 straps of 1.6 um at the column centre plus and
+                           minus 3.0 um, from y = 2.15 um to 153.37 um
+Bump rows                  centres at y = 27.76, 77.76 and 127.76 um
+M8 straps                  1.6 um wide, 6.0 um pitch, across the block
+=========================  ==========================================================
+
+An N instance is therefore placed with its origin at x = (VDD bump x minus
+14.34 um) modulo 50 um. An FN instance mirrors the columns to
+x = 292.38 um - 50 um x k for VDD, so its origin goes to x = (VDD bump x minus
+42.38 um) modulo 50 um. Each bump is assumed to feed the straps along the full
+width of its 16 um pad, not at one point.
 
 The static IR drop limit of 2.5% per rail covers the block and the chip grid
-together. The block is designed to take about 1.5% of it, and the chip grid
-from the bumps to the block pins must stay within the remaining 1.0%. The
-macros of one instance draw about 54 mW (estimate).
+together. The block takes the share measured by the sign-off command in
+run 010 with the bumps above (about 1.5%, an estimate, since macro power is
+the specification's estimate), and the chip grid from the bumps to the block
+straps must stay within the remaining 1.0%. The macros of one instance draw
+about 54 mW (estimate).
 
 
 8 Port timing
 =============
 
 The block is timed with the input and output delays listed below, counted
-from the mean clock arrival at its registers, with a minimum of 0. Each delay
-is the time that the top may take outside the block on a path through that
-port.
+from the mean clock arrival at its registers (section 3.1), with a minimum of
+0. Each delay is the time that the top may take outside the block on a path
+through that port.
 
 =====================  =====  =========  ======  ===================  =====
 Ports                  Edge   Clock      Budget  Driver               Load
@@ -176,12 +259,78 @@ Ports                  Edge   Clock      Budget  Driver               Load
 scan ports             east   scan_clk   4.0 ns  BUFx4_ASAP7_75t_L    10 fF
 =====================  =====  =========  ======  ===================  =====
 
+At the chip level the top times the following, with the delivered SDC of
+each mode, in which the budgets are written out as delays from the clock
+ports at SS:
 
-9 Tie-offs in function
-======================
+1. every port path of an instance against its budget, from the clock at the
+   chip's clock pin of the instance to the partner's register;
+2. the insertion of each instance's clk_core against the neighbouring
+   blocks, since the AXI budget assumes the controller's clock balanced to
+   the block's mean arrival;
+3. clk_core, clk_emu, pclk and scan_clk as asynchronous groups; the block
+   bounds its own crossings, and no path from one clock to another leaves it;
+4. rst_core_n, rst_emu_n and rst_pclk_n as asynchronous inputs, bounded by
+   one period of their own clock with no hold check, as in the block's SDC;
+5. test_mode and scan_en as static: both 0 in function mode and both 1 in
+   shift mode, with the scan ports and every other input timed on scan_clk
+   in shift mode.
+
+The timing views were written at SS and FF from the function-mode SDC, one
+corner a session. Their setup, hold and clock-to-output arcs of
+``ret_data``, ``ret_valid`` and ``inj_ready`` end at the FIFO register files,
+whose timing view is typical only and derated, so those arcs are estimates.
+
+
+9 Scan and tie-offs
+===================
 
 In functional use the top drives test_mode and scan_en to 0, since the
 block's function timing is closed with both at 0. scan_in is driven from the
 chip's scan chains or tied to 0, and scan_out goes to the chip's scan chains
-or is left open. scan_clk may be tied to 0 outside scan test. The block has
-16 scan chains, each within one clock domain.
+or is left open. scan_clk may be tied to 0 outside scan test.
+
+The block has 16 scan chains, each within one clock domain and each
+non-inverting from ``scan_in[i]`` to ``scan_out[i]``. Their lengths are
+listed below. In shift mode scan_clk reaches the registers of all three
+trees within 64.0 ps at SS and 45.6 ps at FF (run 010), so the chains may be
+concatenated at the top in any order.
+
+==========================  =========  ==================
+Chains                      Domain     Length (flops)
+==========================  =========  ==================
+0                           clk_emu    512
+4                           pclk       352
+1, 2, 5, 6, 8, 9, 11, 12,   clk_core   776
+14
+3, 7, 10, 13, 15            clk_core   777
+==========================  =========  ==================
+
+The scan ports' budget of 4.0 ns against scan_clk at 100 MHz leaves the top
+6 ns of each shift period.
+
+
+10 Delivered files
+==================
+
+``make views`` writes the hand-off views into ``build/layout/views/``. The
+files and their use are listed below.
+
+===============================  ===============================================
+File                             Use
+===============================  ===============================================
+``final.gds``                    layout, merged with the kit's cells
+``pandanus_rpi.lef``             abstract for placement and routing at the top
+``pandanus_rpi_SS.lib``          timing model at SS (0.63 V, 100 C)
+``pandanus_rpi_FF.lib``          timing model at FF (0.77 V, 0 C)
+``final.v``                      netlist, for flat timing and LVS at the top
+``final.spef``                   extraction of the final layout
+``pandanus_rpi.func.sdc``        function-mode constraints, budgets as numbers
+``pandanus_rpi.shift.sdc``       shift-mode constraints, budgets as numbers
+``readback.txt``                 what a fresh timing session read of the views
+===============================  ===============================================
+
+The SDC files stand alone. They were written from the final timing session
+of each mode at SS, and a check in the project times the block with each of
+them and with the project's own constraints and finds the same clocks and
+worst setup slack within 1 ps.
