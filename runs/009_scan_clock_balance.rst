@@ -17,23 +17,19 @@ cause, its fix and the figures before and after.
 
 The delta expander keeps seven queue entries behind its head register and
 indexes them with 3 bits, so the RTL read an eighth entry that does not
-exist. Synthesis warned of it (SV-276, five arrays), and the equivalence
-job passed only because it let an X of the RTL take any value in the
-netlist (``golden_x: dont_care``), a setting that applied to the whole
-design. This is an RTL change after the freeze (commit 61c6da5), made for
-the review of that setting. The reads now select by a decoded index, so the
-unused eighth value reads as zero. The queue depth and the function are
-unchanged.
+exist. Synthesis warned of five such reads, and the equivalence job passed
+only because it let an X of the RTL take any value in the netlist, a
+setting that applied to the whole design. This is an RTL change after the
+freeze (commit 61c6da5), made for the review of that setting. The reads now
+select by a decoded index, so the unused eighth value reads as zero. The
+queue depth and the function are unchanged.
 
-The equivalence job now runs with ``golden_x: free``. The reference's
-findings still list ``x Const``, which are the select defaults of case and
-if chains, and the proof shows that no path reads them.
-
-::
-
-  [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, with registers
-  free ..., assuming inputs held at constants: scan_en=0, test_mode=0 ...
-  boxes, compared at their pins alone: 19
+The equivalence job now gives an X of the RTL no freedom, and the netlist
+was proved equivalent to the RTL with the inputs test_mode and scan_en held
+at 0 and the 19 macros compared at their pins. The RTL still holds X
+constants, the select defaults of case and if chains, and the proof shows
+that no path reads them. The tool's lines are kept in
+``tools/logs/run009.txt``.
 
 The proof took 18 s on the synthesized netlist and passed on the placed
 netlist in CI as well. The function checks of the sign-off command were run
@@ -224,13 +220,10 @@ in run 007. That repair is the flow's own and was not changed.
 =======================
 
 Every routed run shows about 100 gcell edges over the derated capacity at
-global route. This run's global route gave the lines below.
-
-::
-
-  5_1_grt.log    [INFO GRT-9010] 111 gcell edges exceed the adjusted capacity by 113 tracks; all have free tracks.
-                 [INFO GRT-9010] 103 gcell edges exceed the adjusted capacity by 104 tracks; all have free tracks.
-  report_grt.log [INFO GRT-9010] 86 gcell edges exceed the adjusted capacity by 87 tracks; all have free tracks.
+global route. In this run the global route reported 111 edges over by 113
+tracks, 103 edges after its repairs, and 86 edges in the stage report's own
+route (``tools/logs/run009.txt``). Each time the router added that every
+one of these edges still has free tracks.
 
 The overflow markers of the flow's congestion report (``grt.congestion``)
 were mapped onto the floorplan by a global route of the same database in a
@@ -258,8 +251,8 @@ These columns are 26% of all, and 27 of the 77 gcells lie in them, nearly
 all of those overflowing on M2 or M4.
 
 The edges are harmless, and the detailed router was started with them. Every
-edge is over the derated capacity only (``all have free tracks``), the
-router ended with 0 violations, and the nets through the overflowing gcells
+edge is over the derated capacity only, with free tracks left, the router
+ended with 0 violations, and the nets through the overflowing gcells
 were drawn no longer, against their pin boxes, than the rest.
 
 =================================  =====  ============  =======  ===========
