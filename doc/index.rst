@@ -19,4 +19,6 @@ Pandanus-RPI integration notes             what the chip top must provide
 Pandanus-RPI design review                 review findings and their tests
 Pandanus-RPI scheduled macro clock         macro clock arrivals and their paths
 offsets                                    on the final layout (generated)
+Pandanus-RPI release notes                 contents, sign-off and open items of
+                                           each release
 =========================================  =====================================

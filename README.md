@@ -9,89 +9,77 @@ host transaction and interrupt-line states, on its exact design cycle. The
 outputs that the emulator returns are checked with CRC-32C over windows of
 1,024 cycles. The block is laid out flat in ASAP7 at a 1.0667 GHz core clock
 (clk_core), with clk_emu (500 MHz), pclk (100 MHz) and scan_clk (100 MHz) as
-asynchronous clocks, 19 SRAM macros and about 56,000 placed cells.
+asynchronous clocks, 19 SRAM macros and about 57,000 placed cells.
 
 ![Placed cells by unit, macros and pin edges](doc/images/layout.png)
 
-**Status: signed off, with one own target open.** One whole run of the
-sign-off command on the layout built from a clean checkout ended in
-SIGNOFF PASS (run 007: 28 checks passed, 6 not applicable, in both modes at
-SS, TT and FF), and `make signoff` rebuilt the same layout from a fresh
-clone and passed every step (run 008). The project's own checks pass on the same layout, except
-the skew of scan_clk across the three domains in shift mode, which is open
-in `signoff/pending` (see below). The RTL is frozen at commit bb07075.
+**Status: signed off.** The layout of commit 04cb474 was rebuilt from a
+clean checkout by `make signoff` (run 010), and the whole sign-off run on it
+ended in SIGNOFF PASS (28 checks passed, 6 not applicable) in both modes at
+SS, TT and FF. Every project check of that run passed, and
+`signoff/pending` is empty. Later commits changed documents, run records
+and tool notes only. Release 1.0 is not yet tagged: it follows from one
+more `make signoff` of the release commit
+([doc/release_notes.rst](doc/release_notes.rst)).
 
 ## Targets and results
 
-The table below gives each target of the specification against the last
-measured figure. The layout figures come from the build of a clean checkout
-of commit 5341f96 (flow report `build/layout/final.rpt` and the sign-off
-runs named in [runs/index.rst](runs/index.rst)). Later commits left the
-RTL, constraints and layout scripts unchanged, and the rebuild of `make
-signoff` (run 008) gave the same netlist and DEF byte for byte. The bench
-figures come from the sign-off bench, coverage and mutant runs of the
-current bench. The design is flat, so its timing is flat timing. Figures
-that rest on the macros' typical-only timing views or on the estimated
-macro power are estimates.
+The table below gives each target of the specification against the figures
+of run 010, built from a clean checkout of commit 04cb474 (records in
+[runs/index.rst](runs/index.rst)). The design is flat, so its timing is flat
+timing. Figures that rest on the macros' typical-only timing views or on the
+estimated macro power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 0.9375 ns | +43.0 ps (func); +4.64 ns (shift) | sign-off slack, runs 006 and 007 |
-| Hold at SS and FF | slack >= 0 | +9.3 ps worst, both modes at FF | sign-off slack, runs 006 and 007 |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3) | sign-off, run 007 |
-| Port registers against the mean clock arrival | 5% of the period | 7.7 ps worst (clk_core, limit 46.9 ps) | sign-off clocks, run 007 |
-| clk_core insertion delay, root gates included | <= 350 ps | 306.5 ps (SS) | `checks/targets_check.py`, run 006 |
-| Skew per domain | <= 80 ps | clk_core 60.5 / 41.9 ps, clk_emu 54.0 / 39.2 ps (SS / FF); scan_clk across domains 157.9 / 108.2 ps, open | `checks/targets_check.py`, `runs/006_clock_offsets.txt` |
-| Scheduled macro clock offsets, intended against achieved | within 15 ps | worst 6.0 ps (SS), 5.8 ps (FF), 27 pins | `runs/006_clock_offsets.txt` |
-| Hold buffers | < 10% of cell area | 4.2% | `build/layout/final.rpt`, run 006 |
-| Idle standard-cell power against full load | <= 15% | 1.37 mW against 27.25 mW, 5.0% | `runs/006_power.txt` |
-| SLVT cells | <= 28% | 3.5% | `build/layout/final.rpt`, run 006 |
-| Outline | 2:1 at 53% starting utilization | core 302.4 x 151.2 um (2.00:1); 55.5% routed | `checks/floorplan_check.py`, sign-off placement |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations | sign-off routing, runs 006 and 007 |
-| Static IR drop per rail | <= 2.5% | 1.50% (10.5 mV) at 180 bump points (estimate) | sign-off ir, runs 006 and 007 |
-| DRC and LVS | no error beyond a stock block's | 0 violations in three draws of 100 of 496 windows; LVS passed | sign-off drc, lvs, run 007 |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 0.9375 ns | +33.9 ps (func); +4.64 ns (shift) | sign-off slack |
+| Hold at SS, TT and FF | slack >= 0 | +5.6 ps (shift, FF); +10.1 ps in function mode worst, both modes | sign-off slack |
+| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3) | sign-off sdc, constrained, exceptions |
+| Port registers against the mean clock arrival | 5% of the period | 8.7 ps worst for clk_core (limit 46.9 ps); scan_clk 15.0 ps (limit 500 ps) | sign-off clocks |
+| clk_core insertion delay, root gates included | <= 350 ps | 299.2 ps (SS) | `checks/targets_check.py` |
+| Skew per domain | <= 80 ps | clk_core 62.9 / 45.6 ps, clk_emu 56.4 / 38.5 ps, pclk 5.2 / 6.1 ps, scan_clk across the three domains 64.0 / 45.6 ps (SS / FF) | `checks/targets_check.py` |
+| Scheduled macro clock offsets, intended against achieved | within 15 ps | worst 3.7 ps (SS), 4.8 ps (FF), 27 pins | [doc/clock_offsets.rst](doc/clock_offsets.rst) |
+| Hold buffers | < 10% of cell area | 4.5% | flow report, `checks/targets_check.py` |
+| Idle standard-cell power against full load | <= 15% | 1.43 mW against 27.96 mW, 5.1% | [runs/power_idle.txt](runs/power_idle.txt), [runs/power_full.txt](runs/power_full.txt) |
+| SLVT cells | <= 28% | 3.2% | flow report |
+| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2 | core 302.4 x 151.2 um, die 47,701.1 um2; 53.5% at the floorplan, 55.7% routed | `checks/floorplan_check.py`, sign-off goals |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations | sign-off routing |
+| Static IR drop per rail | <= 2.5% | 1.40% (9.8 mV) at 180 bump points (estimate) | sign-off ir |
+| DRC and LVS | no error beyond a stock block's | 0 violations in 100 of 496 windows; LVS passed | sign-off drc, lvs |
 | Sustained replay | >= 250 M design cycles/s | 250.000 (two DELTA and one HOST record per cycle, 256 ns latency) | bench run workload |
-| Placed instances | about 48,000 (ceiling 96,000) | 55,582 with hold buffers; 44,002 synthesized | sign-off placement, size, runs 006 and 007 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | sign-off coverage, mutants, at commit a65679e and in CI |
+| Placed instances | about 48,000 (ceiling 96,000) | 56,800 with hold buffers; 43,895 synthesized | sign-off placement, size |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | sign-off coverage, mutants |
 
 ## Open items and known weaknesses
 
-The items below are open or rest on estimates. Each sign-off miss would
-stand in `signoff/pending` with its figure. Only the project's own row
-scan_clk_skew is there now.
+Nothing is open in `signoff/pending`. The items below rest on estimates or
+are known weaknesses.
 
-- **scan_clk skew across domains.** In shift mode scan_clk drives the
-  clk_core, clk_emu and pclk trees through their clock muxes. The trees are
-  balanced per functional clock, so the pclk registers see scan_clk about
-  150 ps before the clk_core registers (157.9 ps at SS, 108.2 ps at FF,
-  against the 80 ps skew target). Every chain stays within one domain and
-  shift hold is met at every corner, but the cross-domain paths carry hold
-  delay cells for it. Balancing would need a delay on the scan_clk leg of
-  the pclk and clk_emu muxes, which was not tried.
 - **Macro models.** The SRAM timing views are typical only (derated 10%),
   and macro power is the estimate of the limits file, so paths through the
   macros, power and IR drop are estimates.
 - **DRC sampling.** The deck judges 100 of the die's 496 windows a run.
-  Three draws were run (run 007), so at most 300 windows were judged.
-- **X reads in the expander.** The delta expander's 7-entry queue arrays
-  are indexed with 3 bits, so the RTL has unreachable reads of an eighth
-  entry. The equivalence check treats their X as don't-care.
-- **RTL proof.** In the sign-off rtl check, 45 of 38,321 compare points
-  (the divergence checker's CRC state) rest on 20,000 random cycles rather
-  than a proof.
-- **Surviving mutants.** The bars are met (26 of 30, 18 of 20), and each
-  survivor was read. Mutants 13 and 90 write or fetch once more in the
-  first cycle of a crossing reset, into slots that are cleared and
-  rewritten before any read, and 21 and 112 read or rewrite a RAM word that
-  nothing uses. A sweep of 160 reset phases in the simulator showed no
-  difference for 13 and 90. Mutants 22 and 28 only keep a root clock gate
-  open while idle, which no port shows and the bench may not probe inside
-  the design. The idle power check would show it, but it is not part of the
-  mutant runs. None of these is proved equivalent.
-- **Core reset with a stalled emulator.** The port rule was reconciled with
-  the rule that no vector goes out in part (specification section 6), and
-  the bench run reset_alone stalls the emulator on either beat. Other
-  stall patterns across a core reset, such as random ready, are not run.
+- **Global-route overflow.** About 80 to 110 gcell edges exceed the derated
+  capacity at global route, on M6 over vector bank 5 and on M2 and M4 at two
+  channel mouths. All have free tracks and detailed routing ends with none
+  (run 009, section 4). A floorplan fix was not tried.
+- **Hold buffers.** Their share rose from 4.2% to 4.5% of the cell area with
+  the expander change, within clk_core, where the router's hold repair at
+  global route inserts past its margin (run 009, section 3.4).
+- **RTL proof.** In the sign-off rtl check, 47 of 38,321 compare points (the
+  divergence checker's CRC state) rest on 20,000 random cycles rather than a
+  proof.
+- **Surviving mutants.** The bars are met, and each survivor was read.
+  Mutants 13 and 90 write or fetch once more in the first cycle of a
+  crossing reset, into slots that are cleared and rewritten before any
+  read, and 21 and 112 read or rewrite a RAM word that nothing uses. A sweep
+  of 160 reset phases in the simulator showed no difference for 13 and 90.
+  Mutants 22 and 28 only keep a root clock gate open while idle, which no
+  port shows and the bench may not probe inside the design. None of these
+  is proved equivalent.
+- **Core reset with a stalled emulator.** The bench run reset_alone stalls
+  the emulator on either beat across a core reset. Other stall patterns
+  across a core reset, such as random ready, are not run.
 
 ## Build and test
 
@@ -109,10 +97,11 @@ It takes about 15 minutes. Other targets:
 |---|---|
 | `make synth` | synthesis of `rtl/` into `build/synth/` |
 | `make place`, `make cts`, `make route`, `make gds`, `make eco` | the layout stages into `build/layout/` (`make eco` builds all of them) |
-| `make views` | the hand-off views in `build/layout/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and both SDCs |
-| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, in about 4 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS=--record` writes the record (run 008 passed every step) |
+| `make views` | the hand-off views in `build/layout/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the stand-alone SDC of each mode and the read-back record; `make check-views-sdc` checks the SDCs |
+| `make offset-table`, `make power-reports` | the scheduled-offset table in `doc/` and the idle and full-load power reports in `runs/`, from the final layout |
+| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, in about 4 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS=--record` writes the record (run 010 passed every step) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make check-scan`, `make check-reset-x`, `make check-targets` | the project's own checks on the final layout, each with a `-fault` twin that must fail |
+| `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
 `build/` is a scratch folder, and every result is rebuilt from committed
 files.
@@ -130,7 +119,7 @@ Yosys, Verilator and Python 3 with pytest are used as installed. The ASAP7 kit a
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, ports and registers, integration notes, design review, protocol models |
+| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset table, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench and the project's own macro models |
 | `model/` | Python reference model, case generator, Murphi models |
