@@ -235,11 +235,12 @@ x = 292.38 um - 50 um x k for VDD, so its origin goes to x = (VDD bump x minus
 width of its 16 um pad, not at one point.
 
 The static IR drop limit of 2.5% per rail covers the block and the chip grid
-together. The block takes the share measured by the sign-off command in
-run 010 with the bumps above (about 1.5%, an estimate, since macro power is
-the specification's estimate), and the chip grid from the bumps to the block
-straps must stay within the remaining 1.0%. The macros of one instance draw
-about 54 mW (estimate).
+together. With the bumps above, the sign-off command measured 1.20% on VDD
+and 1.40% (9.8 mV) on VSS inside the block in run 010, an estimate, since
+macro power is the specification's estimate. The block is designed to take
+about 1.5%, and the chip grid from the bumps to the block straps must stay
+within the remaining 1.0%. The macros of one instance draw about 54 mW
+(estimate).
 
 
 8 Port timing
