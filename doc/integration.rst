@@ -278,9 +278,19 @@ ports at SS:
    in shift mode.
 
 The timing views were written at SS and FF from the function-mode SDC, one
-corner a session. Their setup, hold and clock-to-output arcs of
-``ret_data``, ``ret_valid`` and ``inj_ready`` end at the FIFO register files,
-whose timing view is typical only and derated, so those arcs are estimates.
+corner a session and without the input driving cell, which the timing model
+would otherwise count into every arc. Their setup, hold and clock-to-output
+arcs of ``ret_data``, ``ret_valid`` and ``inj_ready`` end at the FIFO
+register files, whose timing view is typical only and derated, so those
+arcs are estimates.
+
+The block's own worst hold slack is +10.1 ps in function mode and +5.6 ps in
+shift mode, both at FF (run 010). Flat timing of the top, with the block's
+netlist and SPEF, changes the clock arrival at the block's clock ports and
+the loads on its pins, and the timing views do not show hold inside the
+block. Internal hold of each instance is therefore to be judged again in
+flat timing at FF, in both modes, where these figures are all the margin
+that the block leaves.
 
 
 9 Scan and tie-offs
