@@ -382,11 +382,14 @@ module pandanus_rpi_tb;
   // completed, so inj_valid may stay high in the core reset until its beats
   // are taken. The port is read 9 ns after the fall, the bound of three
   // clk_core and three clk_emu periods for the reset to get there.
+  int owed_at_fall = 0;
+
   always @(negedge rst_core_n) begin
     #9.0;
     if (link_half)               beats_owed = 1;
     else if (inj_valid === 1'b1) beats_owed = 2;
     else                         beats_owed = 0;
+    owed_at_fall = beats_owed;
   end
 
   always @(negedge clk_core) begin
@@ -1351,6 +1354,34 @@ module pandanus_rpi_tb;
       wait_end(case_limit(), ended);
       check_end(32'h0, 1'b0);
     end
+
+    // core reset while the emulator takes beats at random (ready half the
+    // cycles) and in bursts (stalls of 50 to 300 cycles), at three points of
+    // the replay and a random clk_emu phase; each is followed by a full
+    // replay under the same ready pattern
+    for (int variant = 0; variant < 6; variant++) begin
+      recover(failures);
+      failures = total_errors();
+      u_emulator.ready_mode = 1 + variant / 3;
+      restart_case();
+      wait_vectors(10 + 15 * (variant % 3), 40000.0);
+      repeat ($urandom_range(7)) @(negedge clk_emu);
+      reset_during_traffic(0, "core");
+      note($sformatf("ready pattern %0d, core reset after %0d vectors with %0d beats owed",
+                     u_emulator.ready_mode, u_emulator.received, owed_at_fall));
+      wait_idle(4000.0, idle);
+      reg_read(ERROR, value);
+      check(value[5:0] === ERROR_CORE_RESET[5:0],
+            $sformatf("ERROR.CORE_RESET alone set under ready pattern %0d (seen %h)",
+                      u_emulator.ready_mode, value));
+      check(u_emulator.mismatches == 0 && u_emulator.extra == 0,
+            $sformatf("vectors before the core reset match under ready pattern %0d", u_emulator.ready_mode));
+      wait_returns(4000.0);
+      restart_case();
+      wait_end(case_limit(), ended);
+      check_end(32'h0, 1'b0);
+    end
+    u_emulator.ready_mode = 0;
   endtask
 
   task automatic test_reset_all();
