@@ -21,8 +21,8 @@ commit. Its RTL was frozen at commit bb07075 and changed once after the
 freeze, at commit 61c6da5, for the expander's queue reads (*Pandanus-RPI
 design review*, section 4).
 
-The main figures of the layout are listed below, from run 010, the whole
-sign-off run on the layout that the release rebuilds.
+The main figures of the layout are listed below, from run 011, the release
+run, whose figures equal those of run 010.
 
 =======================================  =====================================
 Figure                                   Value
@@ -42,14 +42,16 @@ Static IR drop                           1.40% (9.8 mV) (estimate)
 1.2 Sign-off
 ------------
 
-Run 010 rebuilt this layout from a clean checkout of commit 04cb474 with
-``make signoff`` and passed every step. Its whole sign-off run ended in
-SIGNOFF PASS (28 checks passed, 6 not applicable) in both modes at SS, TT
-and FF, and ``signoff/pending`` is empty. Release 1.0 itself is signed off
-by one more ``make signoff`` from a clean checkout of the release commit,
-which is recorded in ``runs/`` as the release run. Until that record and
-the tag v1.0 exist, release 1.0 is not signed off, and the figures of this
-document are those of run 010.
+Release 1.0 is commit 373779d, tagged v1.0. Run 011 rebuilt it from a
+clean checkout with ``make signoff`` and the sign-off command's release
+bars (``SIGNOFF_FLAGS="--release -j 8"``), and passed every step. The
+sign-off run ended in SIGNOFF PASS, with 29 checks passed and 5 not
+applicable (rebuilt, frozen, antenna, levels and faults, for want of
+anything to judge), in both modes at SS, TT and FF. Its record check
+compared the main figures with those of run 010 and found them equal, and
+the netlist, final DEF and timing views are equal byte for byte to run
+010's. ``signoff/pending`` is empty. The record of the run is
+*Pandanus-RPI runs*, run 011.
 
 1.3 Open items and known weaknesses
 -----------------------------------
@@ -76,6 +78,28 @@ The items below are open or rest on estimates.
 - **Surviving mutants.** Mutants 13, 21, 22, 28, 90 and 112 survive. Each
   was read and is reasoned not to show at the ports, but none is proved
   equivalent.
-- **Core reset with a stalled emulator.** The bench stalls the emulator on
-  either beat across a core reset. Other stall patterns across a core
-  reset, such as random ready, are not run.
+- **Core reset with a stalled emulator.** The bench of the release stalls
+  the emulator on either beat across a core reset. Other stall patterns
+  across a core reset, such as random ready, are not run in the release
+  (see section 1.4).
+- **Hold at the top.** The block's worst hold slack is +10.1 ps in function
+  mode and +5.6 ps in shift mode at FF. The timing views do not show hold
+  inside the block, and flat timing at the top changes the clock arrival and
+  pin loads, so internal hold is to be judged again there.
+
+1.4 Changes after the tag
+-------------------------
+
+The commits after v1.0 on the main line change no RTL, constraint, flow
+script or layout.
+
+- The bench run reset_alone gained six parts that reset the core under
+  random emulator ready and under stalls of 50 to 300 cycles, at three
+  points of a replay each. They pass on the RTL, fail on a planted fault
+  that drops a stalled beat in the reset, and leave the mutant survivors
+  unchanged. They have not been through a whole sign-off run.
+- The integration notes, section 8, say that the timing views were written
+  without the input driving cell, and give the block's hold margin at FF
+  to be judged again in flat timing at the top.
+- The power reports and the offset table name the layout of the release
+  commit, whose run wrote them again with the same figures.

@@ -13,20 +13,23 @@ asynchronous clocks, 19 SRAM macros and about 57,000 placed cells.
 
 ![Placed cells by unit, macros and pin edges](doc/images/layout.png)
 
-**Status: signed off.** The layout of commit 04cb474 was rebuilt from a
-clean checkout by `make signoff` (run 010), and the whole sign-off run on it
-ended in SIGNOFF PASS (28 checks passed, 6 not applicable) in both modes at
-SS, TT and FF. Every project check of that run passed, and
-`signoff/pending` is empty. Later commits changed documents, run records
-and tool notes only. Release 1.0 is not yet tagged: it follows from one
-more `make signoff` of the release commit
-([doc/release_notes.rst](doc/release_notes.rst)).
+**Status: release 1.0 is signed off.** Commit 373779d, tagged v1.0, was
+rebuilt from a clean checkout by `make signoff` with the sign-off command's
+release bars (run 011, [runs/011_release.rst](runs/011_release.rst)). The
+sign-off run ended in SIGNOFF PASS (29 checks passed, 5 not applicable) in
+both modes at SS, TT and FF, its record check found every main figure equal
+to run 010's, and every project check passed. `signoff/pending` is empty.
+Since the tag, main adds a bench section (core reset under random and
+bursty emulator ready) and a paragraph of the integration notes; neither
+changes the RTL, constraints or layout, and the bench section has not been
+through a whole sign-off run ([doc/release_notes.rst](doc/release_notes.rst)).
 
 ## Targets and results
 
 The table below gives each target of the specification against the figures
-of run 010, built from a clean checkout of commit 04cb474 (records in
-[runs/index.rst](runs/index.rst)). The design is flat, so its timing is flat
+of run 011, the release run, built from a clean checkout of commit 373779d
+(tag v1.0; records in [runs/index.rst](runs/index.rst)). They equal those of
+run 010. The design is flat, so its timing is flat
 timing. Figures that rest on the macros' typical-only timing views or on the
 estimated macro power are estimates.
 
@@ -77,9 +80,19 @@ are known weaknesses.
   Mutants 22 and 28 only keep a root clock gate open while idle, which no
   port shows and the bench may not probe inside the design. None of these
   is proved equivalent.
-- **Core reset with a stalled emulator.** The bench run reset_alone stalls
-  the emulator on either beat across a core reset. Other stall patterns
-  across a core reset, such as random ready, are not run.
+- **Hold at the top.** The block leaves +10.1 ps (function) and +5.6 ps
+  (shift) of hold at FF. Its timing views do not show hold inside it, so
+  flat timing at the top is to judge it again (integration notes,
+  section 8).
+- **Core reset with a stalled emulator.** In release 1.0 the bench run
+  reset_alone stalls the emulator on either beat across a core reset, and
+  no other stall pattern. Since the tag, six more parts of that run reset
+  the core under random ready and under stalls of 50 to 300 cycles, with 0
+  or 1 beat owed at the reset; they pass on the RTL and fail on a planted
+  fault that drops a stalled beat in the reset. They have run in the bench,
+  coverage and mutant checks of `make ci` (the mutant survivors are
+  unchanged), not in a whole sign-off run, and a reset with two beats owed
+  under these patterns did not occur.
 
 ## Build and test
 
@@ -99,7 +112,7 @@ It takes about 15 minutes. Other targets:
 | `make place`, `make cts`, `make route`, `make gds`, `make eco` | the layout stages into `build/layout/` (`make eco` builds all of them) |
 | `make views` | the hand-off views in `build/layout/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the stand-alone SDC of each mode and the read-back record; `make check-views-sdc` checks the SDCs |
 | `make offset-table`, `make power-reports` | the scheduled-offset table in `doc/` and the idle and full-load power reports in `runs/`, from the final layout |
-| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, in about 4 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS=--record` writes the record (run 010 passed every step) |
+| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, in about 3 to 3.5 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS=--record` writes the record, `SIGNOFF_FLAGS=--release` applies the release bars (run 011 passed every step) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
