@@ -287,3 +287,60 @@ an RTL change.
        zero (commit 61c6da5). The equivalence job gives an X no freedom.
      - passes: equivalence of the synthesized and placed netlists; bench,
        coverage and mutants rerun (run 009)
+
+
+5 Review of ECO 1
+=================
+
+The change of release 1.1 (CHECK_COUNT, specification section 3.7) was
+reviewed before its RTL by a reviewer who had no part in it. The reviewer
+worked the specification and the change through arm and disarm at a
+window's end, each reset alone during the copy, saturation, the crossing,
+scan, the reset X check, the timing of the new cells and the room in the
+placed rows, with a directed simulation of the resets. No fault of the
+counting, clearing, saturation or crossing logic was found. The findings are
+listed below. None called for an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - The host polls STATUS until DONE and reads CHECK_COUNT at once. The
+       last count lands about 3 clk_core cycles before busy falls, but the
+       copy to pclk repeats only every 4 to 5 pclk cycles, so the read can
+       be short by the last window. An interrupt handler for DIVERGENCE can
+       likewise read DIVERGED as 0.
+     - medium
+     - The host waits 20 pclk cycles after it sees DONE, BUSY falling or
+       DIVERGENCE before it reads the final counts (I 2.2). Holding STATUS
+       back until the copy would change release 1.0's status paths, so the
+       ECO leaves them as they are.
+     - bench run +test=counts (reads after DONE and 20 pclk cycles)
+   * - E1-2
+     - rst_pclk_n alone. STATUS.CORE_IN_RESET comes from a synchronizer
+       that resets to 1, so the first CHECK_COUNT access after the reset
+       completes with pslverr, as CYCLE does in release 1.0.
+     - low
+     - Documented (S 3.7 and S 6, I 2.2). The RTL stays as in release 1.0.
+     - bench run +test=counts (pclk reset alone)
+   * - E1-3
+     - The reset X check reads only STATUS, ERROR and INT_STATUS, so an X
+       in the unreset count snapshot would not be seen.
+     - low
+     - The X check also reads CHECK_COUNT and CYCLE_LO, on the RTL and on
+       the netlist.
+     - reset X check of ECO 1, RTL and netlist
+   * - E1-4
+     - The ECO adds 66 clk_core and 32 pclk flops, so the scan chain table
+       of the integration notes is out of date (longest chain 782, pclk
+       chain 384).
+     - low
+     - The table gives release 1.1's chains from the ECO's chain report.
+     - scan shift check of ECO 1
+

@@ -129,6 +129,7 @@ Offset   Name              Access  Reset         Fields
 0x040    DIV_WINDOW        RO      0             31:0 of the diverging window number
 0x044    DIV_EXPECTED      RO      0             logged CRC-32C of that window
 0x048    DIV_ACTUAL        RO      0             computed CRC-32C of that window
+0x04C    CHECK_COUNT       RO      0             15:0 CHECKED, 31:16 DIVERGED (release 1.1)
 0x050    CYCLE_LO          RO      0             31:0 of the release cycle C
 0x054    CYCLE_HI          RO      0             15:0 hold 47:32 of C
 =======  ================  ======  ============  ===============================================
@@ -138,8 +139,9 @@ Offset   Name              Access  Reset         Fields
 
 - An access to an offset not in the map completes with ``apb_pslverr`` high,
   reads 0 and has no effect.
-- An access to CONTROL, CYCLE_LO or CYCLE_HI while STATUS.CORE_IN_RESET is 1
-  completes with ``apb_pslverr`` high and has no effect.
+- An access to CONTROL, CHECK_COUNT, CYCLE_LO or CYCLE_HI while
+  STATUS.CORE_IN_RESET is 1 completes with ``apb_pslverr`` high and has no
+  effect. CHECK_COUNT is in this rule from release 1.1.
 - A write to a configuration register (0x020 to 0x03C) between the ARM write
   and the copy into clk_core completes with ``apb_pslverr`` high and has no
   effect. The copy ends within 10 pclk cycles of the ARM write.
@@ -152,3 +154,19 @@ Offset   Name              Access  Reset         Fields
   INT_STATUS.DIVERGENCE is set and hold until the next divergence.
 - STATUS.DONE is cleared by the next arm. CYCLE follows C with a delay of at
   most 20 pclk cycles.
+- From release 1.1, CHECK_COUNT follows the window counts of the
+  specification (section 3.7) with a delay of at most 20 pclk cycles. Both
+  halves are taken in one clk_core cycle and copied to pclk as one word, so a
+  read never shows a value that the counts did not hold together, and DIVERGED
+  never exceeds CHECKED. CHECK_COUNT reads 0 from a pclk or core reset until
+  the first copy after it, at most 20 pclk cycles after the later of the two
+  resets ends.
+- The counts of a replay are final when STATUS.DONE rises or STATUS.BUSY
+  falls, but CHECK_COUNT shows them only 20 pclk cycles after the host sees
+  that change or INT_STATUS.DIVERGENCE. A read sooner can be short by the
+  last windows, so the host must wait 20 pclk cycles before it reads the
+  final counts.
+- STATUS.CORE_IN_RESET follows the core reset through a synchronizer that
+  resets to 1, so it also reads 1 for two pclk cycles after rst_pclk_n ends.
+  Accesses to CONTROL, CHECK_COUNT and CYCLE in those cycles complete with
+  ``apb_pslverr`` high. This holds in release 1.0 for CONTROL and CYCLE.

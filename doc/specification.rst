@@ -269,6 +269,44 @@ sets INT_STATUS.DIVERGENCE and is held until the next arm. Later mismatches of
 the same replay are not latched. Returns for cycles below the first checked
 window are counted but not checked.
 
+3.7 Window counts
+-----------------
+
+From release 1.1 the block counts the checked windows of a replay, so that
+the host can tell a replay in which no window was checked from a clean one and
+see how far a divergence extends. CHECKED counts the windows whose logged
+value was compared with the computed one, that is every window checked under
+section 3.6. DIVERGED counts those of them whose values differed, including
+the first, which is also latched. Neither count includes a window with no
+CHECKSUM record, a window cut off by the END stamp or a window before the
+first checked one.
+
+Both counts are 16 bits wide and stop at 0xFFFF, which is reached after
+67.1 M design cycles of checked windows. Both are cleared by the arm that
+starts a replay, when it reaches clk_core, and by rst_core_n. They hold
+their values from the end of a replay until the next arm, so CHECK_COUNT
+gives the counts of the current or last replay.
+
+The cases at the edges of a replay are decided as follows.
+
+=============================================  ======================================
+Case                                           Outcome
+=============================================  ======================================
+Compare in the cycle that DISARM reaches       counted, as the mismatch of that
+clk_core                                       cycle is latched
+Compare after that cycle, or after an abort    neither counted nor latched
+by error or reset
+Arm in the cycle after a compare               the arm clears the counts and the
+                                               compare is lost; it cannot occur,
+                                               since an arm is taken only when idle
+rst_pclk_n alone during a copy                 the counts in clk_core are kept; the
+                                               copy restarts after the reset and
+                                               CHECK_COUNT reads 0 until it ends,
+                                               after two cycles of pslverr
+rst_core_n alone                               counts and copy cleared; accesses
+                                               complete with pslverr during the reset
+=============================================  ======================================
+
 
 4 Interrupt lines
 =================
@@ -346,11 +384,13 @@ Reset           Effect of this reset alone
 rst_core_n      Clears every clk_core register. Both crossings are emptied. The
                 replay is aborted and ERROR.CORE_RESET is set. Returns of vectors
                 already delivered are still discarded on clk_emu. APB accesses to
-                CONTROL and CYCLE complete with pslverr and no effect.
+                CONTROL, CHECK_COUNT and CYCLE complete with pslverr and no effect.
 rst_emu_n       Clears every clk_emu register. Both crossings are emptied. A
                 running replay is aborted and ERROR.EMU_RESET is set.
 rst_pclk_n      Clears the registers. A running replay goes on, since its
-                configuration was copied into clk_core at the arm.
+                configuration was copied into clk_core at the arm. For two
+                pclk cycles after the reset ends, STATUS.CORE_IN_RESET reads 1.
+                From release 1.1 the window counts in clk_core are kept.
 ==============  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset or waits for
