@@ -7,6 +7,7 @@
 include tools/synthesis.mk
 include tools/layout.mk
 include checks/checks.mk
+include eco/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Model and bench

@@ -9,9 +9,11 @@ module reset_xcheck_tb;
   localparam realtime RESET_NS  = 60.0;
   localparam realtime SETTLE_NS = 200.0;
 
-  localparam logic [11:0] STATUS     = 12'h008;
-  localparam logic [11:0] ERROR      = 12'h00C;
-  localparam logic [11:0] INT_STATUS = 12'h010;
+  localparam logic [11:0] STATUS      = 12'h008;
+  localparam logic [11:0] ERROR       = 12'h00C;
+  localparam logic [11:0] INT_STATUS  = 12'h010;
+  localparam logic [11:0] CHECK_COUNT = 12'h04C;
+  localparam logic [11:0] CYCLE_LO    = 12'h050;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -191,6 +193,8 @@ module reset_xcheck_tb;
     read_register(STATUS, "STATUS");
     read_register(ERROR, "ERROR");
     read_register(INT_STATUS, "INT_STATUS");
+    read_register(CHECK_COUNT, "CHECK_COUNT");
+    read_register(CYCLE_LO, "CYCLE_LO");
     #SETTLE_NS;
   endtask
 
