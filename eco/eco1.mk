@@ -21,6 +21,7 @@ $(ECO1_SRC)/.stamp: $(ECO1_PATCHES) $(ECO1_BASE) eco/eco1.mk
 	for patch in $(ECO1_PATCHES); do \
 	  patch -d $(ECO1_DIR)/patched -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	cd $(ECO1_DIR)/patched && python3 model/make_cases.py > /dev/null
 	rsync -rc --delete $(ECO1_DIR)/patched/ $(ECO1_SRC)/
 	rm -rf $(ECO1_DIR)/patched
 	touch $@
@@ -46,3 +47,27 @@ $(ECO1_EDIT): $(ECO1_RELEASE_NETLIST) $(ECO1_NETLIST) flow/eco1_diff.py eco/eco1
 	python3 flow/eco1_diff.py $(ECO1_RELEASE_NETLIST) $(ECO1_NETLIST) --lib $(SYNTH_LIBS) \
 	  --changed $(ECO1_CHANGED) --rounds 8 --edit $@.part --summary $(@D)/summary.json
 	mv $@.part $@
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: eco1-function eco1-early
+
+eco1-function: eco1-sources
+	signoff run signoff/pandanus_rpi_eco1.toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out build/signoff/eco1_function
+
+# The ECO level is not placed in CI, so its constraints are held against the
+# synthesized netlist of the patched RTL.
+eco1-early: $(ECO1_NETLIST)
+	signoff run signoff/pandanus_rpi_eco1.toml --early $(ECO1_NETLIST) --out build/signoff/eco1_early
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# New and removed cells over the release layout, for the run record
+doc/images/eco1_changes.png: build/layout/final.def build/eco1/layout/final.def flow/eco1_picture.py flow/unit_picture.py
+	mkdir -p doc/images
+	python3 flow/eco1_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(wordlist 1,2,$^) $@
