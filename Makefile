@@ -8,6 +8,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include checks/checks.mk
 include eco/eco1.mk
+include tools/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Model and bench
@@ -45,14 +46,17 @@ doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/unit_picture.py
 
 VIEW_DIR    := $(LAYOUT_DIR)/views
 VIEW_MODES  := func shift
-VIEW_CHECKS := $(abspath build/checks/views)
+VIEW_CHECKS := $(abspath $(CHECK_DIR)/views)
 
-# The final DEF and SPEF are those of the repair.
-VIEW_SPEF := $(LAYOUT_DIR)/final.spef
+# The final files are those of the repair.
+VIEW_DEF     := $(LAYOUT_DIR)/final.def
+VIEW_SPEF    := $(LAYOUT_DIR)/final.spef
+VIEW_NETLIST := $(LAYOUT_DIR)/final.v
+VIEW_GDS     := $(LAYOUT_DIR)/final.gds
 
 VIEW_THREADS ?= 2
 VIEW_SESSION  = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(VIEW_DIR) \
-  VIEW_DEF=$(LAYOUT_DIR)/final.def VIEW_SPEF=$(VIEW_SPEF)
+  VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_SPEF)
 VIEW_OPENROAD = openroad -exit -no_init -threads $(VIEW_THREADS)
 
 .PHONY: views check-views-sdc check-views-sdc-fault
@@ -61,11 +65,11 @@ views: $(foreach corner,SS FF,$(VIEW_DIR)/pandanus_rpi_$(corner).lib) \
        $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/pandanus_rpi.$(mode).sdc) \
        $(VIEW_DIR)/readback.txt $(VIEW_DIR)/final.gds $(VIEW_DIR)/final.v $(VIEW_DIR)/final.spef
 
-$(VIEW_DIR)/final.gds: $(LAYOUT_DIR)/final.gds
+$(VIEW_DIR)/final.gds: $(VIEW_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/final.v: $(LAYOUT_DIR)/final.v
+$(VIEW_DIR)/final.v: $(VIEW_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -81,14 +85,14 @@ $(VIEW_DIR)/pandanus_rpi.sdc: constraints/pandanus_rpi.func.sdc
 
 # The SS session also writes the abstract LEF and the list of ports whose
 # arcs pass a macro.
-$(VIEW_DIR)/pandanus_rpi_%.lib: $(VIEW_DIR)/pandanus_rpi.sdc $(LAYOUT_DIR)/final.def $(VIEW_SPEF) \
+$(VIEW_DIR)/pandanus_rpi_%.lib: $(VIEW_DIR)/pandanus_rpi.sdc $(VIEW_DEF) $(VIEW_SPEF) \
                                 flow/views.tcl flow/view_libraries.tcl
 	$(VIEW_SESSION) VIEW_CORNER=$* VIEW_SDC=$< \
 	  $(VIEW_OPENROAD) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/views_$*.log; rm -f $@; exit 1; }
 
 # Stand-alone constraints of each mode, with the port budgets as numbers
-$(VIEW_DIR)/pandanus_rpi.%.sdc: constraints/pandanus_rpi.%.sdc $(LAYOUT_DIR)/final.def $(VIEW_SPEF) \
+$(VIEW_DIR)/pandanus_rpi.%.sdc: constraints/pandanus_rpi.%.sdc $(VIEW_DEF) $(VIEW_SPEF) \
                                 flow/views_sdc.tcl flow/view_libraries.tcl
 	mkdir -p $(@D)
 	$(VIEW_SESSION) VIEW_CORNER=SS MODE_SDC=$< MODE_OUT=$@ \
