@@ -174,7 +174,25 @@ proc resolve {reference} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "ECO edit: no port $name"
       }
-      return [$bterm getNet]
+
+      # An input port feeds the core through its port buffer, so new loads
+      # go behind that buffer as the start loads do.
+      set net [$bterm getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+          }
+        }
+      }
+      return $net
     }
   }
   error "ECO edit: unknown reference {$reference}"
@@ -497,8 +515,8 @@ for {set round 0} {$round < 10} {incr round} {
 # Clock and scan enable of the new flops
 # ------------------------------------------------------------------------------
 
-# The clock comes from the nearest peer's leaf, so that the tree keeps its
-# cells and places and only gains the new sinks.
+# The clock comes from a nearby leaf of the same tree, so that the tree keeps
+# its cells and places and only gains the new sinks.
 set enable_leaves {}
 foreach net [$block getNets] {
   if {[string match scan_enable_0_* [$net getName]]} {
@@ -521,16 +539,53 @@ proc nearest {place candidates} {
   return [lindex $best 0]
 }
 
+# A leaf takes new sinks up to a quarter of its own, and at least two: the
+# first trial put all 34 new check clock flops on one leaf, which came out
+# 20 ps later than the rest of clk_core and broke the skew target.
+set leaf_sinks {}
+
+# A leaf drives flops alone. A flop on a net that also drives tree cells sits
+# high in the tree, and a new sink there would arrive far too early.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 foreach item $new_flops {
   lassign $item flop peers
+  set key [[lindex $peers 0] getName]
+  if {![info exists leaves_of($key)]} {
+    set leaves_of($key) {}
+    set seen {}
+    foreach peer $peers {
+      set net [[$peer findITerm CLK] getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      if {[leaf_net $net]} {
+        lappend leaves_of($key) [list $net [centre [[$net getFirstOutput] getInst]]]
+        dict set leaf_limit [$net getName] [expr {max(2, [llength [$net getITerms]] / 4)}]
+      }
+    }
+  }
   set place [centre $flop]
-  set peer [nearest $place [lmap peer $peers {list $peer [centre $peer]}]]
-  set clock [[$peer findITerm CLK] getNet]
+  set open_leaves [lmap leaf $leaves_of($key) {
+    expr {[dict exists $leaf_sinks [[lindex $leaf 0] getName]]
+          && [dict get $leaf_sinks [[lindex $leaf 0] getName]] >= [dict get $leaf_limit [[lindex $leaf 0] getName]]
+          ? [continue] : $leaf}
+  }]
+  if {![llength $open_leaves]} {
+    error "ECO clock: no leaf of [$flop getName]'s clock has room for another sink"
+  }
+  set clock [nearest $place $open_leaves]
+  dict incr leaf_sinks [$clock getName]
   [$flop findITerm CLK] connect $clock
   set enable [nearest $place $enable_leaves]
   [$flop findITerm SE] connect $enable
   eco_touch $clock $enable
-  puts "ECO flop [$flop getName]: clock [$clock getName] of [$peer getName], scan enable [$enable getName]"
+  puts "ECO flop [$flop getName]: clock [$clock getName], scan enable [$enable getName]"
 }
 global_connect
 
