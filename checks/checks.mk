@@ -5,6 +5,8 @@
 SIGNOFF_CONFIG := signoff/pandanus_rpi.toml
 PLACED_DEF     := build/layout/placed.def
 PLACED_NETLIST := build/layout/placed.v
+FLOORPLAN_DEF  := build/layout/floorplan.def
+CHECK_DIR      := build/checks
 
 .PHONY: ci test-model signoff-function check-floorplan equivalence-placed signoff-early
 
@@ -28,8 +30,8 @@ signoff-function:
 # ------------------------------------------------------------------------------
 
 check-floorplan: $(PLACED_DEF)
-	python3 checks/floorplan_check.py --floorplan build/layout/floorplan.def $(PLACED_DEF)
-	sh checks/floorplan_fault.sh $(PLACED_DEF) build/checks/damaged.def
+	python3 checks/floorplan_check.py $(if $(FLOORPLAN_DEF),--floorplan $(FLOORPLAN_DEF)) $(PLACED_DEF)
+	sh checks/floorplan_fault.sh $(PLACED_DEF) $(CHECK_DIR)/damaged.def
 
 equivalence-placed: $(PLACED_DEF)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
@@ -54,13 +56,19 @@ ci: test-model signoff-function
 .PHONY: power-full power-idle power-reports power-report-files power-reports-fault
 .PHONY: check-targets check-targets-fault
 
-POWER_CORES ?= 4
+POWER_CORES       ?= 4
+POWER_CONFIG      := $(SIGNOFF_CONFIG)
+POWER_LIMITS      := signoff/pandanus_rpi.limits.toml
+POWER_FULL_RUN    := build/signoff/power_full
+POWER_IDLE_RUN    := build/signoff/power_idle
+POWER_FULL_REPORT := runs/power_full.txt
+POWER_IDLE_REPORT := runs/power_idle.txt
 
 power-full:
-	signoff run $(SIGNOFF_CONFIG) --only power -j $(POWER_CORES) --out build/signoff/power_full
+	signoff run $(POWER_CONFIG) --only power -j $(POWER_CORES) --out $(POWER_FULL_RUN)
 
 power-idle:
-	signoff run $(SIGNOFF_CONFIG) -D workload=test=idle --only power -j $(POWER_CORES) --out build/signoff/power_idle
+	signoff run $(POWER_CONFIG) -D workload=test=idle --only power -j $(POWER_CORES) --out $(POWER_IDLE_RUN)
 
 # REPORT_LAYOUT names the run and commit that built build/layout, for the
 # generated reports.
@@ -72,40 +80,47 @@ power-reports:
 	$(MAKE) --no-print-directory power-report-files
 
 power-report-files:
-	python3 checks/power_report.py --layout "$(REPORT_LAYOUT)" \
-	  --full build/signoff/power_full --idle build/signoff/power_idle \
-	  --full-report runs/power_full.txt --idle-report runs/power_idle.txt
+	python3 checks/power_report.py --layout "$(REPORT_LAYOUT)" --limits $(POWER_LIMITS) \
+	  --full $(POWER_FULL_RUN) --idle $(POWER_IDLE_RUN) \
+	  --full-report $(POWER_FULL_REPORT) --idle-report $(POWER_IDLE_REPORT)
 
 # A copy of the idle run without its sequential power figure must fail, and
 # no report may be written.
-POWER_FAULT_DIR := build/checks/power_fault
+POWER_FAULT_DIR := $(CHECK_DIR)/power_fault
 
 power-reports-fault:
 	rm -rf $(POWER_FAULT_DIR)
 	mkdir -p $(POWER_FAULT_DIR)/idle
 	for part in activity layout parasitics power; do \
-	  ln -s $(abspath build/signoff/power_idle)/$$part $(POWER_FAULT_DIR)/idle/$$part; \
+	  ln -s $(abspath $(POWER_IDLE_RUN))/$$part $(POWER_FAULT_DIR)/idle/$$part; \
 	done
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  del report["figures"]["sequential_power_mw"]; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
-	  build/signoff/power_idle/report.json $(POWER_FAULT_DIR)/idle/report.json
-	! python3 checks/power_report.py --layout "$(REPORT_LAYOUT)" \
-	  --full build/signoff/power_full --idle $(POWER_FAULT_DIR)/idle \
+	  $(POWER_IDLE_RUN)/report.json $(POWER_FAULT_DIR)/idle/report.json
+	! python3 checks/power_report.py --layout "$(REPORT_LAYOUT)" --limits $(POWER_LIMITS) \
+	  --full $(POWER_FULL_RUN) --idle $(POWER_FAULT_DIR)/idle \
 	  --full-report $(POWER_FAULT_DIR)/power_full.txt --idle-report $(POWER_FAULT_DIR)/power_idle.txt \
 	  > $(POWER_FAULT_DIR)/report.log
 	grep -q "POWER REPORT FAIL .*no figure sequential_power_mw" $(POWER_FAULT_DIR)/report.log
 	test ! -e $(POWER_FAULT_DIR)/power_full.txt -a ! -e $(POWER_FAULT_DIR)/power_idle.txt
 	@echo "power report fails on the idle run without its sequential power figure, as it must"
 
+TARGETS_REPORT     := build/layout/final.rpt
+TARGETS_CLOCKS     := build/layout/final.clocks
+TARGETS_POWER_FULL := $(POWER_FULL_RUN)/report.json
+TARGETS_POWER_IDLE := $(POWER_IDLE_RUN)/report.json
+
 check-targets:
-	python3 checks/targets_check.py
+	python3 checks/targets_check.py --report $(TARGETS_REPORT) --clocks $(TARGETS_CLOCKS) \
+	  --power-full $(TARGETS_POWER_FULL) --power-idle $(TARGETS_POWER_IDLE)
 
 # A clk_core insertion delay of 400 ps in a copy of the clock table must fail.
 check-targets-fault:
-	mkdir -p build/checks
-	sed -e 's/^\(clk_core  slow .*\) [0-9.]*$$/\1 400.0/' build/layout/final.clocks > build/checks/damaged.clocks
-	! python3 checks/targets_check.py --no-power --clocks build/checks/damaged.clocks > build/checks/damaged.clocks.log
-	grep -q "clk_core insertion delay at slow *400.0 ps.*FAIL" build/checks/damaged.clocks.log
+	mkdir -p $(CHECK_DIR)
+	sed -e 's/^\(clk_core  slow .*\) [0-9.]*$$/\1 400.0/' $(TARGETS_CLOCKS) > $(CHECK_DIR)/damaged.clocks
+	! python3 checks/targets_check.py --no-power --report $(TARGETS_REPORT) --clocks $(CHECK_DIR)/damaged.clocks \
+	  > $(CHECK_DIR)/damaged.clocks.log
+	grep -q "clk_core insertion delay at slow *400.0 ps.*FAIL" $(CHECK_DIR)/damaged.clocks.log
 	@echo "targets check fails on the damaged clock table, as it must"
 
 # ------------------------------------------------------------------------------
@@ -117,9 +132,17 @@ check-targets-fault:
 # Each mode and corner is timed in a session of its own on the repaired
 # layout and its extraction, as sign-off times them.
 OFFSET_DIR     := $(LAYOUT_DIR)/offsets
+OFFSET_ODB     := $(LAYOUT_ECO)/6_final.odb
+OFFSET_SPEF    := $(LAYOUT_DIR)/eco.spef
+OFFSET_DOC     := doc/clock_offsets.rst
+OFFSET_COMMAND := make offset-table
 OFFSET_THREADS ?= 4
 OFFSET_TIMING  := $(foreach mode,func shift,$(foreach corner,slow fast,$(OFFSET_DIR)/$(mode)_$(corner).tsv))
-OFFSET_FAULT   := build/checks/offsets_fault
+OFFSET_FAULT   := $(CHECK_DIR)/offsets_fault
+
+# A session runs in the flow tree and variant whose results hold the database.
+OFFSET_RESULTS := $(patsubst %/,%,$(dir $(abspath $(OFFSET_ODB))))
+OFFSET_TREE    := WORK_HOME=$(firstword $(subst /results/, ,$(OFFSET_RESULTS))) FLOW_VARIANT=$(notdir $(OFFSET_RESULTS))
 
 # Cycle-match loop of the staging banks, by instance name in the netlist
 OFFSET_STAGING_BANKS     := u_replay_core.u_host_staging.u_host_bank.* u_replay_core.u_vector_staging.g_bank*
@@ -128,18 +151,19 @@ OFFSET_RELEASE_REGISTERS := u_replay_core.u_host_staging.match_result*
 OFFSET_LOOP = OFFSET_STAGING_BANKS='$(OFFSET_STAGING_BANKS)' OFFSET_COMPARE_REGISTERS='$(OFFSET_COMPARE_REGISTERS)' \
   OFFSET_RELEASE_REGISTERS='$(OFFSET_RELEASE_REGISTERS)'
 
-offset_session = $(LAYOUT_RUN)=offsets_$(1) RUN_SCRIPT=$(abspath flow/offset_timing.tcl) FLOW_VARIANT=eco \
-  NUM_CORES=$(OFFSET_THREADS) CORNERS=$(3) STAGE_ODB=6_final.odb \
-  MODE_SDC=$(abspath constraints/pandanus_rpi.$(2).sdc) MODE_SPEF=$(LAYOUT_DIR)/eco.spef $(OFFSET_LOOP)
+offset_session = $(LAYOUT_RUN)=offsets_$(1) RUN_SCRIPT=$(abspath flow/offset_timing.tcl) $(OFFSET_TREE) \
+  NUM_CORES=$(OFFSET_THREADS) CORNERS=$(3) STAGE_ODB=$(notdir $(OFFSET_ODB)) \
+  MODE_SDC=$(abspath constraints/pandanus_rpi.$(2).sdc) MODE_SPEF=$(abspath $(OFFSET_SPEF)) $(OFFSET_LOOP)
 
-$(OFFSET_DIR)/%.tsv: $(LAYOUT_ECO)/6_final.odb $(LAYOUT_DIR)/eco.spef flow/offset_timing.tcl flow/clock_report.tcl \
+$(OFFSET_DIR)/%.tsv: $(OFFSET_ODB) $(OFFSET_SPEF) flow/offset_timing.tcl flow/clock_report.tcl \
     flow/config.mk constraints/pandanus_rpi.func.sdc constraints/pandanus_rpi.shift.sdc checks/checks.mk
 	mkdir -p $(@D)
 	$(call offset_session,$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) OFFSET_REPORT=$@ \
 	  > $(OFFSET_DIR)/$*.log 2>&1 || { tail -n 20 $(OFFSET_DIR)/$*.log; exit 1; }
 
 offset-table: $(OFFSET_TIMING)
-	python3 checks/offset_table.py $(OFFSET_DIR) --doc doc/clock_offsets.rst --layout "$(REPORT_LAYOUT)"
+	python3 checks/offset_table.py $(OFFSET_DIR) --doc $(OFFSET_DOC) --layout "$(REPORT_LAYOUT)" \
+	  --command "$(OFFSET_COMMAND)"
 
 # Three damaged copies of the timing must fail: one whose scheduled offset at
 # SS is 20 ps larger, one whose fast function-mode session stops short and one
@@ -177,7 +201,8 @@ check-offsets-fault: $(OFFSET_TIMING)
 CHECK_NETLIST     ?= build/layout/final.v
 SCAN_CHAIN_REPORT ?= build/layout/orfs/reports/asap7/pandanus_rpi/base/scan_chains.txt
 CELL_MODEL_DIR    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CHECK_CELLS       := build/checks/cells/asap7_cells.v
+CHECK_CELLS       := $(CHECK_DIR)/cells/asap7_cells.v
+RESET_RTL         :=
 SIMULATE           = $(MAKE) --no-print-directory -f tools/simulation.mk simulate
 
 # The kit models the RVT cells alone. A copy is renamed for each flavour that
@@ -190,35 +215,85 @@ $(CHECK_CELLS):
 	mv $@.part $@
 
 check-scan: $(CHECK_CELLS)
-	python3 checks/scan_shift.py prepare $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECK_CELLS) build/checks/scan
-	$(SIMULATE) SIM_DIR=build/checks/scan SIM_TOP=scan_shift_tb
-	python3 checks/scan_shift.py judge build/checks/scan
+	python3 checks/scan_shift.py prepare $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECK_CELLS) $(CHECK_DIR)/scan
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/scan SIM_TOP=scan_shift_tb
+	python3 checks/scan_shift.py judge $(CHECK_DIR)/scan
 
 # Chain 3 with the scan inputs of two flops swapped must fail.
 check-scan-fault: $(CHECK_CELLS)
-	python3 checks/scan_shift.py damage $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) build/checks/scan_fault/damaged.v
-	python3 checks/scan_shift.py prepare build/checks/scan_fault/damaged.v $(SCAN_CHAIN_REPORT) \
-	  $(CHECK_CELLS) build/checks/scan_fault
-	$(SIMULATE) SIM_DIR=build/checks/scan_fault SIM_TOP=scan_shift_tb
-	python3 checks/scan_shift.py judge --expect-fail "chain 3 of" build/checks/scan_fault
+	python3 checks/scan_shift.py damage $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECK_DIR)/scan_fault/damaged.v
+	python3 checks/scan_shift.py prepare $(CHECK_DIR)/scan_fault/damaged.v $(SCAN_CHAIN_REPORT) \
+	  $(CHECK_CELLS) $(CHECK_DIR)/scan_fault
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/scan_fault SIM_TOP=scan_shift_tb
+	python3 checks/scan_shift.py judge --expect-fail "chain 3 of" $(CHECK_DIR)/scan_fault
 
 check-reset-x: $(CHECK_CELLS)
-	python3 checks/reset_xcheck.py prepare $(CHECK_CELLS) build/checks/reset_x
-	$(SIMULATE) SIM_DIR=build/checks/reset_x SIM_TOP=reset_xcheck_tb
-	python3 checks/reset_xcheck.py judge build/checks/reset_x
+	python3 checks/reset_xcheck.py prepare $(CHECK_CELLS) $(CHECK_DIR)/reset_x$(if $(RESET_RTL), --rtl $(RESET_RTL))
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/reset_x SIM_TOP=reset_xcheck_tb
+	python3 checks/reset_xcheck.py judge $(CHECK_DIR)/reset_x
 
 check-reset-x-netlist: $(CHECK_CELLS)
-	python3 checks/reset_xcheck.py prepare $(CHECK_CELLS) build/checks/reset_x_netlist --netlist $(CHECK_NETLIST)
-	$(SIMULATE) SIM_DIR=build/checks/reset_x_netlist SIM_TOP=reset_xcheck_tb
-	python3 checks/reset_xcheck.py judge build/checks/reset_x_netlist
+	python3 checks/reset_xcheck.py prepare $(CHECK_CELLS) $(CHECK_DIR)/reset_x_netlist --netlist $(CHECK_NETLIST)
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/reset_x_netlist SIM_TOP=reset_xcheck_tb
+	python3 checks/reset_xcheck.py judge $(CHECK_DIR)/reset_x_netlist
 
 # A copy of the RTL whose inj_valid has no reset must fail on inj_valid.
 check-reset-x-fault: $(CHECK_CELLS)
-	python3 checks/reset_xcheck.py damage build/checks/reset_x_fault/rtl
-	python3 checks/reset_xcheck.py prepare $(CHECK_CELLS) build/checks/reset_x_fault \
-	  --rtl build/checks/reset_x_fault/rtl
-	$(SIMULATE) SIM_DIR=build/checks/reset_x_fault SIM_TOP=reset_xcheck_tb
-	python3 checks/reset_xcheck.py judge --expect-fail "inj_valid is" build/checks/reset_x_fault
+	python3 checks/reset_xcheck.py damage $(CHECK_DIR)/reset_x_fault/rtl$(if $(RESET_RTL), --source $(RESET_RTL))
+	python3 checks/reset_xcheck.py prepare $(CHECK_CELLS) $(CHECK_DIR)/reset_x_fault \
+	  --rtl $(CHECK_DIR)/reset_x_fault/rtl
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/reset_x_fault SIM_TOP=reset_xcheck_tb
+	python3 checks/reset_xcheck.py judge --expect-fail "inj_valid is" $(CHECK_DIR)/reset_x_fault
+
+# ------------------------------------------------------------------------------
+# Checks and views of the ECO 1 layout
+# ------------------------------------------------------------------------------
+
+# Each eco1- target below runs the target of the same name on the ECO 1
+# layout, with outputs of its own beside that layout and in ECO1_CHECKS.
+ECO1_FINAL_DEF     ?= build/eco1/layout/final.def
+ECO1_FINAL_NETLIST ?= build/eco1/layout/final.v
+ECO1_FINAL_SPEF    ?= build/eco1/layout/final.spef
+ECO1_FINAL_CLOCKS  ?= build/eco1/layout/final.clocks
+ECO1_FINAL_REPORT  ?= build/eco1/layout/final.rpt
+ECO1_FINAL_GDS     ?= build/eco1/layout/final.gds
+ECO1_FINAL_CHAINS  ?= build/eco1/layout/scan_chains.txt
+ECO1_FINAL_ODB     ?= build/eco1/layout/orfs/results/asap7/pandanus_rpi/eco1/6_final.odb
+ECO1_RTL           ?= build/eco1/src/rtl
+
+ECO1_VIEWS         ?= build/eco1/layout/views
+ECO1_OFFSETS       ?= build/eco1/layout/offsets
+ECO1_CHECKS        ?= build/eco1/checks
+ECO1_POWER_FULL    ?= build/signoff/eco1_power_full
+ECO1_POWER_IDLE    ?= build/signoff/eco1_power_idle
+ECO1_TARGETS_POWER ?= $(ECO1_POWER_FULL)/report.json
+ECO1_REPORT_LAYOUT ?= ECO 1 at commit $(shell git rev-parse --short HEAD)
+
+ECO1_SETTINGS = CHECK_DIR=$(ECO1_CHECKS) REPORT_LAYOUT='$(ECO1_REPORT_LAYOUT)' \
+  PLACED_DEF=$(ECO1_FINAL_DEF) FLOORPLAN_DEF= \
+  VIEW_DIR=$(abspath $(ECO1_VIEWS)) VIEW_DEF=$(abspath $(ECO1_FINAL_DEF)) VIEW_SPEF=$(abspath $(ECO1_FINAL_SPEF)) \
+  VIEW_NETLIST=$(abspath $(ECO1_FINAL_NETLIST)) VIEW_GDS=$(abspath $(ECO1_FINAL_GDS)) \
+  POWER_CONFIG=signoff/pandanus_rpi_eco1.toml POWER_LIMITS=signoff/pandanus_rpi_eco1.limits.toml \
+  POWER_FULL_RUN=$(ECO1_POWER_FULL) POWER_IDLE_RUN=$(ECO1_POWER_IDLE) \
+  POWER_FULL_REPORT=runs/eco1_power_full.txt POWER_IDLE_REPORT=runs/eco1_power_idle.txt \
+  TARGETS_REPORT=$(ECO1_FINAL_REPORT) TARGETS_CLOCKS=$(ECO1_FINAL_CLOCKS) \
+  TARGETS_POWER_FULL=$(ECO1_TARGETS_POWER) TARGETS_POWER_IDLE=$(ECO1_POWER_IDLE)/report.json \
+  OFFSET_DIR=$(abspath $(ECO1_OFFSETS)) OFFSET_ODB=$(abspath $(ECO1_FINAL_ODB)) OFFSET_SPEF=$(abspath $(ECO1_FINAL_SPEF)) \
+  OFFSET_DOC=doc/clock_offsets_eco1.rst OFFSET_COMMAND='make eco1-offset-table' \
+  CHECK_NETLIST=$(ECO1_FINAL_NETLIST) SCAN_CHAIN_REPORT=$(ECO1_FINAL_CHAINS) RESET_RTL=$(ECO1_RTL)
+
+ECO1_CHECK_TARGETS := views check-views-sdc check-views-sdc-fault \
+  power-full power-idle power-reports power-report-files power-reports-fault \
+  offset-table check-offsets-fault check-floorplan \
+  check-scan check-scan-fault check-reset-x check-reset-x-netlist check-reset-x-fault \
+  check-targets check-targets-fault
+
+.PHONY: $(addprefix eco1-,$(ECO1_CHECK_TARGETS))
+
+$(addprefix eco1-,$(ECO1_CHECK_TARGETS)):
+	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) $(ECO1_SETTINGS)
+
+eco1-check-reset-x eco1-check-reset-x-fault: eco1-sources
 
 # ------------------------------------------------------------------------------
 # Full sign-off from a clean build

@@ -29,10 +29,10 @@ def need(path, what):
         fail(f"no {what} {path}")
 
 
-def design_files():
-    files = sorted(glob.glob("rtl/*.sv"))
+def design_files(folder="rtl"):
+    files = sorted(glob.glob(os.path.join(folder, "*.sv")))
     if not files:
-        fail("no RTL in rtl/")
+        fail(f"no RTL in {folder}/")
     return files
 
 
@@ -48,9 +48,7 @@ def prepare(arguments):
         need(arguments.netlist, "netlist")
         design = [arguments.netlist]
     elif arguments.rtl:
-        design = [os.path.join(arguments.rtl, os.path.basename(path)) for path in design_files()]
-        for path in design:
-            need(path, "RTL file")
+        design = design_files(arguments.rtl)
     else:
         design = design_files()
 
@@ -64,7 +62,7 @@ def prepare(arguments):
 
 
 def damage(arguments):
-    files = design_files()
+    files = design_files(arguments.source)
     if os.path.isdir(arguments.out):
         shutil.rmtree(arguments.out)
     os.makedirs(arguments.out)
@@ -77,7 +75,7 @@ def damage(arguments):
         fail(f"the line to remove occurs {lines.count(DAMAGED_LINE)} times in {DAMAGED_FILE}")
     lines.remove(DAMAGED_LINE)
     open(target, "w").writelines(lines)
-    print(f"Removed the reset of inj_valid in a copy of {DAMAGED_FILE}")
+    print(f"Removed the reset of inj_valid in a copy of {os.path.join(arguments.source, os.path.basename(DAMAGED_FILE))}")
 
 
 def judge(arguments):
@@ -130,6 +128,7 @@ step.set_defaults(action=prepare)
 
 step = steps.add_parser("damage")
 step.add_argument("out")
+step.add_argument("--source", default="rtl", help="folder of the RTL to copy")
 step.set_defaults(action=damage)
 
 step = steps.add_parser("judge")
