@@ -180,18 +180,57 @@ reason = "release cycle and window count snapshots held from the acknowledge tog
 # Engineering change on the release layout
 # ------------------------------------------------------------------------------
 
-# The start is release 1.0's final layout as make rebuilds it. Fill is taken
-# out and drawn again around the new cells, the dead gates of the changed read
-# data cones are removed, and the new flops join the clock nets of their
-# nearest release flops.
+# The start is release 1.0's final layout as make rebuilds it. The new flops
+# are new sinks of existing clock nets, next to their nearest release flop.
+# The removed cells are the dead gates of the changed read data cones, as the
+# ECO's list of removed cells (build/eco1/layout/removed_cells.txt, written by
+# flow/eco1.tcl) gives them.
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "fill is redrawn around the new cells; the removed cells are the dead gates of the changed read data cones; the new flops are new sinks of existing clock nets"
+except = ["u_apb_registers.check_count*", "u_core_control.count_snapshot*",
+          "u_divergence_check.checked_count*", "u_divergence_check.diverged_count*",
+          "u_divergence_check.count_checked*", "u_divergence_check.count_diverged*",
+           "_065459_", "_065468_", "_065476_", "_065484_", "_065491_", "_065498_", "_065506_", "_065514_",
+           "_065521_", "_065527_", "_065533_", "_065539_", "_065545_", "_065551_", "_065557_", "_065563_",
+           "_065575_", "_065580_", "_065585_", "_065590_", "_065596_", "_065600_", "_065605_", "_065609_",
+           "_065613_", "_065618_", "_065623_", "_065628_", "_065633_", "_065638_", "_065643_", "_065648_",
+           "_077009_", "_065446_", "_065455_", "_065467_", "_065475_", "_065483_", "_065490_", "_065497_",
+           "_065505_", "_065513_", "_065520_", "_065526_", "_065532_", "_065538_", "_065544_", "_065550_",
+           "_065556_", "_065562_", "_065574_", "_065579_", "_065584_", "_065589_", "_065595_", "_065599_",
+           "_065604_", "_065608_", "_065612_", "_065617_", "_065622_", "_065627_", "_065632_", "_065637_",
+           "_065642_", "_065647_", "rebuffer3989", "rebuffer3990", "_065454_", "_065458_", "_065466_", "_065474_",
+           "_065482_", "_065489_", "_065496_", "_065504_", "_065512_", "_065519_", "_065525_", "_065531_",
+           "_065537_", "_065543_", "_065549_", "_065555_", "_065561_", "_065573_", "_065578_", "_065583_",
+           "_065588_", "_065591_", "_065592_", "_065594_", "_065597_", "_065598_", "_065601_", "_065602_",
+           "_065603_", "_065606_", "_065607_", "_065610_", "_065611_", "_065614_", "_065615_", "_065616_",
+           "_065621_", "_065626_", "_065629_", "_065630_", "_065631_", "_065636_", "_065639_", "_065640_",
+           "_065641_", "_065646_", "_065450_", "_065451_", "_065452_", "_065453_", "_065457_", "_065460_",
+           "_065461_", "_065462_", "_065463_", "_065465_", "_065469_", "_065470_", "_065471_", "_065472_",
+           "_065473_", "_065477_", "_065478_", "_065479_", "_065480_", "_065481_", "_065485_", "_065486_",
+           "_065487_", "_065488_", "_065492_", "_065493_", "_065494_", "_065495_", "_065499_", "_065500_",
+           "_065501_", "_065502_", "_065503_", "_065507_", "_065508_", "_065509_", "_065510_", "_065511_",
+           "_065515_", "_065516_", "_065517_", "_065518_", "_065522_", "_065523_", "_065524_", "_065528_",
+           "_065529_", "_065530_", "_065534_", "_065535_", "_065536_", "_065540_", "_065541_", "_065542_",
+           "_065546_", "_065547_", "_065548_", "_065552_", "_065553_", "_065554_", "_065558_", "_065559_",
+           "_065560_", "_065568_", "_065572_", "_065576_", "_065577_", "_065581_", "_065582_", "_065586_",
+           "_065587_", "_065593_", "_065619_", "_065620_", "_065624_", "_065625_", "_065634_", "_065635_",
+           "_065644_", "_065645_", "load_slew13396", "load_slew13397", "load_slew13398", "load_slew13399", "load_slew13400", "rebuffer2054",
+           "rebuffer8138", "rebuffer8139", "_065448_", "_065449_", "_065456_", "_065564_", "_065565_", "_065566_",
+           "_065567_", "_065569_", "_065570_", "_065571_", "load_slew13395", "rebuffer2056", "rebuffer2101", "rebuffer8132",
+           "rebuffer8133", "rebuffer8143", "rebuffer8144", "rebuffer8145", "rebuffer8147", "rebuffer8149", "rebuffer8150", "rebuffer8151",
+           "rebuffer8152", "rebuffer8153", "rebuffer8154", "rebuffer8155", "rebuffer9654", "rebuffer9655", "rebuffer9656", "rebuffer9657",
+           "rebuffer9658", "rebuffer9661", "rebuffer9662", "rebuffer9663", "rebuffer9664", "rebuffer9665", "rebuffer9666", "rebuffer9667",
+           "_065445_", "rebuffer8148", "_065444_", "_065426_", "_065435_", "_065438_", "_065440_", "_065442_",
+           "_065425_", "_065429_", "_065430_", "_065433_", "_065434_", "_065436_", "_065441_", "_065424_",
+           "_065428_", "_065431_", "_065432_", "_065421_", "_065420_", "rebuffer8131", "_065419_", "_065418_"]
+reason = "new clock sinks of the window counts, and the dead gates of the changed read data cones that the netlist edit removes"
 
-# Planned from the netlist edit: 687 gates and 98 flops added and 224 gates
-# removed at synthesis level, with up to 200 repair buffers on top.
+# Planned from the netlist edit: 785 cells from the edit, 8 scan end inverters
+# and up to 200 repair buffers added; about 260 dead gates removed; no start
+# cell moved. Nets: about 970 new, 264 removed with their gates, 674 start
+# nets reconnected (cone inputs, clock leaves, scan links and scan enable
+# leaves), and up to 300 that the router moves aside.
 [[goal]]
 figure = "cells_added"
 max    = 1000
@@ -206,4 +245,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000
+max    = 2200
