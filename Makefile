@@ -9,6 +9,7 @@ include tools/layout.mk
 include checks/checks.mk
 include eco/eco1.mk
 include tools/eco1.mk
+include eco/formal/formal.mk
 
 # ------------------------------------------------------------------------------
 # Model and bench
