@@ -8,7 +8,7 @@ PLACED_NETLIST := build/layout/placed.v
 FLOORPLAN_DEF  := build/layout/floorplan.def
 CHECK_DIR      := build/checks
 
-.PHONY: ci test-model signoff-function check-floorplan equivalence-placed signoff-early
+.PHONY: ci ci-release ci-eco1 test-model signoff-function check-floorplan equivalence-placed signoff-early
 
 # ------------------------------------------------------------------------------
 # Reference model and cases
@@ -43,11 +43,23 @@ signoff-early: $(PLACED_DEF)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: test-model signoff-function
+# The ECO's sources, bench and early run go beside the release's placement,
+# so that CI stays near 20 minutes.
+ci: test-model
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-eco1 > build/ci-eco1.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory ci-release; release=$$?; \
+	  wait $$eco; eco_status=$$?; \
+	  cat build/ci-eco1.log; \
+	  test $$release = 0 && test $$eco_status = 0
+
+ci-release: signoff-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-placed
 	$(MAKE) signoff-early
+
+ci-eco1: eco1-test-model eco1-function eco1-early
 
 # ------------------------------------------------------------------------------
 # Targets on the final layout

@@ -1,6 +1,6 @@
 #!/bin/bash
 # =============================================================================
-# signoff.sh : full rebuild, sign-off run and the project's own checks
+# signoff.sh : full rebuild, sign-off runs and the project's own checks
 # =============================================================================
 
 # Every step runs even after an earlier one fails, so that one run lists
@@ -23,30 +23,86 @@ step() {
   fi
 }
 
-# Build
-step "synthesis"            make synth
-step "layout to GDS"        make eco -o build/synth/pandanus_rpi.v
-step "hand-off views"       make views
-step "views SDC"            make check-views-sdc
-step "views SDC fault"      make check-views-sdc-fault
+# A sign-off run in the background is waited for by its step, which then
+# shows the end of its log.
+finished() {
+  local code=0
+  wait "$1" || code=$?
+  tail -n 3 "$2"
+  return $code
+}
 
-# Sign-off
-# SIGNOFF_FLAGS=--record makes this run the project's record.
-step "sign-off"             signoff run signoff/pandanus_rpi.toml -j 4 ${SIGNOFF_FLAGS:-} --out build/signoff/pandanus_rpi
-step "power reports"        make power-reports
-step "power report fault"   make power-reports-fault
-step "offset table"         make offset-table
-step "offset table fault"   make check-offsets-fault
+# Each level's sign-off run starts in the background as soon as its layout
+# is built, and the views and own checks of both levels run beside them.
+# SIGNOFF_FLAGS applies to both runs (--record makes them the project's
+# record, --release applies the release bars); ECO1_SIGNOFF_FLAGS adds flags
+# to the ECO's run alone.
+jobs=${SIGNOFF_JOBS:-6}
+mkdir -p build/signoff
+pids=()
+trap 'kill "${pids[@]}" 2>/dev/null; exit 130' INT TERM
 
-# Own checks
-step "floorplan and scan"   make check-floorplan
-step "scan shift"           make check-scan
-step "scan shift fault"     make check-scan-fault
-step "reset X on RTL"       make check-reset-x
-step "reset X on netlist"   make check-reset-x-netlist
-step "reset X fault"        make check-reset-x-fault
-step "layout targets"       python3 checks/targets_check.py --power-full build/signoff/pandanus_rpi/report.json
-step "layout targets fault" make check-targets-fault
+# Release 1.0
+step "synthesis"                make synth
+step "layout to GDS"            make eco -o build/synth/pandanus_rpi.v
+signoff run signoff/pandanus_rpi.toml -j "$jobs" ${SIGNOFF_FLAGS:-} --out build/signoff/pandanus_rpi \
+  > build/signoff/pandanus_rpi.log 2>&1 &
+release_signoff=$!
+pids+=($release_signoff)
+
+# ECO 1
+step "ECO sources"              make eco1-sources
+step "ECO synthesis"            make eco1-synth
+step "ECO netlist edit"         make eco1-edit
+step "ECO layout"               make eco1-layout
+step "ECO equivalence"          make eco1-equivalence
+signoff run signoff/pandanus_rpi_eco1.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO1_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_eco1 > build/signoff/pandanus_rpi_eco1.log 2>&1 &
+eco_signoff=$!
+pids+=($eco_signoff)
+
+# Views of both levels
+step "hand-off views"           make views
+step "views SDC"                make check-views-sdc
+step "views SDC fault"          make check-views-sdc-fault
+step "ECO hand-off views"       make eco1-views
+step "ECO views SDC"            make eco1-check-views-sdc
+step "ECO views SDC fault"      make eco1-check-views-sdc-fault
+
+# Own checks of release 1.0
+step "power reports"            make power-reports
+step "power report fault"       make power-reports-fault
+step "offset table"             make offset-table
+step "offset table fault"       make check-offsets-fault
+step "floorplan and scan"       make check-floorplan
+step "scan shift"               make check-scan
+step "scan shift fault"         make check-scan-fault
+step "reset X on RTL"           make check-reset-x
+step "reset X on netlist"       make check-reset-x-netlist
+step "reset X fault"            make check-reset-x-fault
+
+# Own checks of ECO 1
+step "ECO count proof"          make eco1-proof
+step "ECO count proof fault"    make eco1-proof-fault
+step "ECO power reports"        make eco1-power-reports
+step "ECO power report fault"   make eco1-power-reports-fault
+step "ECO offset table"         make eco1-offset-table
+step "ECO offset table fault"   make eco1-check-offsets-fault
+step "ECO floorplan and scan"   make eco1-check-floorplan
+step "ECO scan shift"           make eco1-check-scan
+step "ECO scan shift fault"     make eco1-check-scan-fault
+step "ECO reset X on RTL"       make eco1-check-reset-x
+step "ECO reset X on netlist"   make eco1-check-reset-x-netlist
+step "ECO reset X fault"        make eco1-check-reset-x-fault
+
+# Sign-off runs, and the targets that take power from them
+step "sign-off"                 finished $release_signoff build/signoff/pandanus_rpi.log
+step "ECO sign-off"             finished $eco_signoff build/signoff/pandanus_rpi_eco1.log
+trap - INT TERM
+step "layout targets"           python3 checks/targets_check.py --power-full build/signoff/pandanus_rpi/report.json
+step "layout targets fault"     make check-targets-fault
+step "ECO layout targets"       make eco1-check-targets ECO1_TARGETS_POWER=build/signoff/pandanus_rpi_eco1/report.json
+step "ECO layout targets fault" make eco1-check-targets-fault
 
 printf '%s\n' "${summary[@]}"
 exit $status

@@ -52,10 +52,14 @@ $(ECO1_EDIT): $(ECO1_RELEASE_NETLIST) $(ECO1_NETLIST) flow/eco1_diff.py eco/eco1
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: eco1-function eco1-early
+.PHONY: eco1-test-model eco1-function eco1-early
+
+eco1-test-model: eco1-sources
+	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider model/
+	cd $(ECO1_SRC) && python3 model/make_cases.py --check
 
 eco1-function: eco1-sources
-	signoff run signoff/pandanus_rpi_eco1.toml --only lock,design,bench,coverage,mutants -j 8 \
+	signoff run signoff/pandanus_rpi_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
 	  --out build/signoff/eco1_function
 
 # The ECO level is not placed in CI, so its constraints are held against the
