@@ -35,8 +35,8 @@ finished() {
 # Each level's sign-off run starts in the background as soon as its layout
 # is built, and the views and own checks of both levels run beside them.
 # SIGNOFF_FLAGS applies to both runs (--record makes them the project's
-# record, --release applies the release bars); ECO1_SIGNOFF_FLAGS adds flags
-# to the ECO's run alone.
+# record, --release applies the release bars, which compare with the record);
+# RELEASE_SIGNOFF_FLAGS and ECO1_SIGNOFF_FLAGS add flags to one level's run.
 jobs=${SIGNOFF_JOBS:-6}
 mkdir -p build/signoff
 pids=()
@@ -45,7 +45,8 @@ trap 'kill "${pids[@]}" 2>/dev/null; exit 130' INT TERM
 # Release 1.0
 step "synthesis"                make synth
 step "layout to GDS"            make eco -o build/synth/pandanus_rpi.v
-signoff run signoff/pandanus_rpi.toml -j "$jobs" ${SIGNOFF_FLAGS:-} --out build/signoff/pandanus_rpi \
+signoff run signoff/pandanus_rpi.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${RELEASE_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi \
   > build/signoff/pandanus_rpi.log 2>&1 &
 release_signoff=$!
 pids+=($release_signoff)
