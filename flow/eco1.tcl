@@ -176,7 +176,8 @@ proc resolve {reference} {
       }
 
       # An input port feeds the core through its port buffer, so new loads
-      # go behind that buffer as the start loads do.
+      # go behind that buffer as the start loads do. Repair may have turned
+      # the buffer into a delay cell (HB).
       set net [$bterm getNet]
       set loads {}
       foreach iterm [$net getITerms] {
@@ -184,7 +185,7 @@ proc resolve {reference} {
           lappend loads $iterm
         }
       }
-      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
         foreach iterm [$buffer getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
