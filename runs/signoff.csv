@@ -14,3 +14,18 @@ pandanus_rpi,setup_slack_ns,0.033867
 pandanus_rpi,synth_cells,43895
 pandanus_rpi,timed_endpoints,51965
 pandanus_rpi,wire_length_um,666446
+pandanus_rpi_eco1,bench_cycles,6933
+pandanus_rpi_eco1,bench_replay_mcps,250
+pandanus_rpi_eco1,cell_area_um2,8743.35
+pandanus_rpi_eco1,core_area_um2,45722.9
+pandanus_rpi_eco1,die_area_um2,47701.1
+pandanus_rpi_eco1,excepted_endpoints,1072
+pandanus_rpi_eco1,exceptions,22
+pandanus_rpi_eco1,hold_slack_ns,0.005242
+pandanus_rpi_eco1,max_delays_ns,12.9375
+pandanus_rpi_eco1,period_ns,0.9375
+pandanus_rpi_eco1,power_mw,140.493
+pandanus_rpi_eco1,setup_slack_ns,0.033623
+pandanus_rpi_eco1,synth_cells,43255
+pandanus_rpi_eco1,timed_endpoints,52357
+pandanus_rpi_eco1,wire_length_um,681101
