@@ -29,17 +29,24 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 009   routed, GDS, ECO           61c6da5      +33.3     0         +3.8      86        0      8,661 um2   009_scan_clock_balance.rst
 010   make signoff: PASS         61c6da5      +33.9     0         +5.6      86        0      8,661 um2   010_closure_signoff.rst
 011   release 1.0: PASS          61c6da5      +33.9     0         +5.6      86        0      8,661 um2   011_release.rst
+012   make signoff, 2 levels     8a33b27      +33.9     0         +5.6      86        0      8,661 um2   012_eco1_release.rst
+012   ECO 1, release 1.1: PASS   8a33b27      +33.6     0         +5.2      --        0      8,743 um2   012_eco1_release.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
 
-The slack of runs 005, 007, 008, 010 and 011 is sign-off's, worst of both modes.
-The file runs/signoff.csv beside this table is written by the sign-off
-command (``signoff run --record``) and holds the figures of run 010, with
-which later whole runs are compared. The netlist column gives
+The slack of runs 005, 007, 008, 010, 011 and 012 is sign-off's, worst of
+both modes. Run 012 has two rows: release 1.0 rebuilt and signed off with
+the release bars, and ECO 1 (release 1.1) on that database, which has no
+global route of its own. The file runs/signoff.csv beside this table is
+written by the sign-off command (``signoff run --record``) and holds the
+figures of run 010 for release 1.0 and of run 012 for ECO 1, with which
+later whole runs are compared. The netlist column gives
 the time of day of the synthesis that the run placed, and from run 006 on
 the commit that the run was built from (run 010 built commit 04cb474 and
-run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5). The RTL is frozen at
+run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5; run
+012 built commit 8a33b27, whose release RTL is that of 61c6da5 and whose
+ECO RTL is that with the patch of ECO 1). The RTL is frozen at
 commit bb07075: later changes to the RTL need a reason from a report, a
 review or a failing test. Commit 61c6da5 changed the expander's queue reads
 for the review of the equivalence setting (run 009).
