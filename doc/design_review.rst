@@ -321,14 +321,16 @@ listed below. None called for an RTL change.
        DIVERGENCE before it reads the final counts (I 2.2). Holding STATUS
        back until the copy would change release 1.0's status paths, so the
        ECO leaves them as they are.
-     - bench run +test=counts (reads after DONE and 20 pclk cycles)
+     - every bench run: the end check compares CHECK_COUNT with the
+       model after DONE and the other end-of-replay reads. A read at once
+       after DONE is not run.
    * - E1-2
      - rst_pclk_n alone. STATUS.CORE_IN_RESET comes from a synchronizer
        that resets to 1, so the first CHECK_COUNT access after the reset
        completes with pslverr, as CYCLE does in release 1.0.
      - low
      - Documented (S 3.7 and S 6, I 2.2). The RTL stays as in release 1.0.
-     - bench run +test=counts (pclk reset alone)
+     - bench run +test=diverge (pclk reset alone, back-to-back reads)
    * - E1-3
      - The reset X check reads only STATUS, ERROR and INT_STATUS, so an X
        in the unreset count snapshot would not be seen.

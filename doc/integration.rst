@@ -285,7 +285,8 @@ register files, whose timing view is typical only and derated, so those
 arcs are estimates.
 
 The block's own worst hold slack is +10.1 ps in function mode and +5.6 ps in
-shift mode, both at FF (run 010). Flat timing of the top, with the block's
+shift mode, both at FF, in release 1.0 (run 010), and +5.4 ps and +5.2 ps in
+release 1.1 (run 012). Flat timing of the top, with the block's
 netlist and SPEF, changes the clock arrival at the block's clock ports and
 the loads on its pins, and the timing views do not show hold inside the
 block. Internal hold of each instance is therefore to be judged again in
@@ -302,20 +303,24 @@ chip's scan chains or tied to 0, and scan_out goes to the chip's scan chains
 or is left open. scan_clk may be tied to 0 outside scan test.
 
 The block has 16 scan chains, each within one clock domain and each
-non-inverting from ``scan_in[i]`` to ``scan_out[i]``. Their lengths are
-listed below. In shift mode scan_clk reaches the registers of all three
-trees within 64.0 ps at SS and 45.6 ps at FF (run 010), so the chains may be
-concatenated at the top in any order.
+non-inverting from ``scan_in[i]`` to ``scan_out[i]``. Their lengths in each
+release are listed below. In shift mode scan_clk reaches the registers of
+all three trees within 64.0 ps at SS and 45.6 ps at FF in release 1.0
+(run 010), and within 68.1 ps and 49.8 ps in release 1.1 (run 012), so the
+chains may be concatenated at the top in any order.
 
-==========================  =========  ==================
-Chains                      Domain     Length (flops)
-==========================  =========  ==================
-0                           clk_emu    512
-4                           pclk       352
-1, 2, 5, 6, 8, 9, 11, 12,   clk_core   776
-14
-3, 7, 10, 13, 15            clk_core   777
-==========================  =========  ==================
+==========================  =========  ===========  ===========
+Chains                      Domain     Release 1.0  Release 1.1
+==========================  =========  ===========  ===========
+0                           clk_emu    512          512
+4                           pclk       352          384
+1                           clk_core   776          782
+2, 5, 6, 8, 9, 11, 12, 14   clk_core   776          781
+3, 7, 10, 13, 15            clk_core   777          781
+==========================  =========  ===========  ===========
+
+The scan shift check of each release shifts a pattern through every chain
+at once on the final netlist (1,038 shifts in release 1.1).
 
 The scan ports' budget of 4.0 ns against scan_clk at 100 MHz leaves the top
 6 ns of each shift period.
@@ -324,8 +329,11 @@ The scan ports' budget of 4.0 ns against scan_clk at 100 MHz leaves the top
 10 Delivered files
 ==================
 
-``make views`` writes the hand-off views into ``build/layout/views/``. The
-files and their use are listed below.
+``make views`` writes the hand-off views of release 1.0 into
+``build/layout/views/``, from the database of ``make eco``. ``make
+eco1-views`` writes those of release 1.1 into ``build/eco1/layout/views/``,
+from the database of the ECO (``make eco1-layout``). Both sets hold the
+same files, which are listed below with their use.
 
 ===============================  ===============================================
 File                             Use
@@ -345,3 +353,42 @@ The SDC files stand alone. They were written from the final timing session
 of each mode at SS, and a check in the project times the block with each of
 them and with the project's own constraints and finds the same clocks and
 worst setup slack within 1 ps.
+
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 adds the register CHECK_COUNT at 0x04C, which counts the
+checked and the diverging windows of a replay (*Pandanus-RPI replay input
+injector*, section 3.7, and *Pandanus-RPI ports and registers*, section 2).
+Software that reads the final counts of a replay waits 20 pclk cycles after
+it sees STATUS.DONE, BUSY falling or INT_STATUS.DIVERGENCE. No port, pin,
+clock, reset, budget or mode changes.
+
+The layout of release 1.1 is release 1.0's with an engineering change, and
+its views differ from release 1.0's as listed below.
+
+=============================  =================================================
+View                           Change against release 1.0
+=============================  =================================================
+``final.gds``, ``final.v``,    887 cells added and 264 removed inside the block;
+``final.spef``                 no cell of release 1.0 moved or resized
+``pandanus_rpi.lef``           same outline, pins and supply pins; the routing
+                               obstructions follow the new wires
+``pandanus_rpi_SS.lib``,       same pins; the APB address arcs change most (up
+``pandanus_rpi_FF.lib``        to 411 ps at SS), as those inputs now also feed the
+                               new read data logic; inputs that gained a hold
+                               buffer in the ECO's repair (``apb_pwdata[3]``,
+                               ``ret_data[80]`` and 10 bits of ``axi_rdata``)
+                               and a few other APB and scan arcs move by up to
+                               40 ps;
+                               the rest by 8 ps or less
+SDC of both modes              same clocks, budgets and exceptions; the budgets,
+                               written as delays from the clock ports, follow the
+                               new mean clock arrival (up to 2.7 ps in function
+                               mode and 11.3 ps in shift mode)
+=============================  =================================================
+
+The 98 new flops sit on existing leaves of the clk_core and pclk trees, and
+join the scan chains of their domains (section 9).
+

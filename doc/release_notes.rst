@@ -14,8 +14,8 @@ Pandanus-RPI release notes
 
 Release 1.0 is the hardened ``pandanus_rpi`` block for the four emulator
 board connectors of the chip. The release consists of the repository at
-the tagged commit and the views that ``make views`` builds from it, which
-are listed in *Pandanus-RPI integration notes*, section 10. The design is
+commit 373779d and the views that ``make views`` builds from it, which are
+listed in *Pandanus-RPI integration notes*, section 10. The design is
 that of the specification and the ports and registers documents of the same
 commit. Its RTL was frozen at commit bb07075 and changed once after the
 freeze, at commit 61c6da5, for the expander's queue reads (*Pandanus-RPI
@@ -42,8 +42,7 @@ Static IR drop                           1.40% (9.8 mV) (estimate)
 1.2 Sign-off
 ------------
 
-Release 1.0 is commit 373779d, tagged v1.0. Run 011 rebuilt it from a
-clean checkout with ``make signoff`` and the sign-off command's release
+Release 1.0 is commit 373779d. Run 011 rebuilt it from a clean checkout with ``make signoff`` and the sign-off command's release
 bars (``SIGNOFF_FLAGS="--release -j 8"``), and passed every step. The
 sign-off run ended in SIGNOFF PASS, with 29 checks passed and 5 not
 applicable (rebuilt, frozen, antenna, levels and faults, for want of
@@ -52,6 +51,18 @@ compared the main figures with those of run 010 and found them equal, and
 the netlist, final DEF and timing views are equal byte for byte to run
 010's. ``signoff/pending`` is empty. The record of the run is
 *Pandanus-RPI runs*, run 011.
+
+A rebuild can be compared with the release by the SHA-256 of its
+synthesized netlist and final DEF, which are listed below. Later commits
+rebuild release 1.0 from the same RTL and scripts, and each run of
+``make signoff`` since has given the same two files.
+
+====================================  ================================================================
+File                                  SHA-256
+====================================  ================================================================
+``build/synth/pandanus_rpi.v``        77798299edc62005adf87ed5816f6e9c912743e9befa45beda31d9e1fadc2d42
+``build/layout/final.def``            3ec60f391de66ca4e8b60a1894d9aa7e699be340224a1e8d352a657a30e64e69
+====================================  ================================================================
 
 1.3 Open items and known weaknesses
 -----------------------------------
@@ -87,19 +98,126 @@ The items below are open or rest on estimates.
   inside the block, and flat timing at the top changes the clock arrival and
   pin loads, so internal hold is to be judged again there.
 
-1.4 Changes after the tag
--------------------------
+1.4 Changes after the release commit
+------------------------------------
 
-The commits after v1.0 on the main line change no RTL, constraint, flow
-script or layout.
+The commits after 373779d change no RTL, constraint or flow script of
+release 1.0, and its layout rebuilds unchanged. Release 1.1 (section 2) is
+built on it.
 
 - The bench run reset_alone gained six parts that reset the core under
   random emulator ready and under stalls of 50 to 300 cycles, at three
   points of a replay each. They pass on the RTL, fail on a planted fault
   that drops a stalled beat in the reset, and leave the mutant survivors
-  unchanged. They have not been through a whole sign-off run.
+  unchanged. Run 012 passed them in a whole sign-off run with the release
+  bars, in which the control mutants rose to 19 of 20.
 - The integration notes, section 8, say that the timing views were written
   without the input driving cell, and give the block's hold margin at FF
   to be judged again in flat timing at the top.
-- The power reports and the offset table name the layout of the release
-  commit, whose run wrote them again with the same figures.
+- The power reports and the offset table name the commit of the last run
+  that wrote them, run 012 (commit 8a33b27), with the same figures.
+- The reset X check also reads CHECK_COUNT and CYCLE_LO, which release 1.0
+  answers with known values.
+
+
+2 Release 1.1
+=============
+
+2.1 Contents
+------------
+
+Release 1.1 is release 1.0 with one engineering change, ECO 1, which adds
+the register CHECK_COUNT at 0x04C: the number of windows of the current or
+last replay whose checksum was compared, and of those that mismatched
+(*Pandanus-RPI replay input injector*, section 3.7, and *Pandanus-RPI ports
+and registers*, section 2, where the rules from release 1.1 are marked).
+The release consists of the repository at commit 8a33b27 and the views
+that ``make eco1-views`` builds from it (*Pandanus-RPI integration notes*,
+sections 10 and 11).
+
+The RTL, bench and layout scripts of release 1.0 are unchanged, so ``make``
+still rebuilds release 1.0's database. The change is the patch
+``eco/rtl.patch``, with the bench and model patches beside it, which make
+applies to a copy in ``build/eco1/src``, and a script on release 1.0's
+final database (``make eco1-layout``). The change was reviewed before its
+RTL (*Pandanus-RPI design review*, section 5).
+
+The main figures of the layout are listed below, from run 012.
+
+=======================================  =====================================
+Figure                                   Value
+=======================================  =====================================
+Die                                      306.72 x 155.52 um, as release 1.0
+Standard cells                           57,423 placed (887 added and 264
+                                         removed by the ECO), with 19 macros
+Setup slack, function mode, SS           +33.6 ps
+Hold slack, both modes, worst corner     +5.2 ps (shift mode, FF)
+clk_core insertion delay, SS             304.9 ps
+Register skew, SS                        clk_core 68.1 ps, clk_emu 56.4 ps,
+                                         pclk 8.1 ps, scan_clk 68.1 ps
+Idle over full-load standard-cell power  5.4% (1.50 against 28.00 mW)
+Static IR drop                           1.39% (9.8 mV) (estimate)
+=======================================  =====================================
+
+2.2 Sign-off
+------------
+
+Run 012 ran ``make signoff`` once in a fresh clone of commit 8a33b27. It
+rebuilt release 1.0 byte for byte and signed it off with the release bars,
+applied ECO 1 to that database, and signed off both levels side by side.
+The ECO level ended in SIGNOFF PASS, with 29 checks passed and 5 not
+applicable (antenna, rebuilt, levels, faults, and record, which this run
+wrote), in both modes at SS, TT and FF. Its frozen check found the ports,
+pins, pin order, outline, placement and clock tree of release 1.0 unchanged
+but for the 264 removed gates and the 98 new clock sinks that its
+configuration names, and its goals on the change passed. Every project
+check of both levels passed, including the proof of the window counts. The
+ECO level has no record from an earlier run, and the sign-off command
+applies its release bars only against one, so release 1.1 was signed off
+without them. ``signoff/pending`` holds one row, for CI's early run on the
+ECO's synthesized netlist (section 2.3). The record of the run is
+*Pandanus-RPI runs*, run 012.
+
+The SHA-256 of the synthesized netlist and final DEF of release 1.1 are
+listed below. The ECO's start database equals release 1.0's final database.
+
+=====================================  ================================================================
+File                                   SHA-256
+=====================================  ================================================================
+``build/eco1/synth/pandanus_rpi.v``    886a814f736d9c1faec73e7dcfab1ea000b4d7d79fe1c606b2a2d9ed6032c706
+``build/eco1/layout/final.def``        1d741c42c5f86b57eccd278372cf25f48121f234e1d711f91c19caa28569fb4b
+=====================================  ================================================================
+
+2.3 Open items and known weaknesses
+-----------------------------------
+
+The weaknesses of release 1.0 (section 1.3) hold for release 1.1. The items
+below are added.
+
+- **Early run on the synthesized netlist.** CI's early run of the ECO level
+  reads its synthesized netlist, whose scan ports are not yet connected, and
+  fails the four scan port exceptions as matching no path, although the
+  sign-off command's help says that it does not judge this with unstitched
+  chains. The row stands in ``signoff/pending`` as a fault of the command.
+  The same exceptions match on the stitched layout in CI's release run and
+  in the ECO's whole sign-off run.
+- **Reading the final counts.** CHECK_COUNT shows the final counts of a
+  replay 20 pclk cycles after DONE; a read sooner can be short (design
+  review E1-1). The bench does not read at once after DONE.
+- **Tag compare of the counts.** A fault that counts DIVERGED without the
+  window tag compare is not caught by the bench, since it needs more than
+  256 windows in one replay. The count proof covers the counters in the
+  divergence check alone, not the snapshot and its copy to pclk, which the
+  bench checks.
+- **Hold and clock slew margins.** The hold slack at FF in function mode
+  fell from +10.1 ps to +5.4 ps, on a scan link from a new flop, and the
+  worst clock slew at a register rose from 26.6 ps to 46.6 ps (limit 60 ps),
+  at a new sink. Both pass.
+- **Repair beside the change.** The ECO's repair added hold buffers on 12
+  input ports of release 1.0 (``apb_pwdata[3]``, ``ret_data[80]`` and 10
+  bits of ``axi_rdata``). The repair works on placement estimates, and the
+  extracted release layout met hold on those paths without them.
+- **Mutant 94.** It survives the ECO's bench and is killed by the release's.
+  It lies in release logic that the ECO does not change; the cause was not
+  looked into.
+
