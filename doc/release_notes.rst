@@ -217,7 +217,8 @@ below are added.
   input ports of release 1.0 (``apb_pwdata[3]``, ``ret_data[80]`` and 10
   bits of ``axi_rdata``). The repair works on placement estimates, and the
   extracted release layout met hold on those paths without them.
-- **Mutant 94.** It survives the ECO's bench and is killed by the release's.
-  It lies in release logic that the ECO does not change; the cause was not
-  looked into.
+- **Mutant 94.** It survives the ECO's bench. The sign-off command judged
+  it equivalent on release 1.0 but not on the patched design. It lies in
+  release logic that the ECO does not change; why the judgement differs was
+  not looked into.
 

@@ -167,8 +167,10 @@ at the end of a longer leaf wire.
 - The ECO's sign-off run wrote its record rather than being compared with
   one, and ran without the release bars, which need a record.
 - Mutant 94 (``beat0`` stuck at 1 in the release control's latch) survives
-  the ECO's bench and is killed by the release's. It lies in release logic
-  that the ECO does not change, and the cause was not looked into.
+  the ECO's bench. On release 1.0 the sign-off command judged it equivalent
+  and left it out of the bars, on the patched design it did not. It lies in
+  release logic that the ECO does not change, and why the judgement differs
+  was not looked into.
 - The planted fault that counts DIVERGED without the tag compare is not
   caught by the bench, which would need more than 256 windows in one
   replay. The count proof catches the related fault without the checked
