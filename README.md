@@ -13,86 +13,96 @@ asynchronous clocks, 19 SRAM macros and about 57,000 placed cells.
 
 ![Placed cells by unit, macros and pin edges](doc/images/layout.png)
 
-**Status: release 1.0 is signed off.** Commit 373779d, tagged v1.0, was
-rebuilt from a clean checkout by `make signoff` with the sign-off command's
-release bars (run 011, [runs/011_release.rst](runs/011_release.rst)). The
-sign-off run ended in SIGNOFF PASS (29 checks passed, 5 not applicable) in
-both modes at SS, TT and FF, its record check found every main figure equal
-to run 010's, and every project check passed. `signoff/pending` is empty.
-Since the tag, main adds a bench section (core reset under random and
-bursty emulator ready) and a paragraph of the integration notes; neither
-changes the RTL, constraints or layout, and the bench section has not been
-through a whole sign-off run ([doc/release_notes.rst](doc/release_notes.rst)).
+**Status: release 1.1 is signed off.** Release 1.1 is release 1.0 (commit
+373779d) with one engineering change, ECO 1, which adds the register
+CHECK_COUNT (checked and diverging windows of a replay). Run 012
+([runs/012_eco1_release.rst](runs/012_eco1_release.rst)) ran `make signoff`
+once from a clean checkout of commit 8a33b27: it rebuilt release 1.0 byte for
+byte and signed it off with the release bars, applied ECO 1 to that
+database, and both levels ended in SIGNOFF PASS (29 checks passed each),
+with every project check passing. The ECO level wrote its first record in
+that run, so the release bars, which compare with a record, were not applied
+to it. `signoff/pending` holds one row, a fault of the sign-off command's
+early run that CI uses (see below). Release notes:
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-The table below gives each target of the specification against the figures
-of run 011, the release run, built from a clean checkout of commit 373779d
-(tag v1.0; records in [runs/index.rst](runs/index.rst)). They equal those of
-run 010. The design is flat, so its timing is flat
-timing. Figures that rest on the macros' typical-only timing views or on the
+The table below gives each target of the specification against release
+1.1, from run 012, built from a clean checkout of commit 8a33b27 (records in
+[runs/index.rst](runs/index.rst); release 1.0's figures from the same run
+are in the run record). The design is flat, so its timing is flat timing.
+Figures that rest on the macros' typical-only timing views or on the
 estimated macro power are estimates.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Release 1.1 (release 1.0) | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 0.9375 ns | +33.9 ps (func); +4.64 ns (shift) | sign-off slack |
-| Hold at SS, TT and FF | slack >= 0 | +5.6 ps (shift, FF); +10.1 ps in function mode worst, both modes | sign-off slack |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 0.9375 ns | +33.6 ps (+33.9) function; +4.33 ns shift | sign-off slack |
+| Hold at SS, TT and FF | slack >= 0 | +5.2 ps (+5.6), shift, FF; +5.4 ps (+10.1) function, FF | sign-off slack |
 | Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3) | sign-off sdc, constrained, exceptions |
-| Port registers against the mean clock arrival | 5% of the period | 8.7 ps worst for clk_core (limit 46.9 ps); scan_clk 15.0 ps (limit 500 ps) | sign-off clocks |
-| clk_core insertion delay, root gates included | <= 350 ps | 299.2 ps (SS) | `checks/targets_check.py` |
-| Skew per domain | <= 80 ps | clk_core 62.9 / 45.6 ps, clk_emu 56.4 / 38.5 ps, pclk 5.2 / 6.1 ps, scan_clk across the three domains 64.0 / 45.6 ps (SS / FF) | `checks/targets_check.py` |
-| Scheduled macro clock offsets, intended against achieved | within 15 ps | worst 3.7 ps (SS), 4.8 ps (FF), 27 pins | [doc/clock_offsets.rst](doc/clock_offsets.rst) |
-| Hold buffers | < 10% of cell area | 4.5% | flow report, `checks/targets_check.py` |
-| Idle standard-cell power against full load | <= 15% | 1.43 mW against 27.96 mW, 5.1% | [runs/power_idle.txt](runs/power_idle.txt), [runs/power_full.txt](runs/power_full.txt) |
-| SLVT cells | <= 28% | 3.2% | flow report |
-| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2 | core 302.4 x 151.2 um, die 47,701.1 um2; 53.5% at the floorplan, 55.7% routed | `checks/floorplan_check.py`, sign-off goals |
+| Port registers against the mean clock arrival | 5% of the period | 8.3 ps (8.7) worst for clk_core (limit 46.9 ps) | sign-off clocks |
+| clk_core insertion delay, root gates included | <= 350 ps | 304.9 ps (299.2) at SS | `checks/targets_check.py` |
+| Skew per domain, SS / FF | <= 80 ps | clk_core 68.1 / 49.8 ps (62.9 / 45.6), clk_emu 56.4 / 38.5 ps, pclk 8.1 / 5.5 ps, scan_clk over the three trees 68.1 / 49.8 ps | `checks/targets_check.py` |
+| Scheduled macro clock offsets, intended against achieved | within 15 ps | worst 3.7 ps (SS), 4.6 ps (FF), 27 pins | [doc/clock_offsets_eco1.rst](doc/clock_offsets_eco1.rst) |
+| Hold buffers | < 10% of cell area | 4.5% (4.5%) | flow report, `checks/targets_check.py` |
+| Idle standard-cell power against full load | <= 15% | 1.50 mW against 28.00 mW, 5.4% (5.1%) | [runs/eco1_power_idle.txt](runs/eco1_power_idle.txt), [runs/eco1_power_full.txt](runs/eco1_power_full.txt) |
+| SLVT cells | <= 28% | 3.2% (3.2%) | flow report |
+| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2 | core 302.4 x 151.2 um, die 47,701.1 um2, as release 1.0; 55.9% routed (55.7%) | `checks/floorplan_check.py`, sign-off goals |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | sign-off routing |
-| Static IR drop per rail | <= 2.5% | 1.40% (9.8 mV) at 180 bump points (estimate) | sign-off ir |
+| Static IR drop per rail | <= 2.5% | 1.39% (1.40%) at 180 bump points (estimate) | sign-off ir |
 | DRC and LVS | no error beyond a stock block's | 0 violations in 100 of 496 windows; LVS passed | sign-off drc, lvs |
-| Sustained replay | >= 250 M design cycles/s | 250.000 (two DELTA and one HOST record per cycle, 256 ns latency) | bench run workload |
-| Placed instances | about 48,000 (ceiling 96,000) | 56,800 with hold buffers; 43,895 synthesized | sign-off placement, size |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | sign-off coverage, mutants |
+| Sustained replay | >= 250 M design cycles/s | 250.000 | bench run workload |
+| Placed instances | about 48,000 (ceiling 96,000) | 57,423 (56,800) with hold buffers; 43,255 synthesized | sign-off placement, size |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.6% and 99.3%; 26 of 30 and 18 of 20 | sign-off coverage, mutants |
+| ECO: frozen release layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 264 removed gates and 98 new clock sinks, as listed | sign-off frozen |
+| ECO: own goals | added <= 1,000, removed <= 400, moved 0, nets <= 2,200 | 887 added, 264 removed, 0 moved, 2,052 nets rerouted | sign-off goals |
+
+Each level's views are built from its own final database: `make views`
+from release 1.0's (`build/layout/`), `make eco1-views` from the ECO's
+(`build/eco1/layout/`). The picture above is release 1.0's; the ECO's new
+and removed cells are in [doc/images/eco1_changes.png](doc/images/eco1_changes.png).
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. The items below rest on estimates or
+`signoff/pending` holds one row. CI's early run on the ECO's synthesized
+netlist fails the four scan port exceptions as matching no path, although
+the command's help says that it does not judge this before the chains are
+stitched; the same exceptions match on the stitched layout in CI's release
+run and in the whole sign-off run. The items below rest on estimates or
 are known weaknesses.
 
 - **Macro models.** The SRAM timing views are typical only (derated 10%),
   and macro power is the estimate of the limits file, so paths through the
   macros, power and IR drop are estimates.
 - **DRC sampling.** The deck judges 100 of the die's 496 windows a run.
-- **Global-route overflow.** About 80 to 110 gcell edges exceed the derated
-  capacity at global route, on M6 over vector bank 5 and on M2 and M4 at two
-  channel mouths. All have free tracks and detailed routing ends with none
-  (run 009, section 4). A floorplan fix was not tried.
-- **Hold buffers.** Their share rose from 4.2% to 4.5% of the cell area with
-  the expander change, within clk_core, where the router's hold repair at
-  global route inserts past its margin (run 009, section 3.4).
-- **RTL proof.** In the sign-off rtl check, 47 of 38,321 compare points (the
+- **Global-route overflow.** About 80 to 110 gcell edges of release 1.0
+  exceed the derated capacity at global route, on M6 over vector bank 5 and
+  on M2 and M4 at two channel mouths. All have free tracks and detailed
+  routing ends with none (run 009, section 4). A floorplan fix was not tried.
+- **Hold buffers.** They take 4.5% of the cell area, grown within clk_core,
+  where the router's hold repair at global route inserts past its margin
+  (run 009, section 3.4).
+- **RTL proof.** In the sign-off rtl check, 47 compare points (the
   divergence checker's CRC state) rest on 20,000 random cycles rather than a
   proof.
-- **Surviving mutants.** The bars are met, and each survivor was read.
-  Mutants 13 and 90 write or fetch once more in the first cycle of a
-  crossing reset, into slots that are cleared and rewritten before any
-  read, and 21 and 112 read or rewrite a RAM word that nothing uses. A sweep
-  of 160 reset phases in the simulator showed no difference for 13 and 90.
-  Mutants 22 and 28 only keep a root clock gate open while idle, which no
-  port shows and the bench may not probe inside the design. None of these
-  is proved equivalent.
-- **Hold at the top.** The block leaves +10.1 ps (function) and +5.6 ps
-  (shift) of hold at FF. Its timing views do not show hold inside it, so
-  flat timing at the top is to judge it again (integration notes,
-  section 8).
-- **Core reset with a stalled emulator.** In release 1.0 the bench run
-  reset_alone stalls the emulator on either beat across a core reset, and
-  no other stall pattern. Since the tag, six more parts of that run reset
-  the core under random ready and under stalls of 50 to 300 cycles, with 0
-  or 1 beat owed at the reset; they pass on the RTL and fail on a planted
-  fault that drops a stalled beat in the reset. They have run in the bench,
-  coverage and mutant checks of `make ci` (the mutant survivors are
-  unchanged), not in a whole sign-off run, and a reset with two beats owed
-  under these patterns did not occur.
+- **Surviving mutants.** Mutants 13, 21, 22, 28 and 90 survive both benches,
+  and each was read: 13 and 90 write or fetch once more in the first cycle
+  of a crossing reset, into slots that are cleared and rewritten before any
+  read, 21 reads a RAM word that nothing uses, and 22 and 28 only keep a
+  root clock gate open while idle, which no port shows. None is proved
+  equivalent. Mutant 94 (release control) survives the ECO's bench; the
+  sign-off command judged it equivalent on release 1.0 but not on the
+  patched design, and why was not looked into.
+- **Hold and slew margins of release 1.1.** Hold at FF in function mode
+  fell to +5.4 ps, on a scan link from a new flop, and the worst clock slew
+  rose to 46.6 ps (limit 60 ps) at a new sink. The ECO's repair added hold
+  buffers on 12 input ports. The block's hold is to be judged again in flat
+  timing at the top (integration notes, section 8).
+- **Window counts.** The host reads the final counts 20 pclk cycles after
+  DONE (design review E1-1). A fault that counts DIVERGED without the window
+  tag compare is not caught by the bench, which would need more than 256
+  windows in a replay; the count proof covers the counters, not their copy
+  to pclk.
 
 ## Build and test
 
@@ -104,7 +114,10 @@ It runs the reference model's tests, `signoff run signoff/pandanus_rpi.toml
 --only lock,design,bench,coverage,mutants`, synthesis and the layout flow
 through placement, the floorplan and scan check, the equivalence of the
 placed netlist with the RTL, and `signoff run --early` on the placed design.
-It takes about 15 minutes. Other targets:
+Beside these it runs ECO 1's model tests, `signoff run
+signoff/pandanus_rpi_eco1.toml --only lock,design,bench,coverage,mutants` on
+the patched copy, and `--early` on the ECO's synthesized netlist. It takes
+about 10 minutes (run 012's commit, 9 minutes 49 seconds). Other targets:
 
 | Target | What it builds or checks |
 |---|---|
@@ -112,12 +125,17 @@ It takes about 15 minutes. Other targets:
 | `make place`, `make cts`, `make route`, `make gds`, `make eco` | the layout stages into `build/layout/` (`make eco` builds all of them) |
 | `make views` | the hand-off views in `build/layout/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the stand-alone SDC of each mode and the read-back record; `make check-views-sdc` checks the SDCs |
 | `make offset-table`, `make power-reports` | the scheduled-offset table in `doc/` and the idle and full-load power reports in `runs/`, from the final layout |
-| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, in about 3 to 3.5 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS=--record` writes the record, `SIGNOFF_FLAGS=--release` applies the release bars (run 011 passed every step) |
+| `make eco1-sources`, `make eco1-synth`, `make eco1-edit`, `make eco1-layout` | ECO 1: the patched copy of the sources in `build/eco1/src`, its synthesis, the netlist edit, and the change on release 1.0's database into `build/eco1/layout/` |
+| `make eco1-views`, `make eco1-proof`, `make eco1-equivalence` and the other `eco1-` checks | the views of release 1.1, the proof of the window counts, the ECO netlist against the patched RTL, and each project check on the ECO level |
+| `make signoff` | both levels from a clean checkout: release 1.0, ECO 1, both sign-off runs side by side and the project's own checks, in about 2.5 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS` applies to both runs (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS` and `ECO1_SIGNOFF_FLAGS` to one (run 012 passed every step) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
 `build/` is a scratch folder, and every result is rebuilt from committed
-files.
+files. `make signoff` also writes the generated power reports and offset
+tables in `runs/` and `doc/` again, with the name of the commit that it
+built, so a checkout shows them changed after a run; that is expected of
+generated files.
 
 ## Tools
 
@@ -132,8 +150,9 @@ Yosys, Verilator and Python 3 with pytest are used as installed. The ASAP7 kit a
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset table, release notes |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset tables of both releases, release notes |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
+| `eco/` | ECO 1: RTL, bench and model patches, its make include, design file and count proof |
 | `tb/` | self-checking testbench and the project's own macro models |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | bench cases written by the case generator |
