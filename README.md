@@ -117,7 +117,7 @@ placed netlist with the RTL, and `signoff run --early` on the placed design.
 Beside these it runs ECO 1's model tests, `signoff run
 signoff/pandanus_rpi_eco1.toml --only lock,design,bench,coverage,mutants` on
 the patched copy, and `--early` on the ECO's synthesized netlist. It takes
-about 10 minutes (run 012's commit, 9 minutes 49 seconds). Other targets:
+about 10 minutes (9 minutes 49 seconds on commit 8a33b27). Other targets:
 
 | Target | What it builds or checks |
 |---|---|
