@@ -9,6 +9,7 @@ include tools/layout.mk
 include checks/checks.mk
 include eco/eco1.mk
 include tools/eco1.mk
+include tools/spares.mk
 include eco/formal/formal.mk
 
 # ------------------------------------------------------------------------------
@@ -40,6 +41,11 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/unit_picture.py
 	mkdir -p doc/images
 	python3 flow/unit_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $< $@
+
+# Spare clusters of release 1.2 over its final layout
+doc/images/spares_clusters.png: build/spares/layout/final.def flow/spares_picture.py flow/unit_picture.py
+	mkdir -p doc/images
+	python3 flow/spares_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $< $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views

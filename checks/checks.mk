@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/pandanus_rpi.toml
 PLACED_DEF     := build/layout/placed.def
 PLACED_NETLIST := build/layout/placed.v
 FLOORPLAN_DEF  := build/layout/floorplan.def
+FLOORPLAN_OPTIONS :=
 CHECK_DIR      := build/checks
 
 .PHONY: ci ci-release ci-eco1 test-model signoff-function check-floorplan equivalence-placed signoff-early
@@ -30,7 +31,7 @@ signoff-function:
 # ------------------------------------------------------------------------------
 
 check-floorplan: $(PLACED_DEF)
-	python3 checks/floorplan_check.py $(if $(FLOORPLAN_DEF),--floorplan $(FLOORPLAN_DEF)) $(PLACED_DEF)
+	python3 checks/floorplan_check.py $(if $(FLOORPLAN_DEF),--floorplan $(FLOORPLAN_DEF)) $(FLOORPLAN_OPTIONS) $(PLACED_DEF)
 	sh checks/floorplan_fault.sh $(PLACED_DEF) $(CHECK_DIR)/damaged.def
 
 equivalence-placed: $(PLACED_DEF)
@@ -59,7 +60,7 @@ ci-release: signoff-function
 	$(MAKE) equivalence-placed
 	$(MAKE) signoff-early
 
-ci-eco1: eco1-test-model eco1-function eco1-early
+ci-eco1: eco1-test-model eco1-function eco1-early spares-lock spares-early
 
 # ------------------------------------------------------------------------------
 # Targets on the final layout
@@ -306,6 +307,97 @@ $(addprefix eco1-,$(ECO1_CHECK_TARGETS)):
 	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) $(ECO1_SETTINGS)
 
 eco1-check-reset-x eco1-check-reset-x-fault: eco1-sources
+
+# ------------------------------------------------------------------------------
+# Checks and views of the spare-cell layout
+# ------------------------------------------------------------------------------
+
+# Each spares- target below runs the target of the same name on release 1.2.
+# Reset X on the RTL is left to ECO 1, whose RTL release 1.2 shares.
+SPARES_FINAL_NETLIST ?= build/spares/layout/final.v
+SPARES_FINAL_SPEF    ?= build/spares/layout/final.spef
+SPARES_FINAL_CLOCKS  ?= build/spares/layout/final.clocks
+SPARES_FINAL_REPORT  ?= build/spares/layout/final.rpt
+SPARES_FINAL_GDS     ?= build/spares/layout/final.gds
+SPARES_FINAL_ODB     ?= build/spares/layout/orfs/results/asap7/pandanus_rpi/spares/6_final.odb
+
+SPARES_VIEWS         ?= build/spares/layout/views
+SPARES_OFFSETS       ?= build/spares/layout/offsets
+SPARES_POWER_FULL    ?= build/signoff/spares_power_full
+SPARES_POWER_IDLE    ?= build/signoff/spares_power_idle
+SPARES_TARGETS_POWER ?= $(SPARES_POWER_FULL)/report.json
+SPARES_REPORT_LAYOUT ?= release 1.2 at commit $(shell git rev-parse --short HEAD)
+
+SPARES_SETTINGS = CHECK_DIR=$(SPARES_CHECKS) REPORT_LAYOUT='$(SPARES_REPORT_LAYOUT)' \
+  PLACED_DEF=$(SPARES_FINAL_DEF) FLOORPLAN_DEF= \
+  FLOORPLAN_OPTIONS="--spare-flops 'spare_c[0-9]{2}r[0-9]{2}[a-z]?_flop_[0-9]+'" \
+  VIEW_DIR=$(abspath $(SPARES_VIEWS)) VIEW_DEF=$(abspath $(SPARES_FINAL_DEF)) VIEW_SPEF=$(abspath $(SPARES_FINAL_SPEF)) \
+  VIEW_NETLIST=$(abspath $(SPARES_FINAL_NETLIST)) VIEW_GDS=$(abspath $(SPARES_FINAL_GDS)) \
+  POWER_CONFIG=signoff/pandanus_rpi_spares.toml POWER_LIMITS=signoff/pandanus_rpi_spares.limits.toml \
+  POWER_FULL_RUN=$(SPARES_POWER_FULL) POWER_IDLE_RUN=$(SPARES_POWER_IDLE) \
+  POWER_FULL_REPORT=runs/spares_power_full.txt POWER_IDLE_REPORT=runs/spares_power_idle.txt \
+  TARGETS_REPORT=$(SPARES_FINAL_REPORT) TARGETS_CLOCKS=$(SPARES_FINAL_CLOCKS) \
+  TARGETS_POWER_FULL=$(SPARES_TARGETS_POWER) TARGETS_POWER_IDLE=$(SPARES_POWER_IDLE)/report.json \
+  OFFSET_DIR=$(abspath $(SPARES_OFFSETS)) OFFSET_ODB=$(abspath $(SPARES_FINAL_ODB)) OFFSET_SPEF=$(abspath $(SPARES_FINAL_SPEF)) \
+  OFFSET_DOC=doc/clock_offsets_spares.rst OFFSET_COMMAND='make spares-offset-table' \
+  CHECK_NETLIST=$(SPARES_FINAL_NETLIST) SCAN_CHAIN_REPORT=$(ECO1_FINAL_CHAINS) RESET_RTL=$(ECO1_RTL)
+
+SPARES_CHECK_TARGETS := views check-views-sdc check-views-sdc-fault \
+  power-full power-idle power-reports power-report-files power-reports-fault \
+  offset-table check-offsets-fault check-floorplan \
+  check-scan check-scan-fault check-reset-x-netlist check-reset-x-fault \
+  check-targets check-targets-fault
+
+.PHONY: $(addprefix spares-,$(SPARES_CHECK_TARGETS)) spares-lock spares-early
+
+$(addprefix spares-,$(SPARES_CHECK_TARGETS)):
+	$(MAKE) --no-print-directory $(patsubst spares-%,%,$@) $(SPARES_SETTINGS)
+
+spares-check-reset-x-fault: eco1-sources
+
+# The spare level is not placed in CI. Its constraints are those of ECO 1,
+# held against the synthesized netlist of the patched RTL.
+spares-lock:
+	signoff run signoff/pandanus_rpi_spares.toml --only lock --out build/signoff/spares_lock
+
+spares-early: $(ECO1_NETLIST)
+	signoff run signoff/pandanus_rpi_spares.toml --early $(ECO1_NETLIST) --out build/signoff/spares_early
+
+# ------------------------------------------------------------------------------
+# Spare finder
+# ------------------------------------------------------------------------------
+
+SPARES_FINAL_DEF ?= build/spares/layout/final.def
+SPARES_MAX_REACH ?= 25
+SPARES_CHECKS    ?= build/spares/checks
+SPARES_DAMAGED   := $(SPARES_CHECKS)/spare_damaged.def
+SPARE_FINDER      = python3 checks/spare_finder.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: spares-reach spares-finder-fault
+
+spares-reach:
+	mkdir -p $(SPARES_CHECKS)
+	$(SPARE_FINDER) --reach --max-reach $(SPARES_MAX_REACH) --json $(SPARES_CHECKS)/reach.json $(SPARES_FINAL_DEF)
+
+# The first cluster's nand2_0 input A is moved onto the tie-low net of another
+# cluster. The damage is checked before the finder runs, so that a sed that
+# matched nothing cannot pass.
+spares-finder-fault:
+	mkdir -p $(SPARES_CHECKS)
+	cluster=$$(sed -n 's/^ *- \(spare_c[0-9][0-9]r[0-9][0-9][a-z]*\)_nand2_0 .*/\1/p' $(SPARES_FINAL_DEF) | head -n 1); \
+	other=$$(sed -n 's/^ *- \(spare_c[0-9][0-9]r[0-9][0-9][a-z]*\)_lo .*/\1/p' $(SPARES_FINAL_DEF) | grep -v -x "$$cluster" | head -n 1); \
+	test -n "$$cluster" && test -n "$$other" || { echo "$(SPARES_FINAL_DEF) holds fewer than two spare clusters"; exit 1; }; \
+	connection="( $${cluster}_nand2_0 A )"; \
+	sed -e "s/ $$connection//" -e "s/^\( *- $${other}_lo\) /\1 $$connection /" $(SPARES_FINAL_DEF) > $(SPARES_DAMAGED); \
+	! cmp -s $(SPARES_FINAL_DEF) $(SPARES_DAMAGED) && \
+	test "$$(grep -c -F "$$connection" $(SPARES_DAMAGED))" = 1 && \
+	grep -q "^ *- $${other}_lo $$connection" $(SPARES_DAMAGED) || { echo "damaged copy of $(SPARES_FINAL_DEF) is wrong"; exit 1; }; \
+	echo "spare_finder: $${cluster}_nand2_0 input A is on $${other}_lo, not on a tie net of $${cluster}" \
+	  > $(SPARES_CHECKS)/spare_damaged.expected
+	! $(SPARE_FINDER) --reach $(SPARES_DAMAGED) > $(SPARES_CHECKS)/spare_damaged.log 2>&1
+	cat $(SPARES_CHECKS)/spare_damaged.log
+	grep -q -x -F -f $(SPARES_CHECKS)/spare_damaged.expected $(SPARES_CHECKS)/spare_damaged.log
+	@echo "spare finder fails on the damaged layout, as it must"
 
 # ------------------------------------------------------------------------------
 # Full sign-off from a clean build

@@ -272,7 +272,7 @@ def check_pins(design):
             fail(f"pin {name} on the {edge} edge, planned {expected}")
 
 
-def check_scan(design, masters):
+def check_scan(design, masters, spare_pattern=None):
     driver = {}
     loads = defaultdict(list)
     pin_net = {}
@@ -369,6 +369,16 @@ def check_scan(design, masters):
             if len(domains) != 1:
                 fail(f"chain {chain}: clock domains {sorted(domains)}, one expected")
     missed = scan_flops - on_chain
+
+    # Spare flops stay off the chains while no fix uses them, so only an
+    # unused one may be missed: its QN drives nothing.
+    if spare_pattern:
+        spares = {name for name in missed if re.fullmatch(spare_pattern, name)}
+        used = sorted(name for name in spares if loads.get(pin_net.get((name, "QN"))))
+        if used:
+            fail(f"{len(used)} spare flops drive a load and are on no chain, e.g. {used[0]}")
+        print(f"spare flops off the chains: {len(spares)}")
+        missed -= spares
     if missed:
         fail(f"{len(missed)} scan flops on no chain, e.g. {sorted(missed)[0]}")
 
@@ -421,6 +431,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
+    parser.add_argument("--spare-flops", metavar="REGEX", help="names of spare flops, which may stay off the chains while unused")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
@@ -440,7 +451,7 @@ def main():
         report_starting_utilization(arguments.floorplan, masters, core_area)
     check_macros(design, masters, rows_core)
     check_pins(design)
-    check_scan(design, masters)
+    check_scan(design, masters, arguments.spare_flops)
     check_settings(read_config(arguments.config))
 
     if failures:

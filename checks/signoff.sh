@@ -33,11 +33,12 @@ finished() {
 }
 
 # Each level's sign-off run starts in the background as soon as its layout
-# is built, and the views and own checks of both levels run beside them.
-# SIGNOFF_FLAGS applies to both runs (--record makes them the project's
-# record, --release applies the release bars, which compare with the record);
-# RELEASE_SIGNOFF_FLAGS and ECO1_SIGNOFF_FLAGS add flags to one level's run.
-jobs=${SIGNOFF_JOBS:-6}
+# is built, and the views and own checks of the three levels run beside
+# them. The three runs share 12 of the 15 cores. SIGNOFF_FLAGS applies to
+# every run (--record makes them the project's record, --release applies the
+# release bars, which compare with the record); RELEASE_SIGNOFF_FLAGS,
+# ECO1_SIGNOFF_FLAGS and SPARES_SIGNOFF_FLAGS add flags to one level's run.
+jobs=${SIGNOFF_JOBS:-4}
 mkdir -p build/signoff
 pids=()
 trap 'kill "${pids[@]}" 2>/dev/null; exit 130' INT TERM
@@ -62,13 +63,24 @@ signoff run signoff/pandanus_rpi_eco1.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO1_
 eco_signoff=$!
 pids+=($eco_signoff)
 
-# Views of both levels
+# Release 1.2
+step "spare layout"             make spares-layout
+step "spare equivalence"        make spares-equivalence
+signoff run signoff/pandanus_rpi_spares.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${SPARES_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_spares > build/signoff/pandanus_rpi_spares.log 2>&1 &
+spares_signoff=$!
+pids+=($spares_signoff)
+
+# Views of the three levels
 step "hand-off views"           make views
 step "views SDC"                make check-views-sdc
 step "views SDC fault"          make check-views-sdc-fault
 step "ECO hand-off views"       make eco1-views
 step "ECO views SDC"            make eco1-check-views-sdc
 step "ECO views SDC fault"      make eco1-check-views-sdc-fault
+step "spare hand-off views"     make spares-views
+step "spare views SDC"          make spares-check-views-sdc
+step "spare views SDC fault"    make spares-check-views-sdc-fault
 
 # Own checks of release 1.0
 step "power reports"            make power-reports
@@ -96,14 +108,30 @@ step "ECO reset X on RTL"       make eco1-check-reset-x
 step "ECO reset X on netlist"   make eco1-check-reset-x-netlist
 step "ECO reset X fault"        make eco1-check-reset-x-fault
 
+# Own checks of release 1.2
+step "spare reach"              make spares-reach
+step "spare finder fault"       make spares-finder-fault
+step "spare power reports"      make spares-power-reports
+step "spare power report fault" make spares-power-reports-fault
+step "spare offset table"       make spares-offset-table
+step "spare offset table fault" make spares-check-offsets-fault
+step "spare floorplan and scan" make spares-check-floorplan
+step "spare scan shift"         make spares-check-scan
+step "spare scan shift fault"   make spares-check-scan-fault
+step "spare reset X on netlist" make spares-check-reset-x-netlist
+step "spare reset X fault"      make spares-check-reset-x-fault
+
 # Sign-off runs, and the targets that take power from them
 step "sign-off"                 finished $release_signoff build/signoff/pandanus_rpi.log
 step "ECO sign-off"             finished $eco_signoff build/signoff/pandanus_rpi_eco1.log
+step "spare sign-off"           finished $spares_signoff build/signoff/pandanus_rpi_spares.log
 trap - INT TERM
 step "layout targets"           python3 checks/targets_check.py --power-full build/signoff/pandanus_rpi/report.json
 step "layout targets fault"     make check-targets-fault
 step "ECO layout targets"       make eco1-check-targets ECO1_TARGETS_POWER=build/signoff/pandanus_rpi_eco1/report.json
 step "ECO layout targets fault" make eco1-check-targets-fault
+step "spare layout targets"     make spares-check-targets SPARES_TARGETS_POWER=build/signoff/pandanus_rpi_spares/report.json
+step "spare layout targets fault" make spares-check-targets-fault
 
 printf '%s\n' "${summary[@]}"
 exit $status

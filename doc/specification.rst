@@ -718,3 +718,138 @@ Over a 300 x 150 um core the macros alone draw about 1.2 W/mm2. A
 vector-bank pair draws 8 mW over 84 um of one 50 um bump column, about
 1.9 W/mm2, which is why each bump is fed along the full width of its pad.
 The macros have one typical Liberty view, so these figures are estimates.
+
+
+13 Spare cells
+==============
+
+From release 1.2 the base layers hold spare cells, so that a fix found after
+the base masks are made can be wired in metal alone. Release 1.2 is release
+1.1 with the spares added to its routed layout. Its function is that of
+release 1.1, and every target of this specification holds on it with the
+same limits.
+
+13.1 Reach
+----------
+
+A fix joins a spare to a path by a wire out to the spare and a wire back. A
+fix may cost one path a tenth of the clk_core period, 93.75 ps at the slow
+corner, for one spare gate with its wires. The cost was computed on a
+register path of x1 gates at fanout two, with the signal wire settings of
+the layout (32.3 ohm and 0.173 fF per um), the slow Liberty and the late
+derate. It is listed below for a spare at a Manhattan distance d from the
+path.
+
+==========  ======================  ======================  ======================
+d (um)      NAND2x1 spare           INVx1 pair              BUFx2 spare
+==========  ======================  ======================  ======================
+0           15.9 ps                 16.9 ps                 18.6 ps
+10          41.7 ps                 39.2 ps                 36.6 ps
+20          67.4 ps                 67.6 ps                 54.6 ps
+25          80.3 ps                 82.1 ps                 66.2 ps
+30          93.2 ps                 96.2 ps                 77.0 ps
+==========  ======================  ======================  ======================
+
+The budget is used up at 29 um by the inverter pair. The reach is set at
+25 um, which leaves about 11 ps for detours and vias. In release 1.1, 21,699
+of the 21,855 clk_core flops (99.3%) end paths with at least 93.75 ps of
+setup slack at the slow corner, so a fix at full reach fits on them. The
+other 156 need a spare closer than the reach or a path with room elsewhere.
+
+Every standard cell must lie within 25 um (Manhattan, centre to centre) of
+the centre of a spare cluster.
+
+13.2 Placement and amount
+-------------------------
+
+Clusters stand on a square grid of 20 um pitch whose points lie half a pitch
+in from the corner of the core. On open rows no point is farther than 20 um
+from a grid point. A grid point over a macro or its 2.5 um halo, or with no
+standard cell within 20 um, is dropped, and a cluster is added wherever a
+standard cell is then still farther than 20 um from every point, which
+happens along the macros. Legalization moves
+a cluster's cells by up to 5 um, so the reach of 25 um is kept.
+
+Each cluster holds enough for a fix of about ten gates and two flops, listed
+below, with two tie cells. The mix follows the design's netlist, in which
+inverters, scan flops and two-level AND-OR gates are the most common cells,
+and the likely fixes: an enable or status bit, a mask, a compare bit and a
+state decode. Every cell is of the L flavour.
+
+==========  ======================  =====  ==========
+Kind        Cell                    Count  Width (um)
+==========  ======================  =====  ==========
+nand2       NAND2x1_ASAP7_75t_L     2      0.324
+nor2        NOR2x1_ASAP7_75t_L      2      0.324
+inv         INVx1_ASAP7_75t_L       2      0.162
+aoi21       AOI21x1_ASAP7_75t_L     1      0.432
+oai21       OAI21x1_ASAP7_75t_L     1      0.432
+xor2        XOR2x1_ASAP7_75t_L      1      0.648
+buf         BUFx2_ASAP7_75t_L       1      0.270
+flop        SDFHx1_ASAP7_75t_L      2      1.350
+tiehi       TIEHIx1_ASAP7_75t_L     1      0.162
+tielo       TIELOx1_ASAP7_75t_L     1      0.162
+==========  ======================  =====  ==========
+
+A cluster is 6.43 um of row, 1.735 um2. On the release 1.1 layout the grid
+gives 51 clusters and the macro edges 38 more, 89 in all, with 1,246 cells
+and 154.4 um2, which is 1.8% of the 8,743 um2 of standard cells. About 14,700
+um2 of the core was fill in release 1.1, so the clusters fit in free rows
+without moving a start cell.
+
+13.3 Ties, clock and scan
+-------------------------
+
+Every spare input is tied to the high or the low tie cell of its own
+cluster, and every output is left open, so that no spare switches. Each gate
+is tied in its state of least leakage in the typical Liberty, listed below.
+A cluster then leaks about 11.4 nW at TT, about 1.0 uW for all 89 clusters.
+
+==========  ==========================  ================
+Kind        Inputs                      Leakage at TT
+==========  ==========================  ================
+nand2       low                         378 pW
+nor2        high                        287 pW
+inv         high                        486 pW
+aoi21       high                        449 pW
+oai21       low                         551 pW
+xor2        high                        1,970 pW
+buf         low                         1,319 pW
+flop        D, SI and SE low            2,385 pW
+==========  ==========================  ================
+
+The flop's least state has SE high. Its D, SI and SE are all tied low instead,
+at 12 pW more, so that a fix moves only D.
+
+The spare flops are clocked. Each pair hangs on the nearest clock leaf net
+that drives flops alone, one cluster to a leaf, so that their load and clock
+power are signed off with release 1.2 and a fix that uses a flop needs no
+change of the clock tree. A flop with its clock tied would be an unclocked
+register that the constraints would have to explain, and a fix would have
+to route the clock onto a leaf whose skew was never judged with it. The
+router lays a leaf that gains pins again from its driver, which moved the
+arrival at the leaf's flops by up to 6 ps in the first trial. A leaf whose
+flops start or end paths with less than 10 ps of hold slack or 20 ps of
+setup slack is therefore passed over.
+
+The spare flops are on no scan chain. Their SE is low, so they load their
+tied D in every mode. A fix that uses a spare flop splices it into the
+nearest chain in metal, from the scan output of one flop to the scan input
+of the next, or leaves it off the chain and lists the coverage lost. The
+floorplan check allows a spare flop off the chains only while its output
+drives nothing.
+
+13.4 Names
+----------
+
+A cluster is named ``spare_cCCrRR`` after its grid column CC and row RR, two
+digits each, counted from the lower left. Its grid point lies at
+x = 12.16 + 20 CC um and y = 12.16 + 20 RR um in the die. A cluster added
+along a macro takes the name of its nearest grid point with a letter
+appended (``spare_c07r03b``). The cells of a cluster are named
+``<cluster>_<kind>_<index>`` (``spare_c07r03_nand2_1``), the tie cells
+``<cluster>_tiehi`` and ``<cluster>_tielo``, and their nets ``<cluster>_hi``
+and ``<cluster>_lo``. A spare is unused while its output is open and its
+inputs are on its own cluster's tie nets. The spare finder lists the unused
+spares of given kinds nearest a point or a cell of the final layout, and
+measures the reach.
