@@ -228,7 +228,7 @@ $(CHECK_CELLS):
 	mv $@.part $@
 
 check-scan: $(CHECK_CELLS)
-	python3 checks/scan_shift.py prepare $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECK_CELLS) $(CHECK_DIR)/scan
+	python3 checks/scan_shift.py prepare $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECK_CELLS) $(CHECK_DIR)/scan $(SCAN_OPTIONS)
 	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/scan SIM_TOP=scan_shift_tb
 	python3 checks/scan_shift.py judge $(CHECK_DIR)/scan
 
@@ -236,7 +236,7 @@ check-scan: $(CHECK_CELLS)
 check-scan-fault: $(CHECK_CELLS)
 	python3 checks/scan_shift.py damage $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECK_DIR)/scan_fault/damaged.v
 	python3 checks/scan_shift.py prepare $(CHECK_DIR)/scan_fault/damaged.v $(SCAN_CHAIN_REPORT) \
-	  $(CHECK_CELLS) $(CHECK_DIR)/scan_fault
+	  $(CHECK_CELLS) $(CHECK_DIR)/scan_fault $(SCAN_OPTIONS)
 	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/scan_fault SIM_TOP=scan_shift_tb
 	python3 checks/scan_shift.py judge --expect-fail "chain 3 of" $(CHECK_DIR)/scan_fault
 
@@ -328,9 +328,11 @@ SPARES_POWER_IDLE    ?= build/signoff/spares_power_idle
 SPARES_TARGETS_POWER ?= $(SPARES_POWER_FULL)/report.json
 SPARES_REPORT_LAYOUT ?= release 1.2 at commit $(shell git rev-parse --short HEAD)
 
+SPARE_FLOPS := spare_c[0-9]{2}r[0-9]{2}[a-z]?_flop_[0-9]+
+
 SPARES_SETTINGS = CHECK_DIR=$(SPARES_CHECKS) REPORT_LAYOUT='$(SPARES_REPORT_LAYOUT)' \
   PLACED_DEF=$(SPARES_FINAL_DEF) FLOORPLAN_DEF= \
-  FLOORPLAN_OPTIONS="--spare-flops 'spare_c[0-9]{2}r[0-9]{2}[a-z]?_flop_[0-9]+'" \
+  FLOORPLAN_OPTIONS="--spare-flops '$(SPARE_FLOPS)'" SCAN_OPTIONS="--spare-flops '$(SPARE_FLOPS)'" \
   VIEW_DIR=$(abspath $(SPARES_VIEWS)) VIEW_DEF=$(abspath $(SPARES_FINAL_DEF)) VIEW_SPEF=$(abspath $(SPARES_FINAL_SPEF)) \
   VIEW_NETLIST=$(abspath $(SPARES_FINAL_NETLIST)) VIEW_GDS=$(abspath $(SPARES_FINAL_GDS)) \
   POWER_CONFIG=signoff/pandanus_rpi_spares.toml POWER_LIMITS=signoff/pandanus_rpi_spares.limits.toml \

@@ -70,9 +70,17 @@ def prepare(arguments):
 
     chains = read_chains(arguments.chains)
     listed = sum(len(flops) for flops in chains.values())
-    counts, _ = scan_flops(arguments.netlist)
-    if sum(counts.values()) != listed:
-        fail(f"{arguments.netlist} has {sum(counts.values())} scan flops and "
+    counts, text = scan_flops(arguments.netlist)
+    flops = sum(counts.values())
+
+    # Spare flops are on no chain, so they are left out of the count.
+    if arguments.spare_flops:
+        names = re.findall(r"^\s*SDFHx\d+_ASAP7_75t_\w+\s+\\?(\S+)\s+\(", text, re.M)
+        spares = [name for name in names if re.fullmatch(arguments.spare_flops, name)]
+        print(f"scan shift: {len(spares)} spare flops off the chains")
+        flops -= len(spares)
+    if flops != listed:
+        fail(f"{arguments.netlist} has {flops} scan flops and "
              f"{arguments.chains} chains {listed}")
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -161,6 +169,7 @@ step.add_argument("netlist")
 step.add_argument("chains")
 step.add_argument("cells")
 step.add_argument("out")
+step.add_argument("--spare-flops", metavar="REGEX", help="names of spare flops, which are on no chain")
 step.set_defaults(action=prepare)
 
 step = steps.add_parser("damage")

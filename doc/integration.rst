@@ -392,3 +392,87 @@ SDC of both modes              same clocks, budgets and exceptions; the budgets,
 The 98 new flops sit on existing leaves of the clk_core and pclk trees, and
 join the scan chains of their domains (section 9).
 
+
+
+12 Spare cells and metal-only changes
+=====================================
+
+12.1 Spare map
+--------------
+
+Release 1.2 is release 1.1 with 89 clusters of spare cells in its base
+layers (*Pandanus-RPI replay input injector*, section 13). Its function,
+ports, pins, budgets and modes are those of release 1.1, and its views
+differ only by the spares and the rerouted nets around them. The clusters
+are shown below over the cells of release 1.1: 51 on the 20 um grid and 38
+along the macro edges. Every standard cell lies within 25 um (Manhattan) of
+a cluster centre.
+
+.. image:: images/spares_clusters.png
+   :width: 100%
+
+Each cluster holds the cells listed below. Every input is on the cluster's
+tie nets and every output is open.
+
+==========  ======================  =====  ================================
+Kind        Cell                    Count  Inputs
+==========  ======================  =====  ================================
+nand2       NAND2x1_ASAP7_75t_L     2      A, B low
+nor2        NOR2x1_ASAP7_75t_L      2      A, B high
+inv         INVx1_ASAP7_75t_L       2      A high
+aoi21       AOI21x1_ASAP7_75t_L     1      A1, A2, B high
+oai21       OAI21x1_ASAP7_75t_L     1      A1, A2, B low
+xor2        XOR2x1_ASAP7_75t_L      1      A, B high
+buf         BUFx2_ASAP7_75t_L       1      A low
+flop        SDFHx1_ASAP7_75t_L      2      D, SI, SE low; CLK on a clock leaf
+tiehi       TIEHIx1_ASAP7_75t_L     1      drives ``<cluster>_hi``
+tielo       TIELOx1_ASAP7_75t_L     1      drives ``<cluster>_lo``
+==========  ======================  =====  ================================
+
+Cells are named ``spare_cCCrRR[x]_<kind>_<index>``, after the grid column
+and row of the cluster (grid point at x = 12.16 + 20 CC um,
+y = 12.16 + 20 RR um), with a letter for a cluster added along a macro.
+``build/spares/layout/spare_clusters.txt`` lists each cluster's centre and
+the clock leaf of its flops. The spare flops are clocked on that leaf and
+are on no scan chain.
+
+12.2 Finding spares
+-------------------
+
+The spare finder reads a final DEF and lists the unused spares nearest a
+point or a cell, for example::
+
+    python3 checks/spare_finder.py build/spares/layout/final.def \
+        --near-cell 'u_apb_registers.busy_before$_DFF_P_' --kind nand2,flop --count 6
+    python3 checks/spare_finder.py build/spares/layout/final.def --near 150 40 --kind aoi21
+    python3 checks/spare_finder.py build/spares/layout/final.def --reach --max-reach 25
+
+A spare counts as used once its output drives a load. The finder fails on a
+population that breaks the naming scheme or whose unused spares are not on
+their own cluster's tie nets, so it also checks a patched layout before its
+sign-off.
+
+12.3 Rules for a metal-only change
+----------------------------------
+
+The next change after release 1.2 is meant to leave every cell and fill cell
+in place and change only the routing layers.
+
+- Only signal wires and vias on M2 to M7 (V1 to V7) may change. M1, the
+  power grid, every placed cell, the fill and the tap cells stay as they
+  are, so no placement, legalization, fill removal or repair that adds or
+  resizes cells may run.
+- Inputs of a used spare leave the tie nets and join the fix's nets, and
+  its output is connected. Each net whose pins change has its wires
+  destroyed and is routed again incrementally, as in the spare insertion.
+  A tie cell with no load left may stay.
+- A spare flop that must run on another clock moves its CLK to the nearest
+  leaf of that clock, which changes the load of both leaves (two SDFHx1
+  clock pins, about 1.3 fF). A used spare flop is spliced into the nearest
+  chain of its domain, from the QN of one flop to the SI of the next, or
+  the coverage lost is listed.
+- The change is signed off as a level of its own, whose ``[frozen]`` table
+  starts from release 1.2's final database and keeps at least
+  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+  (the same cells in the same places, fill included). Its equivalence is
+  proved against the changed RTL.
