@@ -7,11 +7,13 @@ SPARES_RESULTS     = $(SPARES_LAYOUT_DIR)/orfs/results/asap7/pandanus_rpi/spares
 SPARES_REPORTS     = $(SPARES_LAYOUT_DIR)/orfs/reports/asap7/pandanus_rpi/spares
 SPARES_THREADS    := 8
 
-# Grid pitch of the clusters, and the least hold and setup slack of a clock
-# leaf that takes spare flops (specification, section 3.8)
+# Grid pitch of the clusters, the least hold and setup slack of a clock leaf
+# that takes spare flops, and the distance within which a cluster's second
+# flop takes another clock (specification, section 13)
 SPARE_PITCH_UM      := 20
 SPARE_LEAF_HOLD_PS  := 10
 SPARE_LEAF_SETUP_PS := 20
+SPARE_MIX_UM        := 10
 
 # The start is release 1.1's final layout, as make eco1-layout leaves it.
 SPARES_START_ODB   = $(ECO1_RESULTS)/6_final.odb
@@ -51,7 +53,7 @@ $(SPARES_RESULTS)/6_1_fill.odb: $(SPARES_START_ODB) flow/spares.tcl $(LAYOUT_INP
 	cp $(SPARES_START_ODB) $(SPARES_RESULTS)/start.odb
 	cp $(basename $(SPARES_START_ODB)).sdc $(SPARES_RESULTS)/start.sdc
 	$(SPARES_RUN)=spares RUN_SCRIPT=$(abspath flow/spares.tcl) STAGE_ODB=start.odb \
-	  SPARE_PITCH_UM=$(SPARE_PITCH_UM) SPARE_LEAF_HOLD_PS=$(SPARE_LEAF_HOLD_PS) SPARE_LEAF_SETUP_PS=$(SPARE_LEAF_SETUP_PS) \
+	  SPARE_PITCH_UM=$(SPARE_PITCH_UM) SPARE_LEAF_HOLD_PS=$(SPARE_LEAF_HOLD_PS) SPARE_LEAF_SETUP_PS=$(SPARE_LEAF_SETUP_PS) SPARE_MIX_UM=$(SPARE_MIX_UM) \
 	  SPARES_ODB=$(SPARES_RESULTS)/6_1_fill.odb SPARES_SDC=$(SPARES_RESULTS)/6_1_fill.sdc \
 	  || { rm -f $@; exit 1; }
 
