@@ -346,3 +346,181 @@ listed below. None called for an RTL change.
      - The table gives release 1.1's chains from the ECO's chain report.
      - scan shift check of ECO 1
 
+
+6 Review of the spare plan
+==========================
+
+The spare plan of release 1.2 (S 13) and its insertion script were reviewed
+by a reviewer who had no part in them, on the layout of a trial insertion
+into release 1.1. The reviewer worked eight cases through them: a clk_emu
+flop beside the south ports, a pclk status bit, a gate in the channels
+between the vector banks, a spare flop on a clock leaf, a gate on a
+clk_core path, the tie nets, idle power and room in the rows. The figures
+come from the trial DEF, from the spare finder, and from static timing of
+the trial and release 1.1 netlists with their parasitics at the slow (SS)
+and fast (FF) corners. The channels gave no finding: each holds five or six
+clusters, the cells there see a mean reach of 8 to 11 um and at most
+20.7 um, and their two-pin nets are routed within 1% of the Manhattan length
+at the median. The findings are listed below. S-1, S-3, S-8 and S-9 called
+for a change of the insertion, which was made before the release run, and
+the Fix column gives what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A fix needs a clk_emu flop beside ``inj_data[128]`` (187.6, 3.6 um).
+       The nearest spare flop, spare_c09r00_flop_0 at 12.3 um, is on
+       ``clknet_leaf_13__013594_`` (clk_core, check gate), and the nearest
+       on clk_emu is spare_c06r00_flop_1 at 62.8 um. Beside ``inj_data[255]``
+       the figures are 5.9 um (spare_c11r00, clk_core) and 30.8 um
+       (spare_c13r00). A new pclk status bit finds spare_c02r01_flop_1
+       10.5 um from the ``apb_prdata[0]`` register, on a leaf below the
+       replay gate, which is closed while no replay is armed. Each pair
+       takes the leaf whose driver is nearest, whatever its clock, so 170
+       of the 180 spare flops are on clk_core (140 below the replay gate),
+       10 on clk_emu and none on pclk.
+     - high
+     - The first flop of a cluster takes the leaf of the nearest flops,
+       and so their clock and gate. Where a flop of another clock lies
+       within 10 um, the second flop takes that clock's leaf (S 13.3). The
+       trial after the change had 157 spare flops on clk_core, 16 on
+       clk_emu and 5 on pclk. ``spare_clusters.txt`` of the layout lists
+       the clock and leaf of every spare flop.
+     - the insertion's count per clock. A reach check per clock (every
+       flop within 25 um of an unused spare flop on its own clock) is not
+       run.
+   * - S-2
+     - To use spare_c09r00_flop_0 on clk_emu, its CLK is cut from its leaf
+       and wired 2.8 um to ``clknet_leaf_19__013590_`` (33 sinks, 28.3 um of
+       wire), about 1 fF or 5% more load. Both leaves are then routed again
+       from their drivers. In the trial such reroutes moved arrivals by
+       1.3 ps at the median and up to 6.4 ps at SS and 3.7 ps at FF, while
+       the worst FF hold is 9.8 ps on clk_emu and 7.3 ps on pclk. The new
+       leaf was never passed through the leaf filter.
+     - medium
+     - The target leaf is chosen among leaves with at least 10 ps of hold,
+       and the change is timed at FF with both leaves routed (I 12.3). With
+       S-1 such a move becomes rare.
+     - sign-off run of the metal-only change (hold at FF). The choice of
+       the target leaf is not covered.
+   * - S-3
+     - Clusters along the east edge take leaves whose drivers are far away,
+       because nearer leaves are taken or passed over and the distance is
+       measured to the driver. The leaf of spare_c15r01
+       (``clknet_leaf_51__013594_``) grew from 19.7 to 91.5 um of wire, its
+       driver 77.0 um away. Those of spare_c14r01 and spare_c14r00 (clk_emu)
+       grew by 61.4 and 54.3 um. Their flops arrive up to 6.4 ps later at
+       SS, against a median shift of 1.3 ps over the 90 leaves, which
+       gained 792.7 um of clock wire in all.
+     - medium
+     - The distance is measured to the nearest sink of the leaf, and a
+       leaf takes up to four spare flops, two clusters, before a farther
+       leaf is used. A leaf whose nearest sink is more than 10 um away is
+       not refused.
+     - spare sign-off run (timing and skew). The distance rule has no
+       check of its own.
+   * - S-4
+     - A spare flop joins a clock leaf. The 90 leaves chosen had 10.4 to
+       14.6 ps of hold before (median 11.8 ps). The largest loss was 2.9 ps
+       on a leaf (spare_c14r01, 13.6 to 10.7 ps) and 3.1 ps on one flop,
+       and six leaves end below 10 ps (``clknet_leaf_327__013591_`` and
+       ``clknet_leaf_328__013591_`` at 8.8 ps). The worst FF hold stays
+       5.7 ps on clk_core and 7.3 ps on pclk and falls from 10.4 to 9.8 ps on
+       clk_emu.
+     - low
+     - None needed. Hanging the flops on leaves is the right choice,
+       because a fix that connects only D and QN leaves the signed-off
+       clock wire as it is. The 10 ps filter covers the worst shift of
+       6.4 ps, and with S-3 the shifts stay near the median.
+     - spare sign-off run (hold at FF), and the before-and-after slack
+       table of the insertion
+   * - S-5
+     - A NAND2 spare at 25 um costs 80.3 ps and an inverter pair 82.1 ps at
+       SS, and every cell has a spare of each kind within 22.4 um, so one
+       gate in series fits on any endpoint with 93.75 ps of setup slack.
+       In release 1.1, 140 clk_core endpoints have less (worst 31.9 ps),
+       mostly in the units a fix is likely to touch: 98 in the delta
+       expander (74 of them ``head_record`` bits), 31 in the log reader,
+       and 11 in five other units. At 31.9 ps a NAND2
+       spare must lie within about 6 um. A fix of two or three gates in
+       series, such as a state decode, costs about 16 ps a level more, so
+       it reaches about 24 or 18 um.
+     - medium
+     - Section 13.1 states the budget per gate in series and names the
+       units whose endpoints have less than 93.75 ps. A list of those
+       endpoints with the distance a spare may lie from them is not
+       written.
+     - not covered. The finder's reach check is geometric only.
+   * - S-6
+     - Each TIELO drives 14 inputs and each TIEHI 11. Tie nets are 4.9 um
+       (low) and 3.4 um (high) long at the median, and 11.6 um at most
+       (spare_c05r01_lo, where legalization spread the cluster over
+       7.2 um). Eleven tie nets exceed 8 um. The insertion runs no antenna
+       check of its own, and its router reported no violation. An antenna
+       check of the trial DEF with the kit's LEF finds no violation on any
+       of its 60,348 nets. DRC and LVS of the GDS were not run here.
+     - low
+     - None needed. A fix cuts only its own inputs from a tie net, and a
+       tie cell left without load may stay (I 12.3).
+     - spare sign-off run (antenna, DRC and LVS on the GDS)
+   * - S-7
+     - Idle power with 180 clocked spare flops. 176 are on leaves below
+       the replay, check and emulator gates, which are closed when idle,
+       and 4 are on ungated leaves (spare_c04r01 on clk_core, spare_c05r00
+       on clk_emu). From the typical Liberty (0.63 to 1.26 fJ of clock
+       energy a cycle, 0.49 fF a clock pin) and the 792.7 um of added leaf
+       wire, full load rises by 0.23 to 0.35 mW and idle by about 5 uW,
+       plus 1.0 uW of leakage. The idle share goes from 5.36% (1.50 of
+       28.00 mW) to about 5.3%, against the limit of 15%.
+     - low
+     - None needed. The pclk and ungated clk_emu flops of S-1 add below
+       1 uW each at idle.
+     - spare sign-off run (power of the full and idle workloads)
+   * - S-8
+     - Legalization moved the spare cells 843.6 um in all and 4.56 um at
+       most, and no start cell moved. The widest cluster spans 7.15 by
+       2.97 um (spare_c05r01), and two grid clusters have a cell more than
+       the planned 5 um from their point (spare_c03r07 5.37 um,
+       spare_c09r03 5.03 um). The script reports the displacement but
+       fails on none. A fix of ten gates and two flops fits one cluster
+       only when its mix is the cluster's. A fix with two XOR2 or three
+       flops takes a second cluster, which lies up to 36 um from a cell
+       (3.4% of the cells are farther than 25 um from their second XOR2).
+     - low
+     - The insertion fails when legalization moves a spare more than
+       5 um. A fix beyond one cluster's mix takes a second cluster, up to
+       36 um away (I 12.3).
+     - the insertion script (5 um bound) and the spare finder's reach
+       check (25 um to the cluster centre)
+   * - S-9
+     - 34 of the 38 clusters added along the macros carry a plain grid
+       name, because a letter is appended only when the grid point has a
+       cluster of its own (spare_c03r04 lies 10 um from its point in x
+       and in y). spare_c15r01 and spare_c15r07 name a column whose point
+       (x = 312.16 um) is outside the core. The integration notes give 89
+       clusters, 51 on the grid, and the trial has 90 and 52.
+     - low
+     - Section 13.4 describes the names as made (a letter only where the
+       grid name is taken), and names are held to columns 0 to 14 and rows
+       0 to 7. The integration notes take their counts from the release
+       run.
+     - spare finder's naming check (nearest grid point). The letter rule
+       has no check of its own.
+   * - S-10
+     - Section 10.2 places the APB logic at the west edge, but
+       apb_registers lies at x 59.6 to 183.2 um and y 24.8 to 41.3 um in
+       the south band, with its read data registers at x 60 to 62 um and
+       the read mux between x 60 and 110 um. Clusters spare_c02r01,
+       spare_c03r01, spare_c03r01b, spare_c04r01 and spare_c05r01 reach
+       the mux within about 15 um, and pclk paths have 4,328 ps of setup
+       slack, so only the clock of the flop (S-1) limits a pclk fix.
+     - low
+     - Section 10.2 gives the place of the APB logic as laid out.
+     - the specification text only

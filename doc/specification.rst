@@ -606,8 +606,9 @@ The log reader, seek and expander are placed in the north band below the AXI
 pins, and write data runs down the channels to the macro inputs. Read data
 runs down to the release logic in the south band, which also holds
 divergence_check, the eight crossing macros in a strip of facing pairs, and
-the emulator-side registers along the south pins. The APB logic is placed at
-the west edge.
+the emulator-side registers along the south pins. The APB pins are on the
+west edge, and the placer puts the APB logic in the west half of the south
+band (x from about 60 to 185 um).
 
 Macros are placed N or FN and are never rotated. Every macro has a keep-out
 of at least 2 um, and soft blockages keep the channel mouths open.
@@ -751,10 +752,13 @@ d (um)      NAND2x1 spare           INVx1 pair              BUFx2 spare
 ==========  ======================  ======================  ======================
 
 The budget is used up at 29 um by the inverter pair. The reach is set at
-25 um, which leaves about 11 ps for detours and vias. In release 1.1, 21,699
-of the 21,855 clk_core flops (99.3%) end paths with at least 93.75 ps of
-setup slack at the slow corner, so a fix at full reach fits on them. The
-other 156 need a spare closer than the reach or a path with room elsewhere.
+25 um, which leaves about 11 ps for detours and vias. The budget is for one
+spare gate in series: two or three gates in series at 13 ps each reach
+about 24 or 18 um within it. In release 1.1, 21,699 of the 21,855 clk_core
+flops (99.3%) end paths with at least 93.75 ps of setup slack at the slow
+corner, so a fix at full reach fits on them. The other 156, mostly in the
+delta expander and the log reader (worst 32 ps), need a spare within a few
+micrometres or a path with room elsewhere.
 
 Every standard cell must lie within 25 um (Manhattan, centre to centre) of
 the centre of a spare cluster.
@@ -821,16 +825,21 @@ flop        D, SI and SE low            2,385 pW
 The flop's least state has SE high. Its D, SI and SE are all tied low instead,
 at 12 pW more, so that a fix moves only D.
 
-The spare flops are clocked. Each pair hangs on the nearest clock leaf net
-that drives flops alone, one cluster to a leaf, so that their load and clock
-power are signed off with release 1.2 and a fix that uses a flop needs no
-change of the clock tree. A flop with its clock tied would be an unclocked
-register that the constraints would have to explain, and a fix would have
-to route the clock onto a leaf whose skew was never judged with it. The
-router lays a leaf that gains pins again from its driver, which moved the
-arrival at the leaf's flops by up to 6 ps in the first trial. A leaf whose
-flops start or end paths with less than 10 ps of hold slack or 20 ps of
-setup slack is therefore passed over.
+The spare flops are clocked, on clock leaf nets that drive flops alone, so
+that their load and clock power are signed off with release 1.2 and a fix
+that uses a flop needs no change of the clock tree. A flop with its clock
+tied would be an unclocked register that the constraints would have to
+explain, and a fix would have to route the clock onto a leaf whose skew was
+never judged with it. The first flop of a cluster takes the leaf of the
+nearest flops, and so their clock and clock gate. Where a flop of another
+clock lies within 10 um of the cluster, as in the south band and around the
+APB logic, the second flop takes that clock's leaf, and otherwise it joins
+the first. The router lays a leaf that gains pins again from its driver,
+which moved the arrival at the leaf's flops by up to 6 ps in the first
+trial. A leaf whose flops start or end paths with less than 10 ps of hold
+slack or 20 ps of setup slack is therefore passed over, and a leaf takes
+four spare flops at most. A fix that moves a spare flop to another clock
+chooses the new leaf by the same rule.
 
 The spare flops are on no scan chain. Their SE is low, so they load their
 tied D in every mode. A fix that uses a spare flop splices it into the
@@ -846,7 +855,8 @@ A cluster is named ``spare_cCCrRR`` after its grid column CC and row RR, two
 digits each, counted from the lower left. Its grid point lies at
 x = 12.16 + 20 CC um and y = 12.16 + 20 RR um in the die. A cluster added
 along a macro takes the name of its nearest grid point with a letter
-appended (``spare_c07r03b``). The cells of a cluster are named
+appended if that name is taken (``spare_c07r03b``). Names stay within the
+grid's columns 0 to 14 and rows 0 to 7. The cells of a cluster are named
 ``<cluster>_<kind>_<index>`` (``spare_c07r03_nand2_1``), the tie cells
 ``<cluster>_tiehi`` and ``<cluster>_tielo``, and their nets ``<cluster>_hi``
 and ``<cluster>_lo``. A spare is unused while its output is open and its

@@ -166,6 +166,8 @@ proc serves {x y} {
 set points {}
 set columns [expr {[$core dx] / $pitch}]
 set rows    [expr {[$core dy] / $pitch}]
+set last_column [expr {([$core dx] - $pitch / 2) / $pitch}]
+set last_row    [expr {([$core dy] - $pitch / 2) / $pitch}]
 for {set row 0} {$row <= $rows} {incr row} {
   for {set column 0} {$column <= $columns} {incr column} {
     set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
@@ -190,8 +192,8 @@ foreach bin [dict keys $bins] {
 
 proc point_name {x y} {
   set core [[ord::get_db_block] getCoreArea]
-  set column [expr {max(0, round(double($x - [$core xMin] - $::pitch / 2) / $::pitch))}]
-  set row    [expr {max(0, round(double($y - [$core yMin] - $::pitch / 2) / $::pitch))}]
+  set column [expr {min($::last_column, max(0, round(double($x - [$core xMin] - $::pitch / 2) / $::pitch)))}]
+  set row    [expr {min($::last_row, max(0, round(double($y - [$core yMin] - $::pitch / 2) / $::pitch)))}]
   set base [format "spare_c%02dr%02d" $column $row]
   set name $base
   foreach letter {b c d e f g h} {
@@ -313,13 +315,17 @@ puts "Spares: [llength $spares] cells in [dict size $clusters] clusters"
 # Clock of the spare flops
 # ------------------------------------------------------------------------------
 
-# A spare flop hangs on the nearest leaf net that drives flops alone, so its
-# load and clock power are signed off now and a fix needs no clock change.
-# A leaf takes one cluster's flops. The router routes a leaf that gains a
-# pin again from scratch, which moved the arrival at its flops by up to 6 ps
-# in the first trial (a hold path fell from 10 to 3.8 ps at FF), so leaves
-# whose flops start or end paths with less than SPARE_LEAF_HOLD_PS of hold
-# slack or SPARE_LEAF_SETUP_PS of setup slack are passed over.
+# A spare flop hangs on a leaf net that drives flops alone, so its load and
+# clock power are signed off now and a fix needs no clock change. The first
+# flop of a cluster takes the leaf of the nearest flops, and so their clock
+# and gate. Where a flop of another clock lies within SPARE_MIX_UM, the second
+# takes that clock's leaf, else it joins the first.
+#
+# The router routes a leaf that gains a pin again from scratch, which moved
+# the arrival at its flops by up to 6 ps in the first trial (a hold path fell
+# from 10 to 3.8 ps at FF), so leaves whose flops start or end paths with
+# less than SPARE_LEAF_HOLD_PS of hold slack or SPARE_LEAF_SETUP_PS of setup
+# slack are passed over, and a leaf takes four spare flops at most.
 proc leaf_net {net} {
   if {[$net getSigType] ne "CLOCK"} {
     return 0
@@ -334,6 +340,33 @@ proc leaf_net {net} {
     }
   }
   return [expr {$sinks > 0}]
+}
+
+# Functional clock ports upstream of a clock net; the clock muxes also
+# reach scan_clk, which is left out.
+set clock_ports {}
+proc clock_of {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_ports $name]} {
+    return [dict get $::clock_ports $name]
+  }
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ne "scan_clk"} {
+      lappend ports [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {![llength [$net getBTerms]] && $driver ne "NULL"} {
+    foreach iterm [[$driver getInst] getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+      lappend ports {*}[clock_of $input]
+    }
+  }
+  set ports [lsort -unique $ports]
+  dict set ::clock_ports $name $ports
+  return $ports
 }
 
 # Worst slack of the paths that start or end at each register
@@ -362,52 +395,72 @@ proc leaf_slack {net check} {
 
 set leaves {}
 set passed 0
-set histogram {}
 foreach net [$block getNets] {
   if {![leaf_net $net]} continue
-  foreach hold {0 5 10 15} {
-    foreach setup {0 10 20 40} {
-      if {[leaf_slack $net min] >= $hold && [leaf_slack $net max] >= $setup} {
-        dict incr histogram "hold $hold setup $setup"
-      }
-    }
-  }
   if {[leaf_slack $net min] < $::env(SPARE_LEAF_HOLD_PS) || [leaf_slack $net max] < $::env(SPARE_LEAF_SETUP_PS)} {
     incr passed
     continue
   }
-  lappend leaves [list $net [centre [[$net getFirstOutput] getInst]]]
-}
-puts "Spares: $passed clock leaves passed over for slack"
-dict for {key count} $histogram {
-  puts "Spares: leaves with $key ps or more: $count"
-}
-puts "Spares: [llength $leaves] clock leaves open to spare flops"
-
-set leaf_of {}
-set taken {}
-dict for {cluster cells} $clusters {
-  set point [lsearch -exact -index 0 -inline $points $cluster]
-  lassign $point name x y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf net place
-    if {[dict exists $taken [$net getName]]} continue
-    set reach [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-    if {$best eq "" || $reach < [lindex $best 1]} {
-      set best [list $net $reach]
+  set clock [clock_of $net]
+  if {[llength $clock] != 1} {
+    error "Spares: clock leaf [$net getName] comes from '$clock', not from one clock port"
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [centre [$iterm getInst]]
     }
   }
-  if {$best eq ""} {
+  lappend leaves [list $net $clock $sinks]
+}
+puts "Spares: $passed clock leaves passed over for slack, [llength $leaves] open to spare flops"
+
+set mix [dbu $::env(SPARE_MIX_UM)]
+set spare_sinks {}
+set leaf_of {}
+dict for {cluster cells} $clusters {
+  lassign [lsearch -exact -index 0 -inline $points $cluster] name x y
+  set ranked {}
+  foreach leaf $leaves {
+    lassign $leaf net clock sinks
+    if {[dict exists $spare_sinks [$net getName]] && [dict get $spare_sinks [$net getName]] > 2} continue
+    set reach inf
+    foreach sink $sinks {
+      set reach [expr {min($reach, abs($x - [lindex $sink 0]) + abs($y - [lindex $sink 1]))}]
+    }
+    lappend ranked [list $net $clock $reach]
+  }
+  if {![llength $ranked]} {
     error "Spares: no clock leaf left for $cluster"
   }
-  dict set taken [[lindex $best 0] getName] 1
-  dict set leaf_of $cluster [lindex $best 0]
+  set ranked [lsort -real -index 2 $ranked]
+  set first [lindex $ranked 0]
+  set second $first
+  foreach leaf $ranked {
+    if {[lindex $leaf 2] > $mix} break
+    if {[lindex $leaf 1] ne [lindex $first 1]} {
+      set second $leaf
+      break
+    }
+  }
+  dict set leaf_of $cluster [list $first $second]
+  foreach leaf [list $first $second] {
+    dict incr spare_sinks [[lindex $leaf 0] getName]
+  }
 }
 foreach item $flops {
   lassign $item flop cluster
-  [$flop findITerm CLK] connect [dict get $leaf_of $cluster]
+  set index [string index [$flop getName] end]
+  set net [lindex [dict get $leaf_of $cluster] $index 0]
+  [$flop findITerm CLK] connect $net
 }
+set per_clock {}
+dict for {cluster pair} $leaf_of {
+  foreach leaf $pair {
+    dict incr per_clock [lindex $leaf 1]
+  }
+}
+puts "Spares: spare flops per clock: $per_clock"
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -441,6 +494,11 @@ dict for {inst location} $before {
 check_start "legalization"
 puts [format "Spares legalization: displacement %.2f um in total, %.2f um at most" $total $worst_move]
 
+# The reach of the plan allows for moves of 5 um.
+if {$worst_move > 5.0} {
+  utl::error FLW 716 [format "Spares: legalization moved a spare by %.2f um, more than 5 um." $worst_move]
+}
+
 # The spares are left alone by later repair.
 foreach inst $spares {
   $inst setDoNotTouch 1
@@ -456,7 +514,13 @@ set rerouted 0
 dict for {cluster cells} $clusters {
   incr rerouted 2
 }
-dict for {cluster net} $leaf_of {
+set leaf_nets {}
+dict for {cluster pair} $leaf_of {
+  foreach leaf $pair {
+    dict set leaf_nets [[lindex $leaf 0] getName] [lindex $leaf 0]
+  }
+}
+dict for {name net} $leaf_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -525,13 +589,16 @@ dict for {name corners} $slack_after {
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/summary.txt]
 
-# Cluster list: name, centre in um, clock leaf of its flops
+# Cluster list: name, centre in um, clock and leaf of each flop
 set listing [open $::env(REPORTS_DIR)/spare_clusters.txt w]
 dict for {cluster cells} $clusters {
   set xs [lmap inst $cells {lindex [centre $inst] 0}]
   set ys [lmap inst $cells {lindex [centre $inst] 1}]
-  puts $listing [format "%-16s %9.3f %9.3f  %s" $cluster \
-    [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
-    [[dict get $leaf_of $cluster] getName]]
+  set line [format "%-16s %9.3f %9.3f" $cluster \
+    [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  foreach leaf [dict get $leaf_of $cluster] {
+    append line [format "  %-8s %s" [lindex $leaf 1] [[lindex $leaf 0] getName]]
+  }
+  puts $listing $line
 }
 close $listing
