@@ -97,6 +97,7 @@ step "reset X fault"            make check-reset-x-fault
 # Own checks of ECO 1
 step "ECO count proof"          make eco1-proof
 step "ECO count proof fault"    make eco1-proof-fault
+step "ECO count proof tag fault" make eco1-proof-fault-tag
 step "ECO power reports"        make eco1-power-reports
 step "ECO power report fault"   make eco1-power-reports-fault
 step "ECO offset table"         make eco1-offset-table

@@ -191,8 +191,8 @@ reason = "spare cells, their tie cells and the spare flops on clock leaves are a
 
 # Planned from the spare plan (specification, section 13): 89 clusters of
 # 14 cells, 1,246 in all, and no other cell. Nets: two tie nets a cluster
-# and one clock leaf a cluster, 267 in all, and those that the router moves
-# aside.
+# and the clock leaves that gained spare flops, 272 in all, and those that
+# the router moves aside, which were 163 in a trial of 270 nets.
 [[goal]]
 figure = "cells_added"
 max    = 1300
@@ -211,4 +211,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1000
+max    = 600

@@ -5,6 +5,7 @@
 [tasks]
 prove
 fault
+fault_tag
 
 # The counts are 1-inductive once the pulse order and the count order are
 # assumed in the earlier steps. PDR was stopped after nine minutes on the
@@ -13,8 +14,10 @@ fault
 mode prove
 depth 4
 
+# Yices is used because z3 took over five minutes on the first step of the
+# base case once the compare pulses were added, and yices takes a second.
 [engines]
-smtbmc z3
+smtbmc yices
 
 [script]
 read_slang --top divergence_check divergence_check.sv sram_256x64_free.sv window_counts_props.sv
@@ -24,5 +27,6 @@ prep -top divergence_check
 [files]
 prove: build/eco1/src/rtl/divergence_check.sv
 fault: build/eco1/formal/fault/divergence_check.sv
+fault_tag: build/eco1/formal/fault_tag/divergence_check.sv
 eco/formal/sram_256x64_free.sv
 eco/formal/window_counts_props.sv

@@ -7,6 +7,12 @@ module window_counts_props (
   input  logic         reset,
   input  logic         arm,
   input  logic         diverged,
+  input  logic         compare_read,
+  input  logic         logged_valid,
+  input  logic         aborted,
+  input  logic [63:0]  bank_row,
+  input  logic [37:0]  compare_window,
+  input  logic [31:0]  compare_value,
   input  logic         count_checked,
   input  logic         count_diverged,
   input  logic [15:0]  checked_count,
@@ -14,6 +20,20 @@ module window_counts_props (
 );
 
   localparam logic [15:0] FULL = 16'hFFFF;
+
+  // ---------------------------------------------------------------------------
+  // Window compare
+  // ---------------------------------------------------------------------------
+
+  // Row w mod 256 holds the logged value of window w with the window's upper
+  // bits as its tag, so a row of another window must match neither count.
+  logic tag_equal;
+  logic compared;
+  logic values_differ;
+
+  assign tag_equal     = bank_row[61:32] == compare_window[37:8];
+  assign compared      = compare_read & logged_valid & ~aborted & tag_equal;
+  assign values_differ = bank_row[31:0] != compare_value;
 
   // ---------------------------------------------------------------------------
   // Start from reset
@@ -33,6 +53,8 @@ module window_counts_props (
   // ---------------------------------------------------------------------------
 
   logic        past_clear;
+  logic        past_compared;
+  logic        past_differ;
   logic        past_checked_pulse;
   logic        past_diverged_pulse;
   logic [15:0] past_checked;
@@ -40,6 +62,8 @@ module window_counts_props (
 
   always_ff @(posedge clk) begin
     past_clear          <= reset | arm;
+    past_compared       <= compared;
+    past_differ         <= compared & values_differ;
     past_checked_pulse  <= count_checked;
     past_diverged_pulse <= count_diverged;
     past_checked        <= checked_count;
@@ -54,6 +78,17 @@ module window_counts_props (
     if (started && past_clear) begin
       checked_cleared:  assert (checked_count == 16'd0);
       diverged_cleared: assert (diverged_count == 16'd0);
+      pulses_cleared:   assert (!count_checked && !count_diverged);
+    end
+
+  // ---------------------------------------------------------------------------
+  // Count pulses
+  // ---------------------------------------------------------------------------
+
+  always_comb
+    if (started && !past_clear) begin
+      checked_pulse:  assert (count_checked == past_compared);
+      diverged_pulse: assert (count_diverged == past_differ);
     end
 
   // ---------------------------------------------------------------------------
@@ -104,6 +139,12 @@ bind divergence_check window_counts_props u_window_counts_props (
   .reset          (reset),
   .arm            (arm),
   .diverged       (diverged),
+  .compare_read   (compare_read),
+  .logged_valid   (logged_valid),
+  .aborted        (aborted),
+  .bank_row       (bank_row),
+  .compare_window (compare_window),
+  .compare_value  (compare_value),
   .count_checked  (count_checked),
   .count_diverged (count_diverged),
   .checked_count  (checked_count),
