@@ -29,3 +29,18 @@ pandanus_rpi_eco1,setup_slack_ns,0.033623
 pandanus_rpi_eco1,synth_cells,43255
 pandanus_rpi_eco1,timed_endpoints,52357
 pandanus_rpi_eco1,wire_length_um,681101
+pandanus_rpi_spares,bench_cycles,6933
+pandanus_rpi_spares,bench_replay_mcps,250
+pandanus_rpi_spares,cell_area_um2,8897.77
+pandanus_rpi_spares,core_area_um2,45722.9
+pandanus_rpi_spares,die_area_um2,47701.1
+pandanus_rpi_spares,excepted_endpoints,1072
+pandanus_rpi_spares,exceptions,22
+pandanus_rpi_spares,hold_slack_ns,0.005354
+pandanus_rpi_spares,max_delays_ns,12.9375
+pandanus_rpi_spares,period_ns,0.9375
+pandanus_rpi_spares,power_mw,140.758
+pandanus_rpi_spares,setup_slack_ns,0.033158
+pandanus_rpi_spares,synth_cells,43255
+pandanus_rpi_spares,timed_endpoints,52357
+pandanus_rpi_spares,wire_length_um,682563
