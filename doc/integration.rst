@@ -306,8 +306,10 @@ The block has 16 scan chains, each within one clock domain and each
 non-inverting from ``scan_in[i]`` to ``scan_out[i]``. Their lengths in each
 release are listed below. In shift mode scan_clk reaches the registers of
 all three trees within 64.0 ps at SS and 45.6 ps at FF in release 1.0
-(run 010), and within 68.1 ps and 49.8 ps in release 1.1 (run 012), so the
-chains may be concatenated at the top in any order.
+(run 010), within 68.1 ps and 49.8 ps in release 1.1 (run 012), and
+within 68.1 ps and 50.2 ps in release 1.2 (run 013), so the chains may be
+concatenated at the top in any order. The chains of release 1.2 are those
+of release 1.1, since its spare flops are on no chain.
 
 ==========================  =========  ===========  ===========
 Chains                      Domain     Release 1.0  Release 1.1
@@ -332,8 +334,10 @@ The scan ports' budget of 4.0 ns against scan_clk at 100 MHz leaves the top
 ``make views`` writes the hand-off views of release 1.0 into
 ``build/layout/views/``, from the database of ``make eco``. ``make
 eco1-views`` writes those of release 1.1 into ``build/eco1/layout/views/``,
-from the database of the ECO (``make eco1-layout``). Both sets hold the
-same files, which are listed below with their use.
+from the database of the ECO (``make eco1-layout``), and ``make
+spares-views`` those of release 1.2 into ``build/spares/layout/views/``,
+from the database with the spare cells (``make spares-layout``). Every set
+holds the same files, which are listed below with their use.
 
 ===============================  ===============================================
 File                             Use
@@ -405,8 +409,9 @@ layers (*Pandanus-RPI replay input injector*, section 13). Its function,
 ports, pins, budgets and modes are those of release 1.1, and its views
 differ only by the spares and the rerouted nets around them. The clusters
 are shown below over the cells of release 1.1: 51 on the 20 um grid and 38
-along the macro edges. Every standard cell lies within 25 um (Manhattan) of
-a cluster centre.
+along the macro edges. Every standard cell lies within 20.73 um (Manhattan)
+of a cluster centre, against the plan's 25 um (run 013). Of the 178 spare
+flops, 157 are on clk_core leaves, 16 on clk_emu and 5 on pclk.
 
 .. image:: images/spares_clusters.png
    :width: 100%
@@ -432,9 +437,10 @@ tielo       TIELOx1_ASAP7_75t_L     1      drives ``<cluster>_lo``
 Cells are named ``spare_cCCrRR[x]_<kind>_<index>``, after the grid column
 and row of the cluster (grid point at x = 12.16 + 20 CC um,
 y = 12.16 + 20 RR um), with a letter for a cluster added along a macro.
-``build/spares/layout/spare_clusters.txt`` lists each cluster's centre and
-the clock leaf of its flops. The spare flops are clocked on that leaf and
-are on no scan chain.
+The spare flops are on no scan chain. Each is clocked on a leaf of the
+clock of the flops nearest its cluster, and where two clocks meet the
+cluster has one flop on each. ``build/spares/layout/spare_clusters.txt``
+lists each cluster's centre and the clock and leaf of each of its flops.
 
 12.2 Finding spares
 -------------------

@@ -115,7 +115,7 @@ built on it.
   without the input driving cell, and give the block's hold margin at FF
   to be judged again in flat timing at the top.
 - The power reports and the offset table name the commit of the last run
-  that wrote them, run 012 (commit 8a33b27), with the same figures.
+  that wrote them, run 013 (commit 8f0a4cc), with the same figures.
 - The reset X check also reads CHECK_COUNT and CYCLE_LO, which release 1.0
   answers with known values.
 
@@ -172,11 +172,13 @@ pins, pin order, outline, placement and clock tree of release 1.0 unchanged
 but for the 264 removed gates and the 98 new clock sinks that its
 configuration names, and its goals on the change passed. Every project
 check of both levels passed, including the proof of the window counts. The
-ECO level has no record from an earlier run, and the sign-off command
+ECO level had no record from an earlier run, and the sign-off command
 applies its release bars only against one, so release 1.1 was signed off
-without them. ``signoff/pending`` holds one row, for CI's early run on the
-ECO's synthesized netlist (section 2.3). The record of the run is
-*Pandanus-RPI runs*, run 012.
+without them in run 012. ``signoff/pending`` holds one row, for CI's early
+run on the ECO's synthesized netlist (section 2.3). The record of the run
+is *Pandanus-RPI runs*, run 012. Run 013 signed release 1.1 off again with
+the release bars against that record, with every figure equal to run
+012's (section 3.2).
 
 The SHA-256 of the synthesized netlist and final DEF of release 1.1 are
 listed below. The ECO's start database equals release 1.0's final database.
@@ -206,9 +208,13 @@ below are added.
   review E1-1). The bench does not read at once after DONE.
 - **Tag compare of the counts.** A fault that counts DIVERGED without the
   window tag compare is not caught by the bench, since it needs more than
-  256 windows in one replay. The count proof covers the counters in the
-  divergence check alone, not the snapshot and its copy to pclk, which the
-  bench checks.
+  256 windows in one replay. From commit 8f0a4cc the count proof also
+  holds the checked and diverged pulses to the compare of the
+  specification, tag compare included, and fails on that fault. The fault
+  fails the proof's induction step, not a run from reset, since a compare
+  needs 2,048 return beats after reset. The proof covers the divergence
+  check alone, not the snapshot and its copy to pclk, which the bench
+  checks.
 - **Hold and clock slew margins.** The hold slack at FF in function mode
   fell from +10.1 ps to +5.4 ps, on a scan link from a new flop, and the
   worst clock slew at a register rose from 26.6 ps to 46.6 ps (limit 60 ps),
@@ -217,8 +223,129 @@ below are added.
   input ports of release 1.0 (``apb_pwdata[3]``, ``ret_data[80]`` and 10
   bits of ``axi_rdata``). The repair works on placement estimates, and the
   extracted release layout met hold on those paths without them.
-- **Mutant 94.** It survives the ECO's bench. The sign-off command judged
-  it equivalent on release 1.0 but not on the patched design. It lies in
-  release logic that the ECO does not change; why the judgement differs was
-  not looked into.
+- **Mutant 94.** It holds the sideband latch of the release control
+  (``beat0`` stuck at 1 in its enable), so the latch also updates in the
+  cycles between a host match and the take. The latch reaches a port only
+  through the sideband entry written on ``beat0``, and while a match waits
+  for its take the values that feed the latch are constant and its update
+  is idempotent, so the entry written is the same. No port shows it. A
+  small proof of this (k-induction over the host staging and release
+  control) was run outside the repository. The sign-off command proved the
+  mutant equivalent on release 1.0 in 3 s; on the patched design its proof
+  ran out of time, so it counts as a survivor there. The control bars are
+  met with it (18 of 20).
 
+
+3 Release 1.2
+=============
+
+3.1 Contents
+------------
+
+Release 1.2 is release 1.1 with a designed population of spare cells in
+its base layers, so that the next change can be made in metal alone. Its
+function is release 1.1's. The spare plan is *Pandanus-RPI replay input
+injector*, section 13, and was reviewed before the release run
+(*Pandanus-RPI design review*, section 6). The release consists of the
+repository at commit 8f0a4cc and the views that ``make spares-views``
+builds from it (*Pandanus-RPI integration notes*, sections 10 and 12).
+
+The RTL, bench, patches and layout scripts of releases 1.0 and 1.1 are
+unchanged, so ``make`` still rebuilds both databases. ``make
+spares-layout`` starts from release 1.1's final database and places 89
+clusters of ten spare gates, two spare flops and two tie cells (1,246
+cells, 154.4 um2, 1.8% of the standard-cell area) in free row space, with
+every cell of release 1.1 locked. It ties every spare input, hangs each
+spare flop on a clock leaf, routes the 272 changed nets incrementally and
+fills again. No cell of release 1.1 moved, changed size or was removed.
+
+The main figures of the layout are listed below, from run 013.
+
+=======================================  =====================================
+Figure                                   Value
+=======================================  =====================================
+Die                                      306.72 x 155.52 um, as release 1.0
+Standard cells                           58,669 placed (1,246 spare and tie
+                                         cells added to release 1.1's 57,423),
+                                         with 19 macros
+Spare clusters                           89, every standard cell within
+                                         20.73 um of one (limit 25 um)
+Setup slack, function mode, SS           +33.2 ps
+Hold slack, both modes, worst corner     +5.4 ps (FF)
+clk_core insertion delay, SS             304.9 ps
+Register skew, SS                        clk_core 68.1 ps, clk_emu 57.1 ps,
+                                         pclk 8.1 ps, scan_clk 68.1 ps
+Idle over full-load standard-cell power  5.4% (1.52 against 28.27 mW)
+Static IR drop                           1.39% (9.8 mV) (estimate)
+=======================================  =====================================
+
+3.2 Sign-off
+------------
+
+Run 013 ran ``make signoff`` once in a fresh clone of commit 8f0a4cc. It
+rebuilt releases 1.0 and 1.1 byte for byte and signed both off with the
+release bars, added the spare cells to release 1.1's database, and signed
+off the three levels side by side. The spare level ended in SIGNOFF PASS,
+with 29 checks passed and 5 not applicable (antenna, rebuilt, levels,
+faults, and record, which this run wrote), in both modes at SS, TT and FF.
+Its frozen check found the ports, pins, pin order, outline, placement,
+clock tree and logic of release 1.1 unchanged but for the spare cells, and
+its goals on the change passed (1,246 cells added, none removed, moved or
+resized, 432 nets rerouted). Its equivalence was proved in the flow and by
+the sign-off command's equiv and rtl checks. Every project check of the
+three levels passed, 61 steps in all. The spare level had no earlier
+record, so release 1.2 was signed off without the release bars.
+``signoff/pending`` holds two rows, both for CI's early runs on the
+synthesized netlist (section 3.3). The record of the run is
+*Pandanus-RPI runs*, run 013.
+
+The SHA-256 of the files of each release, as run 013 built them, are
+listed below. Each level's start database equals the final database of the
+level before it.
+
+=======  =====================================  ================================================================
+Release  File                                   SHA-256
+=======  =====================================  ================================================================
+1.0      ``build/synth/pandanus_rpi.v``         77798299edc62005adf87ed5816f6e9c912743e9befa45beda31d9e1fadc2d42
+1.0      ``build/layout/final.def``             3ec60f391de66ca4e8b60a1894d9aa7e699be340224a1e8d352a657a30e64e69
+1.1      ``build/eco1/synth/pandanus_rpi.v``    886a814f736d9c1faec73e7dcfab1ea000b4d7d79fe1c606b2a2d9ed6032c706
+1.1      ``build/eco1/layout/final.def``        1d741c42c5f86b57eccd278372cf25f48121f234e1d711f91c19caa28569fb4b
+1.2      ``build/spares/layout/final.v``        97e3cb5dd32be6a9a8b4a96086c4d63da6edef39a5d42477bae4c2af8d32d31a
+1.2      ``build/spares/layout/final.def``      202ebdef67a8680b44f480ef17bbb4008587086cd827fce3177377d8d25ef75a
+=======  =====================================  ================================================================
+
+Release 1.2 has no synthesized netlist of its own. Its sign-off compares
+its final netlist with release 1.1's synthesized netlist.
+
+3.3 Open items and known weaknesses
+-----------------------------------
+
+The weaknesses of releases 1.0 and 1.1 (sections 1.3 and 2.3) hold for
+release 1.2, except the tag compare of the counts, which the count proof
+now covers (section 2.3). The items below are added.
+
+- **Early run on the synthesized netlist.** As for ECO 1, CI's early run of
+  the spare level reads the synthesized netlist of the patched RTL and
+  fails the four scan port exceptions, a fault of the command that stands
+  as a second row in ``signoff/pending``. The whole sign-off run matches
+  them on the stitched layout.
+- **No record before release.** The spare level wrote its first record in
+  run 013, so the release bars were not applied to it.
+- **Metal-only change not tried.** No change has yet been made in metal
+  alone on release 1.2, so the rules of *Pandanus-RPI integration notes*,
+  section 12.3, and the frozen check's ``base_layers`` are untried on it.
+- **Fixes on tight paths.** The reach of 25 um holds for one spare gate on
+  a path with 93.75 ps of setup slack. The 156 clk_core endpoints of
+  release 1.1 with less, mostly in the delta expander and the log reader,
+  need a spare within a few micrometres, and are not listed with it.
+- **Spare flop clocks.** 157 spare flops are on clk_core, 16 on clk_emu and
+  5 on pclk. A fix that needs a flop of another clock moves its clock pin
+  to a leaf of that clock in metal, which changes both leaves' load and
+  routing. No check measures the reach per clock.
+- **Mutant 112 of release 1.0.** Run 013 drew a new control mutant in
+  release 1.0 (``write_now`` stuck at 1 in a vector bank's chip enable),
+  and the bench did not catch it. It adds writes of the last accepted
+  vector to its own slot, which no port shows: such a write either repeats
+  the value already written or lands in a slot that is written again
+  before any read in the same run. It was not proved equivalent. The bars
+  are met (18 of 20).

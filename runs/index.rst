@@ -31,22 +31,28 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 011   release 1.0: PASS          61c6da5      +33.9     0         +5.6      86        0      8,661 um2   011_release.rst
 012   make signoff, 2 levels     8a33b27      +33.9     0         +5.6      86        0      8,661 um2   012_eco1_release.rst
 012   ECO 1, release 1.1: PASS   8a33b27      +33.6     0         +5.2      --        0      8,743 um2   012_eco1_release.rst
+013   make signoff, 3 levels     8f0a4cc      +33.9     0         +5.6      86        0      8,661 um2   013_spares_release.rst
+013   ECO 1, release 1.1: PASS   8f0a4cc      +33.6     0         +5.2      --        0      8,743 um2   013_spares_release.rst
+013   spares, release 1.2: PASS  8f0a4cc      +33.2     0         +5.4      --        0      8,898 um2   013_spares_release.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
 
-The slack of runs 005, 007, 008, 010, 011 and 012 is sign-off's, worst of
+The slack of runs 005, 007, 008 and 010 to 013 is sign-off's, worst of
 both modes. Run 012 has two rows: release 1.0 rebuilt and signed off with
 the release bars, and ECO 1 (release 1.1) on that database, which has no
-global route of its own. The file runs/signoff.csv beside this table is
+global route of its own. Run 013 has three: releases 1.0 and 1.1 rebuilt
+and signed off with the release bars, and the spare cells (release 1.2) on
+release 1.1's database. The file runs/signoff.csv beside this table is
 written by the sign-off command (``signoff run --record``) and holds the
-figures of run 010 for release 1.0 and of run 012 for ECO 1, with which
-later whole runs are compared. The netlist column gives
+figures of run 010 for release 1.0, of run 012 for ECO 1 and of run 013
+for the spare level, with which later whole runs are compared. The netlist column gives
 the time of day of the synthesis that the run placed, and from run 006 on
 the commit that the run was built from (run 010 built commit 04cb474 and
 run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5; run
 012 built commit 8a33b27, whose release RTL is that of 61c6da5 and whose
-ECO RTL is that with the patch of ECO 1). The RTL is frozen at
+ECO RTL is that with the patch of ECO 1; run 013 built commit 8f0a4cc, with
+the same RTL). The RTL is frozen at
 commit bb07075: later changes to the RTL need a reason from a report, a
 review or a failing test. Commit 61c6da5 changed the expander's queue reads
 for the review of the equivalence setting (run 009).
