@@ -401,6 +401,33 @@ spares-finder-fault:
 	grep -q -x -F -f $(SPARES_CHECKS)/spare_damaged.expected $(SPARES_CHECKS)/spare_damaged.log
 	@echo "spare finder fails on the damaged layout, as it must"
 
+SPARES_FLOP_DAMAGED := $(SPARES_CHECKS)/spare_flop_damaged.def
+
+.PHONY: spares-flop-reach spares-flop-reach-fault
+
+# The finder fails when a clock has flops but no unused spare flop.
+spares-flop-reach:
+	mkdir -p $(SPARES_CHECKS)
+	$(SPARE_FINDER) --flop-reach --json $(SPARES_CHECKS)/flop_reach.json $(SPARES_FINAL_DEF)
+
+# The first cluster's flop_0 CLK is moved off its clock leaf onto the
+# cluster's own tie-low net, which traces to no clock port.
+spares-flop-reach-fault:
+	mkdir -p $(SPARES_CHECKS)
+	cluster=$$(sed -n 's/^ *- \(spare_c[0-9][0-9]r[0-9][0-9][a-z]*\)_flop_0 .*/\1/p' $(SPARES_FINAL_DEF) | head -n 1); \
+	test -n "$$cluster" || { echo "$(SPARES_FINAL_DEF) holds no spare flop"; exit 1; }; \
+	connection="( $${cluster}_flop_0 CLK )"; \
+	sed -e "s/ $$connection//" -e "s/^\( *- $${cluster}_lo\) /\1 $$connection /" $(SPARES_FINAL_DEF) > $(SPARES_FLOP_DAMAGED); \
+	! cmp -s $(SPARES_FINAL_DEF) $(SPARES_FLOP_DAMAGED) && \
+	test "$$(grep -c -F "$$connection" $(SPARES_FLOP_DAMAGED))" = 1 && \
+	grep -q "^ *- $${cluster}_lo $$connection" $(SPARES_FLOP_DAMAGED) || { echo "damaged copy of $(SPARES_FINAL_DEF) is wrong"; exit 1; }; \
+	echo "spare_finder: $${cluster}_flop_0 CLK on $${cluster}_lo does not trace to a clock port ($${cluster}_lo is driven by $${cluster}_tielo, a TIELOx1_ASAP7_75t_L)" \
+	  > $(SPARES_CHECKS)/spare_flop_damaged.expected
+	! $(SPARE_FINDER) --flop-reach $(SPARES_FLOP_DAMAGED) > $(SPARES_CHECKS)/spare_flop_damaged.log 2>&1
+	cat $(SPARES_CHECKS)/spare_flop_damaged.log
+	grep -q -x -F -f $(SPARES_CHECKS)/spare_flop_damaged.expected $(SPARES_CHECKS)/spare_flop_damaged.log
+	@echo "spare finder fails on the damaged flop clock, as it must"
+
 # ------------------------------------------------------------------------------
 # Full sign-off from a clean build
 # ------------------------------------------------------------------------------

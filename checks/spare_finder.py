@@ -76,6 +76,31 @@ def read_sizes(lef_dir):
     return sizes
 
 
+def read_directions(lef_dir):
+    directions = {}
+    for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
+        macro = None
+        pin = None
+        with open(path, errors="replace") as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) < 2:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    pin = None
+                    directions[macro] = {}
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "DIRECTION":
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and words[1] == macro:
+                    macro = None
+    return directions
+
+
 # -----------------------------------------------------------------------------
 # DEF components and nets
 # -----------------------------------------------------------------------------
@@ -436,6 +461,186 @@ def report_reach(figures, def_path, limit):
 
 
 # -----------------------------------------------------------------------------
+# Clock of every flop
+# -----------------------------------------------------------------------------
+
+FUNCTIONAL_CLOCKS = ("clk_core", "clk_emu", "pclk")
+SCAN_CLOCK        = "scan_clk"
+FLOP_MASTER       = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+
+# master pattern, input that carries the clock
+CLOCK_CELLS = (
+    (re.compile(r"^(BUF|HB|INV|CKINV)"), "A"),
+    (re.compile(r"^ICG"),                "CLK"),
+)
+CLOCK_MUX        = re.compile(r"^AO22x")
+CLOCK_MUX_INPUTS = ("A1", "B1")
+
+
+class ClockTracer:
+    def __init__(self, layout, directions):
+        self.layout = layout
+        self.directions = directions
+        self.pin_net = {}
+        for net, members in layout.nets.items():
+            for member in members:
+                self.pin_net[member] = net
+        self.traced = {}
+
+    def drivers(self, net):
+        found = []
+        for instance, pin in self.layout.nets[net]:
+            if instance == "PIN" or instance not in self.layout.components:
+                continue
+            master = self.layout.components[instance][0]
+            if self.directions.get(master, {}).get(pin) == "OUTPUT":
+                found.append(instance)
+        return found
+
+    # Each net resolves to (clock port, None) or (None, problem). A net met
+    # again while its own trace is open is a loop through the clock network.
+    def trace(self, net):
+        if net in self.traced:
+            return self.traced[net] or (None, f"clock loop through {net}")
+        self.traced[net] = None
+        self.traced[net] = self.follow(net)
+        return self.traced[net]
+
+    def trace_pin(self, instance, pin):
+        net = self.pin_net.get((instance, pin))
+        if net is None:
+            return None, f"{instance} {pin} is unconnected"
+        return self.trace(net)
+
+    def follow(self, net):
+        if net not in self.layout.nets:
+            return None, f"{net} is not in NETS"
+        ports = [pin for instance, pin in self.layout.nets[net] if instance == "PIN"]
+        clocks = [port for port in ports if port in FUNCTIONAL_CLOCKS + (SCAN_CLOCK,)]
+        if len(clocks) > 1:
+            return None, f"{net} joins the clock ports {', '.join(clocks)}"
+        if clocks:
+            return clocks[0], None
+
+        drivers = self.drivers(net)
+        if not drivers:
+            if ports:
+                return None, f"{net} comes from port {ports[0]}, which is not a clock port"
+            return None, f"{net} has no driver"
+        if len(drivers) > 1:
+            return None, f"{net} has {len(drivers)} drivers"
+        instance = drivers[0]
+        master = self.layout.components[instance][0]
+        for pattern, pin in CLOCK_CELLS:
+            if pattern.match(master):
+                return self.trace_pin(instance, pin)
+        if CLOCK_MUX.match(master):
+            return self.trace_mux(instance)
+        return None, f"{net} is driven by {instance}, a {master}"
+
+    # Test mode is off in functional mode, so each clock mux passes the one
+    # input that does not come from scan_clk.
+    def trace_mux(self, instance):
+        traces = [self.trace_pin(instance, pin) for pin in CLOCK_MUX_INPUTS]
+        functional = [trace for trace in traces if trace[0] != SCAN_CLOCK]
+        if not functional:
+            return None, f"clock mux {instance} has scan_clk on both {' and '.join(CLOCK_MUX_INPUTS)}"
+        if len(functional) > 1:
+            return None, f"clock mux {instance} has scan_clk on neither {' nor '.join(CLOCK_MUX_INPUTS)}"
+        return functional[0]
+
+
+def flop_clocks(layout, directions, spares):
+    tracer = ClockTracer(layout, directions)
+    spare_flops = {spare.name: spare for spare in spares if spare.kind == "flop"}
+    flops = {clock: [] for clock in FUNCTIONAL_CLOCKS}
+    unused = {clock: [] for clock in FUNCTIONAL_CLOCKS}
+    used = {clock: 0 for clock in FUNCTIONAL_CLOCKS}
+    errors = []
+
+    for name in sorted(layout.components):
+        master = layout.components[name][0]
+        if not FLOP_MASTER.match(master) or not STANDARD_CELL.search(master):
+            continue
+        net = tracer.pin_net.get((name, "CLK"))
+        if net is None:
+            errors.append(f"{name} CLK is unconnected")
+            continue
+        clock, problem = tracer.trace(net)
+        if problem:
+            errors.append(f"{name} CLK on {net} does not trace to a clock port ({problem})")
+            continue
+        if clock == SCAN_CLOCK:
+            errors.append(f"{name} CLK on {net} traces to scan_clk, not to a functional clock")
+            continue
+        spare = spare_flops.get(name)
+        if spare is None:
+            flops[clock].append(name)
+        elif spare.used:
+            used[clock] += 1
+        else:
+            unused[clock].append(spare)
+    return flops, unused, used, errors
+
+
+# -----------------------------------------------------------------------------
+# Flop reach per clock
+# -----------------------------------------------------------------------------
+
+def measure_flop_reach(layout, sizes, flops, unused, used):
+    figures = {}
+    for clock in FUNCTIONAL_CLOCKS:
+        entry = {
+            "flops":              len(flops[clock]),
+            "unused_spare_flops": len(unused[clock]),
+            "used_spare_flops":   used[clock],
+            "worst_um":           None,
+            "p99_um":             None,
+            "worst_flop":         None,
+            "worst_spare":        None,
+        }
+        figures[clock] = entry
+        if not flops[clock] or not unused[clock]:
+            continue
+
+        index = ClusterIndex({spare.name: (spare.x, spare.y) for spare in unused[clock]}, GRID_PITCH_UM)
+        distances = []
+        worst = (-1.0, None, None)
+        for name in flops[clock]:
+            x, y = centre(layout, sizes, name)
+            distance, spare = index.nearest(x, y)
+            distances.append(distance)
+            if distance > worst[0]:
+                worst = (distance, name, spare)
+        distances.sort()
+        entry["worst_um"] = round(worst[0], 3)
+        entry["p99_um"] = round(percentile(distances, 0.99), 3)
+        entry["worst_flop"] = worst[1]
+        entry["worst_spare"] = worst[2]
+    return figures
+
+
+def report_flop_reach(figures, def_path):
+    print(f"Unused spare flop reach per clock of {def_path}")
+    rows = []
+    for clock, entry in figures.items():
+        rows.append([clock, str(entry["flops"]), str(entry["unused_spare_flops"]),
+                     "-" if entry["worst_um"] is None else f"{entry['worst_um']:.3f}",
+                     "-" if entry["p99_um"] is None else f"{entry['p99_um']:.3f}",
+                     entry["worst_flop"] or "-"])
+    print_table(["clock", "flops", "unused spare flops", "worst (um)", "99th percentile (um)", "worst flop"], rows)
+
+
+def report_errors(errors, subject):
+    for error in errors[:ERRORS_SHOWN]:
+        print(f"spare_finder: {error}", file=sys.stderr)
+    if len(errors) > ERRORS_SHOWN:
+        print(f"spare_finder: ... and {len(errors) - ERRORS_SHOWN} more", file=sys.stderr)
+    count = f"{len(errors)} error" + ("s" if len(errors) > 1 else "")
+    raise InputError(f"{count} in {subject}")
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 
@@ -465,6 +670,8 @@ def main():
     mode.add_argument("--near", nargs=2, type=float, metavar=("X", "Y"), help="point in um")
     mode.add_argument("--near-cell", metavar="NAME", help="instance whose centre is the point")
     mode.add_argument("--reach", action="store_true", help="distance from every cell to its nearest cluster")
+    mode.add_argument("--flop-reach", action="store_true",
+                      help="distance from every flop to its nearest unused spare flop of the same clock")
     parser.add_argument("--kind", help="comma-separated spare kinds")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--all", action="store_true", help="also list the nearest used spares")
@@ -474,9 +681,11 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        if not arguments.reach and (arguments.max_reach is not None or arguments.json):
+        if not (arguments.reach or arguments.flop_reach) and (arguments.max_reach is not None or arguments.json):
             raise InputError("--max-reach and --json go with --reach")
-        if arguments.reach and (arguments.kind or arguments.all):
+        if arguments.flop_reach and arguments.max_reach is not None:
+            raise InputError("--max-reach goes with --reach")
+        if (arguments.reach or arguments.flop_reach) and (arguments.kind or arguments.all):
             raise InputError("--kind and --all go with --near or --near-cell")
         if arguments.count < 1:
             raise InputError("--count must be at least 1")
@@ -498,12 +707,28 @@ def main():
 
         spares, centres, errors = collect_spares(layout, sizes, arguments.def_file)
         if errors:
-            for error in errors[:ERRORS_SHOWN]:
-                print(f"spare_finder: {error}", file=sys.stderr)
-            if len(errors) > ERRORS_SHOWN:
-                print(f"spare_finder: ... and {len(errors) - ERRORS_SHOWN} more", file=sys.stderr)
-            count = f"{len(errors)} error" + ("s" if len(errors) > 1 else "")
-            raise InputError(f"{count} in the spare population of {arguments.def_file}")
+            report_errors(errors, f"the spare population of {arguments.def_file}")
+
+        if arguments.flop_reach:
+            flops, unused, used, errors = flop_clocks(layout, read_directions(lef_dir), spares)
+            if errors:
+                report_errors(errors, f"the flop clocks of {arguments.def_file}")
+            figures = {
+                "def":    arguments.def_file,
+                "clocks": measure_flop_reach(layout, sizes, flops, unused, used),
+            }
+            bare = [clock for clock, entry in figures["clocks"].items()
+                    if entry["flops"] and not entry["unused_spare_flops"]]
+            figures["pass"] = not bare
+            report_flop_reach(figures["clocks"], arguments.def_file)
+            if arguments.json:
+                with open(arguments.json, "w") as handle:
+                    json.dump(figures, handle, indent=2)
+                    handle.write("\n")
+            for clock in bare:
+                print(f"spare_finder: {clock} has {figures['clocks'][clock]['flops']} flops "
+                      f"but no unused spare flop", file=sys.stderr)
+            return 0 if figures["pass"] else 1
 
         if not arguments.reach:
             if arguments.near_cell:

@@ -1,0 +1,42 @@
+# ==============================================================================
+# eco2.mk : sources of ECO 2, the count wait behind STATUS.DONE
+# ==============================================================================
+
+# ECO 2's patches apply on top of ECO 1's patched copy (RTL, bench, model).
+ECO2_DIR     := build/eco2
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_RTL     := $(ECO2_SRC)/rtl
+
+.PHONY: eco2-sources eco2-test-model eco2-function eco2-early eco2-lock
+
+eco2-sources: $(ECO2_SRC)/.stamp
+
+# The patched tree is built aside and synced by content, so that a file keeps
+# its date unless the patches change it.
+$(ECO2_SRC)/.stamp: $(ECO2_PATCHES) $(ECO1_SRC)/.stamp eco/eco2/eco2.mk
+	rm -rf $(ECO2_DIR)/patched
+	mkdir -p $(ECO2_DIR)/patched $(ECO2_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests $(ECO2_DIR)/patched/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -d $(ECO2_DIR)/patched -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO2_DIR)/patched && python3 model/make_cases.py > /dev/null
+	rsync -rc --delete $(ECO2_DIR)/patched/ $(ECO2_SRC)/
+	rm -rf $(ECO2_DIR)/patched
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+eco2-test-model: eco2-sources
+	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model/
+	cd $(ECO2_SRC) && python3 model/make_cases.py --check
+
+eco2-lock:
+	signoff run signoff/pandanus_rpi_eco2.toml --only lock --out build/signoff/eco2_lock
+
+eco2-function: eco2-sources
+	signoff run signoff/pandanus_rpi_eco2.toml --only lock,design,bench,coverage,mutants -j 6 \
+	  --out build/signoff/eco2_function
