@@ -60,7 +60,7 @@ ci-release: signoff-function
 	$(MAKE) equivalence-placed
 	$(MAKE) signoff-early
 
-ci-eco1: eco1-test-model eco1-function eco1-early spares-lock spares-early
+ci-eco1: eco1-test-model eco1-function eco1-early spares-lock spares-early eco2-lock eco2-test-model eco2-function eco2-early
 
 # ------------------------------------------------------------------------------
 # Targets on the final layout
@@ -427,6 +427,71 @@ spares-flop-reach-fault:
 	cat $(SPARES_CHECKS)/spare_flop_damaged.log
 	grep -q -x -F -f $(SPARES_CHECKS)/spare_flop_damaged.expected $(SPARES_CHECKS)/spare_flop_damaged.log
 	@echo "spare finder fails on the damaged flop clock, as it must"
+
+# ------------------------------------------------------------------------------
+# Checks and views of the ECO 2 layout
+# ------------------------------------------------------------------------------
+
+# Each eco2- target below runs the target of the same name on release 1.3.
+ECO2_FINAL_DEF     ?= build/eco2/layout/final.def
+ECO2_FINAL_NETLIST ?= build/eco2/layout/final.v
+ECO2_FINAL_SPEF    ?= build/eco2/layout/final.spef
+ECO2_FINAL_CLOCKS  ?= build/eco2/layout/final.clocks
+ECO2_FINAL_REPORT  ?= build/eco2/layout/final.rpt
+ECO2_FINAL_GDS     ?= build/eco2/layout/final.gds
+ECO2_FINAL_CHAINS  ?= build/eco2/layout/scan_chains.txt
+ECO2_FINAL_USED    ?= build/eco2/layout/used_spares.txt
+ECO2_FINAL_ODB     ?= build/eco2/layout/orfs/results/asap7/pandanus_rpi/eco2/6_final.odb
+
+ECO2_VIEWS         ?= build/eco2/layout/views
+ECO2_OFFSETS       ?= build/eco2/layout/offsets
+ECO2_CHECKS        ?= build/eco2/checks
+ECO2_POWER_FULL    ?= build/signoff/eco2_power_full
+ECO2_POWER_IDLE    ?= build/signoff/eco2_power_idle
+ECO2_TARGETS_POWER ?= $(ECO2_POWER_FULL)/report.json
+ECO2_REPORT_LAYOUT ?= release 1.3 at commit $(shell git rev-parse --short HEAD)
+
+ECO2_SETTINGS = CHECK_DIR=$(ECO2_CHECKS) REPORT_LAYOUT='$(ECO2_REPORT_LAYOUT)' \
+  PLACED_DEF=$(ECO2_FINAL_DEF) FLOORPLAN_DEF= \
+  FLOORPLAN_OPTIONS="--spare-flops '$(SPARE_FLOPS)'" SCAN_OPTIONS="--spare-flops '$(SPARE_FLOPS)'" \
+  VIEW_DIR=$(abspath $(ECO2_VIEWS)) VIEW_DEF=$(abspath $(ECO2_FINAL_DEF)) VIEW_SPEF=$(abspath $(ECO2_FINAL_SPEF)) \
+  VIEW_NETLIST=$(abspath $(ECO2_FINAL_NETLIST)) VIEW_GDS=$(abspath $(ECO2_FINAL_GDS)) \
+  POWER_CONFIG=signoff/pandanus_rpi_eco2.toml POWER_LIMITS=signoff/pandanus_rpi_eco2.limits.toml \
+  POWER_FULL_RUN=$(ECO2_POWER_FULL) POWER_IDLE_RUN=$(ECO2_POWER_IDLE) \
+  POWER_FULL_REPORT=runs/eco2_power_full.txt POWER_IDLE_REPORT=runs/eco2_power_idle.txt \
+  TARGETS_REPORT=$(ECO2_FINAL_REPORT) TARGETS_CLOCKS=$(ECO2_FINAL_CLOCKS) \
+  TARGETS_POWER_FULL=$(ECO2_TARGETS_POWER) TARGETS_POWER_IDLE=$(ECO2_POWER_IDLE)/report.json \
+  OFFSET_DIR=$(abspath $(ECO2_OFFSETS)) OFFSET_ODB=$(abspath $(ECO2_FINAL_ODB)) OFFSET_SPEF=$(abspath $(ECO2_FINAL_SPEF)) \
+  OFFSET_DOC=doc/clock_offsets_eco2.rst OFFSET_COMMAND='make eco2-offset-table' \
+  CHECK_NETLIST=$(ECO2_FINAL_NETLIST) SCAN_CHAIN_REPORT=$(ECO2_FINAL_CHAINS) RESET_RTL=$(ECO2_RTL)
+
+ECO2_CHECK_TARGETS := views check-views-sdc check-views-sdc-fault \
+  power-full power-idle power-reports power-report-files power-reports-fault \
+  offset-table check-offsets-fault check-floorplan \
+  check-scan check-scan-fault check-reset-x check-reset-x-netlist check-reset-x-fault \
+  check-targets check-targets-fault
+
+.PHONY: $(addprefix eco2-,$(ECO2_CHECK_TARGETS)) eco2-spares eco2-spares-fault
+
+$(addprefix eco2-,$(ECO2_CHECK_TARGETS)):
+	$(MAKE) --no-print-directory $(patsubst eco2-%,%,$@) $(ECO2_SETTINGS)
+
+eco2-check-reset-x eco2-check-reset-x-fault: eco2-sources
+
+# The spare finder on release 1.3: every spare that the mapping chose is seen
+# as used and no unused input is off its tie nets, and the reach of the
+# unused spares and spare flops is measured.
+eco2-spares:
+	mkdir -p $(ECO2_CHECKS)
+	$(SPARE_FINDER) --reach --json $(ECO2_CHECKS)/reach.json $(ECO2_FINAL_DEF)
+	used=$$(python3 -c "import json, sys; print(sum(e['used'] for e in json.load(open(sys.argv[1]))['spares'].values()))" \
+	  $(ECO2_CHECKS)/reach.json); \
+	mapped=$$(grep -c . $(ECO2_FINAL_USED)); \
+	test "$$used" = "$$mapped" || { echo "spare finder sees $$used spares used, the mapping chose $$mapped"; exit 1; }
+	$(SPARE_FINDER) --flop-reach --json $(ECO2_CHECKS)/flop_reach.json $(ECO2_FINAL_DEF)
+
+eco2-spares-fault:
+	$(MAKE) --no-print-directory spares-finder-fault SPARES_FINAL_DEF=$(ECO2_FINAL_DEF) SPARES_CHECKS=$(ECO2_CHECKS)
 
 # ------------------------------------------------------------------------------
 # Full sign-off from a clean build

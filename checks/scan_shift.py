@@ -73,10 +73,13 @@ def prepare(arguments):
     counts, text = scan_flops(arguments.netlist)
     flops = sum(counts.values())
 
-    # Spare flops are on no chain, so they are left out of the count.
+    # Unused spare flops are on no chain, so they are left out of the count.
+    # A spare flop that a fix spliced into a chain is counted as listed.
     if arguments.spare_flops:
         names = re.findall(r"^\s*SDFHx\d+_ASAP7_75t_\w+\s+\\?(\S+)\s+\(", text, re.M)
-        spares = [name for name in names if re.fullmatch(arguments.spare_flops, name)]
+        chained = {name.replace("\\", "") for flops in chains.values() for name in flops}
+        spares = [name for name in names
+                  if re.fullmatch(arguments.spare_flops, name) and name.replace("\\", "") not in chained]
         print(f"scan shift: {len(spares)} spare flops off the chains")
         flops -= len(spares)
     if flops != listed:

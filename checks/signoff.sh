@@ -33,12 +33,13 @@ finished() {
 }
 
 # Each level's sign-off run starts in the background as soon as its layout
-# is built, and the views and own checks of the three levels run beside
-# them. The three runs share 12 of the 15 cores. SIGNOFF_FLAGS applies to
+# is built, and the views and own checks of the four levels run beside
+# them. The four runs share 12 of the 15 cores. SIGNOFF_FLAGS applies to
 # every run (--record makes them the project's record, --release applies the
 # release bars, which compare with the record); RELEASE_SIGNOFF_FLAGS,
-# ECO1_SIGNOFF_FLAGS and SPARES_SIGNOFF_FLAGS add flags to one level's run.
-jobs=${SIGNOFF_JOBS:-4}
+# ECO1_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS and ECO2_SIGNOFF_FLAGS add flags
+# to one level's run.
+jobs=${SIGNOFF_JOBS:-3}
 mkdir -p build/signoff
 pids=()
 trap 'kill "${pids[@]}" 2>/dev/null; exit 130' INT TERM
@@ -71,7 +72,17 @@ signoff run signoff/pandanus_rpi_spares.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${SPA
 spares_signoff=$!
 pids+=($spares_signoff)
 
-# Views of the three levels
+# Release 1.3
+step "ECO 2 sources"            make eco2-sources
+step "ECO 2 synthesis"          make eco2-synth
+step "ECO 2 layout"             make eco2-layout
+step "ECO 2 equivalence"        make eco2-equivalence
+signoff run signoff/pandanus_rpi_eco2.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO2_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_eco2 > build/signoff/pandanus_rpi_eco2.log 2>&1 &
+eco2_signoff=$!
+pids+=($eco2_signoff)
+
+# Views of the four levels
 step "hand-off views"           make views
 step "views SDC"                make check-views-sdc
 step "views SDC fault"          make check-views-sdc-fault
@@ -81,6 +92,9 @@ step "ECO views SDC fault"      make eco1-check-views-sdc-fault
 step "spare hand-off views"     make spares-views
 step "spare views SDC"          make spares-check-views-sdc
 step "spare views SDC fault"    make spares-check-views-sdc-fault
+step "ECO 2 hand-off views"     make eco2-views
+step "ECO 2 views SDC"          make eco2-check-views-sdc
+step "ECO 2 views SDC fault"    make eco2-check-views-sdc-fault
 
 # Own checks of release 1.0
 step "power reports"            make power-reports
@@ -121,11 +135,30 @@ step "spare scan shift"         make spares-check-scan
 step "spare scan shift fault"   make spares-check-scan-fault
 step "spare reset X on netlist" make spares-check-reset-x-netlist
 step "spare reset X fault"      make spares-check-reset-x-fault
+step "spare flop reach"         make spares-flop-reach
+step "spare flop reach fault"   make spares-flop-reach-fault
+
+# Own checks of release 1.3
+step "ECO 2 protocol model"     make eco2-model
+step "ECO 2 protocol model fault" make eco2-model-fault
+step "ECO 2 spares"             make eco2-spares
+step "ECO 2 spare finder fault" make eco2-spares-fault
+step "ECO 2 power reports"      make eco2-power-reports
+step "ECO 2 power report fault" make eco2-power-reports-fault
+step "ECO 2 offset table"       make eco2-offset-table
+step "ECO 2 offset table fault" make eco2-check-offsets-fault
+step "ECO 2 floorplan and scan" make eco2-check-floorplan
+step "ECO 2 scan shift"         make eco2-check-scan
+step "ECO 2 scan shift fault"   make eco2-check-scan-fault
+step "ECO 2 reset X on RTL"     make eco2-check-reset-x
+step "ECO 2 reset X on netlist" make eco2-check-reset-x-netlist
+step "ECO 2 reset X fault"      make eco2-check-reset-x-fault
 
 # Sign-off runs, and the targets that take power from them
 step "sign-off"                 finished $release_signoff build/signoff/pandanus_rpi.log
 step "ECO sign-off"             finished $eco_signoff build/signoff/pandanus_rpi_eco1.log
 step "spare sign-off"           finished $spares_signoff build/signoff/pandanus_rpi_spares.log
+step "ECO 2 sign-off"           finished $eco2_signoff build/signoff/pandanus_rpi_eco2.log
 trap - INT TERM
 step "layout targets"           python3 checks/targets_check.py --power-full build/signoff/pandanus_rpi/report.json
 step "layout targets fault"     make check-targets-fault
@@ -133,6 +166,8 @@ step "ECO layout targets"       make eco1-check-targets ECO1_TARGETS_POWER=build
 step "ECO layout targets fault" make eco1-check-targets-fault
 step "spare layout targets"     make spares-check-targets SPARES_TARGETS_POWER=build/signoff/pandanus_rpi_spares/report.json
 step "spare layout targets fault" make spares-check-targets-fault
+step "ECO 2 layout targets"     make eco2-check-targets ECO2_TARGETS_POWER=build/signoff/pandanus_rpi_eco2/report.json
+step "ECO 2 layout targets fault" make eco2-check-targets-fault
 
 printf '%s\n' "${summary[@]}"
 exit $status

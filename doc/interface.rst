@@ -113,7 +113,7 @@ Offset   Name              Access  Reset         Fields
 =======  ================  ======  ============  ===============================================
 0x000    ID                RO      0x52504901    block identifier
 0x004    CONTROL           WO      0             0 ARM, 1 DISARM; each acts when written 1
-0x008    STATUS            RO      0             0 BUSY, 1 DONE, 2 CORE_IN_RESET, 3 EMU_IN_RESET
+0x008    STATUS            RO      0 (1.3: 0x1)  0 BUSY, 1 DONE, 2 CORE_IN_RESET, 3 EMU_IN_RESET
 0x00C    ERROR             W1C     0             0 LOG, 1 AXI, 2 SEEK, 3 CORE_RESET, 4 EMU_RESET,
                                                  5 ARM_REFUSED
 0x010    INT_STATUS        W1C     0             0 DIVERGENCE, 1 ERROR, 2 DONE
@@ -150,8 +150,9 @@ Offset   Name              Access  Reset         Fields
 - ERROR bits set by the block in the same cycle as a write of 1 to them stay
   set. The same holds for INT_STATUS.
 - INT_STATUS.ERROR is set whenever an ERROR bit is set. INT_STATUS.DONE is set
-  when STATUS.DONE rises. DIV_* are copied from clk_core when
-  INT_STATUS.DIVERGENCE is set and hold until the next divergence.
+  when STATUS.DONE rises, from release 1.3 in the pclk cycle after the rise.
+  DIV_* are copied from clk_core when INT_STATUS.DIVERGENCE is set and hold
+  until the next divergence.
 - STATUS.DONE is cleared by the next arm. CYCLE follows C with a delay of at
   most 20 pclk cycles.
 - From release 1.1, CHECK_COUNT follows the window counts of the
@@ -161,11 +162,22 @@ Offset   Name              Access  Reset         Fields
   never exceeds CHECKED. CHECK_COUNT reads 0 from a pclk or core reset until
   the first copy after it, at most 20 pclk cycles after the later of the two
   resets ends.
-- The counts of a replay are final when STATUS.DONE rises or STATUS.BUSY
-  falls, but CHECK_COUNT shows them only 20 pclk cycles after the host sees
-  that change or INT_STATUS.DIVERGENCE. A read sooner can be short by the
-  last windows, so the host must wait 20 pclk cycles before it reads the
-  final counts.
+- In releases 1.1 and 1.2 the counts of a replay are final when STATUS.DONE
+  rises or STATUS.BUSY falls, but CHECK_COUNT shows them only 20 pclk cycles
+  after the host sees that change. A read sooner can be short by the last
+  windows, so the host must wait 20 pclk cycles before it reads the final
+  counts. The same wait holds for CYCLE.
+- From release 1.3 STATUS.BUSY falls, and STATUS.DONE rises, only once
+  CHECK_COUNT and CYCLE hold the replay's final values (specification,
+  section 14). A read of CHECK_COUNT or CYCLE in the first pclk cycle after
+  the STATUS read that shows the end, or after the DONE interrupt, returns
+  the final values, and no wait is needed. DONE and BUSY never read 1
+  together. BUSY reads 1 from a pclk or core reset until the first copy
+  after it.
+- In every release CHECK_COUNT read on INT_STATUS.DIVERGENCE gives the
+  running counts, up to 20 pclk cycles old, so DIVERGED can still read 0
+  there. DIV_* hold the first divergence in full, and the counts are final
+  when STATUS.BUSY falls.
 - STATUS.CORE_IN_RESET follows the core reset through a synchronizer that
   resets to 1, so it also reads 1 for two pclk cycles after rst_pclk_n ends.
   Accesses to CONTROL, CHECK_COUNT and CYCLE in those cycles complete with

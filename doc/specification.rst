@@ -863,3 +863,126 @@ and ``<cluster>_lo``. A spare is unused while its output is open and its
 inputs are on its own cluster's tie nets. The spare finder lists the unused
 spares of given kinds nearest a point or a cell of the final layout, and
 measures the reach.
+
+
+14 End of a replay as the host sees it
+======================================
+
+In releases 1.1 and 1.2, STATUS.DONE and STATUS.BUSY reach pclk through
+their own synchronizers, while CHECK_COUNT and CYCLE are copied by the
+snapshot handshake, which runs freely between pclk and clk_core. A host that
+polls STATUS until DONE and then reads CHECK_COUNT at once can therefore
+read counts that are short by the last windows, and those releases ask the
+host to wait 20 pclk cycles. From release 1.3 the end of a replay is shown
+only once the copy holds the replay's final values.
+
+14.1 Count wait
+---------------
+
+STATUS.BUSY stays 1 after the synchronized busy of clk_core falls, until a
+snapshot that pclk requested after that fall has been copied into
+CHECK_COUNT and CYCLE. The core's counts and release cycle are final when
+its busy falls, and a snapshot requested after the fall is taken later in
+clk_core, so the copy that ends the wait holds the final values. The copy
+and the fall of BUSY happen on the same pclk edge.
+
+The status bits are then formed as below, where busy_sync, done_sync and
+arm_in_flight are those of release 1.2.
+
+=================  ==============================================================
+Bit                Value from release 1.3
+=================  ==============================================================
+STATUS.BUSY        busy_sync or arm_in_flight or count_wait
+STATUS.DONE        done_sync and not STATUS.BUSY
+INT_STATUS.DONE    set in the pclk cycle after STATUS.DONE rises
+=================  ==============================================================
+
+The following hold as a consequence:
+
+1. A read of CHECK_COUNT, CYCLE_LO or CYCLE_HI in the first pclk cycle after
+   a read of STATUS that returned DONE returns the replay's final values.
+   The same holds after STATUS.BUSY falls at the end of a replay that was
+   aborted, and after the DONE interrupt.
+2. STATUS.DONE and STATUS.BUSY never read 1 together. In a replay that ends
+   with DONE, BUSY falls in the same pclk cycle as DONE rises.
+3. Every rule of release 1.2 that tests STATUS.BUSY tests it with the count
+   wait included. An ARM written during the wait is refused and sets
+   ERROR.ARM_REFUSED, and a core reset during the wait sets
+   ERROR.CORE_RESET.
+4. Either reset starts a count wait, because it clears the copy. After
+   rst_pclk_n alone the core may still hold the DONE of its last replay,
+   and STATUS shows it again only with that replay's counts in CHECK_COUNT.
+   STATUS therefore reads BUSY from a reset until the first copy after it,
+   and INT_STATUS.DONE is set again when DONE rises after a pclk reset.
+
+A round trip of the snapshot handshake takes at most four pclk cycles: the
+request reaches clk_core within three clk_core periods, which is less than
+one pclk period, and the acknowledge takes two synchronizer stages and the
+copy in pclk. The wait ends at most two round trips, eight pclk cycles,
+after busy_sync falls, so DONE rises up to 80 ns later than in release 1.2.
+
+14.2 New state
+--------------
+
+Three pclk registers are added. None of them crosses a clock domain.
+
+==============  =====  ===========================================================
+Register        Reset  Function
+==============  =====  ===========================================================
+count_wait      1      Set by either reset and while busy_sync or arm_in_flight
+                       is 1. Cleared by the copy of a snapshot when
+                       count_request is 1.
+count_request   none   Set when the request in flight was sent while count_wait
+                       was 1 and busy_sync and arm_in_flight were 0. Cleared
+                       while busy_sync or arm_in_flight is 1 or count_wait is 0.
+done_low        none   1 when STATUS.DONE read 0 in the previous pclk cycle.
+==============  =====  ===========================================================
+
+count_wait is set by rst_pclk_n and by rst_core_n, the resets of the
+snapshot handshake. count_request has no reset of its own. A reset leaves
+the handshake idle with count_wait at 1, so count_request is 1 from the
+second pclk edge of the reset, and the first copy after the reset ends the
+wait. done_low is 1 from the first pclk edge of either reset, since
+STATUS.DONE is 0 then. The effect of each reset alone during the wait is
+listed below.
+
+==============  ==================================================================
+Reset           Effect during the count wait
+==============  ==================================================================
+rst_core_n      ERROR.CORE_RESET is set and the wait starts again. CHECK_COUNT
+                and CYCLE are refused while CORE_IN_RESET is 1. The first copy
+                after the reset holds the cleared counts and ends the wait, so
+                BUSY falls with CHECK_COUNT at 0 and DONE stays 0.
+rst_pclk_n      Clears the other pclk registers and starts the wait again. The
+                replay has already ended in clk_core, so the first copy after
+                the reset holds its final values and ends the wait, and DONE
+                rises with them if the replay ended with DONE.
+rst_emu_n       No effect on the wait. The replay has ended, so no abort is
+                reported.
+==============  ==================================================================
+
+A DISARM during the wait has no effect, because the core is idle.
+
+14.3 Divergence interrupt
+-------------------------
+
+The DIVERGENCE interrupt is left as in release 1.2. INT_STATUS.DIVERGENCE is
+set when the divergence event reaches pclk, and DIV_WINDOW, DIV_EXPECTED and
+DIV_ACTUAL are copied with it, so a handler reads the first divergence in
+full. CHECK_COUNT read in that handler gives the running counts, which may
+lag the core by up to 20 pclk cycles, so DIVERGED can still read 0. The
+counts are final only once STATUS.BUSY falls. Holding the interrupt for a
+snapshot would delay it by up to two round trips and take two more
+registers, and the count would still not be final, since the replay goes
+on after its first divergence.
+
+14.4 Implementation
+-------------------
+
+Release 1.3 is release 1.2 with the change wired in metal alone. The
+registers and gates of section 14.2 are release 1.2's spare cells: three
+spare flops on pclk leaves and thirteen spare gates, found with the spare
+finder. No cell is added, moved, resized or removed, and only signal wires
+and vias change. Each used spare flop is spliced into the scan chain ahead
+of the nearest flop of its clock. Every target of this specification holds
+on release 1.3 with the same limits.

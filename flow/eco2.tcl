@@ -153,7 +153,9 @@ set seen_n     [net_of {u_apb_registers.cycle_seen$_DFF_P_} QN]
 set event_n    [net_of eco1_cell_4 Y]
 set busy_raw_n [net_of _065447_ Y]
 set busy_raw_m [net_of eco1_cell_435 Y]
-set core_reset [net_of _075655_ Y]
+set busy_n     [net_of {u_apb_registers.u_busy_sync.stage[1]$_DFF_P_} QN]
+set arm_n      [net_of {u_apb_registers.arm_in_flight$_DFFE_PP_} QN]
+set no_reset   [net_of _075654_ Y]
 set done_n     [net_of {u_apb_registers.u_done_sync.stage[1]$_DFF_P_} QN]
 
 # Loads that move to the new logic
@@ -168,16 +170,18 @@ if {[llength $busy_loads] != 5} {
   utl::error FLW 730 "Expected 5 loads of the busy view, found [llength $busy_loads]."
 }
 
-# count_wait: set by the busy view, held until the copy of a snapshot that
-# was asked for with the core idle
+# count_wait: set by either reset and the busy view, held until the copy of
+# a snapshot that was asked for with the core idle
 attach [spare wait_hit] A [output_of count_request]
 attach [spare wait_hit] B $event_n
 attach [spare wait_keep] A [output_of count_wait]
 attach [spare wait_keep] B [output_of wait_hit]
-attach [spare wait_keep_n] A [output_of wait_keep]
-attach [spare wait_next] A1 $busy_raw_m
-attach [spare wait_next] A2 [output_of wait_keep_n]
-attach [spare wait_next] B $core_reset
+attach [spare busy_raw] A $busy_n
+attach [spare busy_raw] B $arm_n
+attach [spare wait_idle] A [output_of busy_raw]
+attach [spare wait_idle] B [output_of wait_keep]
+attach [spare wait_next] A $no_reset
+attach [spare wait_next] B [output_of wait_idle]
 attach [spare count_wait] D [output_of wait_next]
 
 # count_request: the request in flight was sent with the core idle

@@ -46,7 +46,7 @@ diff -ru a/rtl/apb_registers.sv b/rtl/apb_registers.sv
      int_set[INT_DIVERGENCE] = event_arrived & event_bits[EVENT_DIVERGENCE];
    end
  
-@@ -414,4 +417,31 @@
+@@ -414,4 +417,29 @@
      else if (cycle_event)
        check_count <= count_snapshot;
  
@@ -57,18 +57,16 @@ diff -ru a/rtl/apb_registers.sv b/rtl/apb_registers.sv
 +  // STATUS.BUSY stays 1 after the core's busy falls until a snapshot that
 +  // was requested after the fall has been copied, so that CHECK_COUNT and
 +  // CYCLE hold the replay's final values by the time the host sees BUSY
-+  // fall or DONE rise. count_request marks that the request in flight was
-+  // sent with the core's busy already low; it acts only while count_wait
-+  // is 1, which either reset clears, and is cleared by busy_raw.
++  // fall or DONE rise. Either reset starts a wait too, since the copy is
++  // cleared and DONE can be shown again after a pclk reset. count_request
++  // marks that the request in flight was sent with the core's busy already
++  // low; it acts only while count_wait is 1 and is cleared by busy_raw.
 +  assign busy_raw  = busy_sync | arm_in_flight;
 +  assign busy_view = busy_raw | count_wait;
 +  assign done_view = done_sync & ~busy_view;
 +
 +  always_ff @(posedge clk)
-+    if (handshake_reset)
-+      count_wait <= 1'b0;
-+    else
-+      count_wait <= busy_raw | (count_wait & ~(count_request & cycle_event));
++    count_wait <= handshake_reset | busy_raw | (count_wait & ~(count_request & cycle_event));
 +
 +  always_ff @(posedge clk)
 +    count_request <= count_wait & ~busy_raw & (count_request | (cycle_request == cycle_seen));
