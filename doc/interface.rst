@@ -113,7 +113,7 @@ Offset   Name              Access  Reset         Fields
 =======  ================  ======  ============  ===============================================
 0x000    ID                RO      0x52504901    block identifier
 0x004    CONTROL           WO      0             0 ARM, 1 DISARM; each acts when written 1
-0x008    STATUS            RO      0 (1.3: 0x1)  0 BUSY, 1 DONE, 2 CORE_IN_RESET, 3 EMU_IN_RESET
+0x008    STATUS            RO      0             0 BUSY, 1 DONE, 2 CORE_IN_RESET, 3 EMU_IN_RESET
 0x00C    ERROR             W1C     0             0 LOG, 1 AXI, 2 SEEK, 3 CORE_RESET, 4 EMU_RESET,
                                                  5 ARM_REFUSED
 0x010    INT_STATUS        W1C     0             0 DIVERGENCE, 1 ERROR, 2 DONE
@@ -172,8 +172,9 @@ Offset   Name              Access  Reset         Fields
   section 14). A read of CHECK_COUNT or CYCLE in the first pclk cycle after
   the STATUS read that shows the end, or after the DONE interrupt, returns
   the final values, and no wait is needed. DONE and BUSY never read 1
-  together. BUSY reads 1 from a pclk or core reset until the first copy
-  after it.
+  together. After a pclk or core reset DONE reads 0 until the first copy,
+  so DONE of the last replay returns after rst_pclk_n alone with its
+  counts, and sets INT_STATUS.DONE again.
 - In every release CHECK_COUNT read on INT_STATUS.DIVERGENCE gives the
   running counts, up to 20 pclk cycles old, so DIVERGED can still read 0
   there. DIV_* hold the first divergence in full, and the counts are final

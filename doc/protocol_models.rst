@@ -13,7 +13,9 @@ The ordering and replay rules of the block are model-checked with Rumur.
 There are two Murphi models in ``model/murphi``. The message model covers
 the log reads, the drain on disarm, the two crossings and the resets of one
 side. The pipeline model follows staging, cycle match and release clock by
-clock. Both run at the smallest sizes at which requests collide.
+clock. Both run at the smallest sizes at which requests collide. Release 1.3
+adds a third, the status model of section 6, in its patched copy, where
+``make eco2-model`` runs all three.
 
 ``make model`` runs ``model/murphi/run_models.sh``, which generates each
 verifier, compiles it with ``cc -O2 -mcx16``, runs it with two threads and a
@@ -35,6 +37,7 @@ Model              States    Rules fired   Time
 =================  ========  ============  ========
 Message model      37,335    166,148       1 s
 Pipeline model     1,258     5,000         below 1 s
+Status model       250,446   1,842,976     24 s
 =================  ========  ============  ========
 
 Each design choice that a counterexample forced is a boolean constant at the
@@ -450,3 +453,146 @@ Test   Bench run
 4.8    backpressure
 4.9    backpressure
 =====  ====================
+
+
+6 Status model (release 1.3)
+============================
+
+6.1 Contents
+------------
+
+Release 1.3 holds STATUS.BUSY high after the core's busy falls until a copy
+of the window counts, requested after that fall, has reached CHECK_COUNT.
+STATUS.DONE is shown only while BUSY is low. The status model checks this
+crossing on its own. It is added to ``model/murphi`` with ECO 2 and runs with
+the other two models.
+
+The core side and the host are interleaved rules, and pclk is one rule, the
+pclk edge, which computes the registers as the RTL does: the synchronizers,
+arm_in_flight with its acknowledge tail, cycle_request and cycle_seen, the
+copy into CHECK_COUNT, count_wait, count_request and the STATUS view. The
+units and their sizes are listed below.
+
+=========================  ==============================  ================================
+Unit                       Model size                      Design size
+=========================  ==============================  ================================
+Window counts              one value, 0 to 2               CHECKED and DIVERGED, 16 bits
+Level synchronizers        two flops, 2 or 3 pclk edges    two flops
+clk_core                   any rate against pclk           own clock
+Host                       one STATUS read, then           any APB sequence
+                           CHECK_COUNT at the next edge
+Resets                     core or pclk, one at a time     either, in any order
+=========================  ==============================  ================================
+
+The model has these rules: core takes arm (busy rises, done falls, arm_ack
+toggles), core clears counts (one core step later, so a snapshot in between
+carries the old counts), window counted while busy, replay ends with DONE or
+aborted, core takes count request (snapshot and cycle_ack toggle), core reset
+and its release, pclk reset and its release, core takes pclk reset and its
+release, and the pclk edge. The pclk edge also carries the host action: no
+access, a STATUS read or an ARM write. A CHECK_COUNT read always follows, at
+the next edge, a STATUS read that shows DONE, or BUSY low after an arm or
+after BUSY was seen.
+
+Each level from clk_core (busy, done, arm_ack, cycle_ack and the core reset)
+passes through two pclk flops. The first flop may take a change from the last
+pclk cycle at that edge or at the next one, chosen freely for each
+synchronizer. This gives every synchronizer a delay of two or three pclk
+edges, and busy and done, which change in one core cycle, can reach pclk one
+pclk cycle apart, as the design assumes. Since clk_core runs at any rate, the
+request takes any number of pclk cycles to be seen by the core, and the
+acknowledge leaves the core at any time after it.
+
+A reset is held until the other side has taken it, and the two resets never
+overlap. The core takes a pclk reset before it sees any toggle that the reset
+clears, because the reset enters its synchronizer one pclk cycle ahead of
+them. The pclk side comes out of reset with the two cycles of
+STATUS.CORE_IN_RESET of the design.
+
+6.2 Properties
+--------------
+
+The properties checked are listed below.
+
+========================================  ==================================================
+Property                                  Check
+========================================  ==================================================
+Counts final when the host sees the end   CHECK_COUNT read after DONE, or after BUSY fell,
+                                          equals the counts at the end of the replay, or 0
+                                          once a core reset has cleared them
+Never DONE and BUSY together              STATUS never shows both bits set
+Deadlock                                  no state in which every rule leaves the state
+                                          unchanged
+BUSY falls with the counts copied         a state with the core idle, BUSY low and
+                                          CHECK_COUNT equal to the counts is reachable from
+                                          every state (liveness)
+========================================  ==================================================
+
+The covers confirm that DONE is seen and the counts are read, that busy and
+done reach pclk one cycle apart, that a snapshot of the old counts is taken
+after an arm, that a count request is in flight when busy falls, that DONE
+shows again after a pclk reset, and that each reset hits a replay or a count
+wait.
+
+6.3 What the model leaves out
+-----------------------------
+
+ERROR, INT_STATUS, CYCLE, DIV_* and the configuration lock are not modelled.
+CYCLE rides on the same handshake as CHECK_COUNT, so the result holds for it
+as well. INT_STATUS.DONE, which is set in the cycle after STATUS.DONE rises,
+is not checked. Disarm, log and AXI errors and the emu reset are one rule
+that ends the replay without DONE. An ARM written while BUSY is 1 is refused
+without effect and is left out. The host reads CHECK_COUNT one pclk cycle
+earlier than a chained APB access can, which is the stricter case.
+
+The window counts are one small value, so the model does not cover the
+check that DIVERGED never exceeds CHECKED. The core's request synchronizer is
+not modelled flop by flop, only as an arbitrary delay. The order of a pclk
+reset and the toggles it clears is assumed as stated in section 6.1 and is
+not checked by the model.
+
+6.4 Results and findings
+------------------------
+
+The model passes in 24 s with two threads (250,446 states, 1,842,976 rules
+fired). The findings of its runs are given below, each with the constant
+under ``decided behaviour`` that brings it back.
+
+The constant ``STATUS_WAITS_FOR_COUNTS`` set to false restores the status
+logic of release 1.2. The model then fails first on the status bits.
+
+::
+
+   arm; core takes arm and a count request; replay ends with DONE;
+   pclk edge: the done synchronizer takes the change, the busy
+   synchronizer resolves late
+   -> invariant "never DONE and BUSY together" failed (354 states)
+
+With that invariant left out, the counts fail as well. The shortest trace
+ends with BUSY falling after an aborted replay, and the shortest one that
+ends with DONE is shown below (2,070 states).
+
+::
+
+   arm; core takes arm and a count request, snapshot 0; counts cleared;
+   window counted, counts 1; replay ends with DONE;
+   the acknowledge copies the old snapshot as done reaches pclk;
+   host reads STATUS: DONE=1; CHECK_COUNT at the next edge reads 0
+   -> invariant "counts final when the host sees the end" failed
+
+The constant ``DONE_AFTER_FIRST_COPY`` set to false gives the count wait
+alone. It fails after a pclk reset (21,717 states).
+
+::
+
+   arm; replay ends with DONE, counts 1; rst_pclk_n alone and its release;
+   two cycles of CORE_IN_RESET; the request is sent and done reaches pclk;
+   host reads STATUS: DONE=1; CHECK_COUNT at the next edge reads 0
+   -> invariant "counts final when the host sees the end" failed
+
+Either reset clears count_wait, and after a pclk reset alone the core still
+holds done, so DONE returns two pclk cycles before the first copy. STATUS.DONE
+must therefore also wait for the first copy after a reset. One pclk flop
+does this: it is cleared with the handshake reset, set on cycle_event, and
+gates done_view. BUSY is not changed, so ERROR.CORE_RESET is not affected.
+Release 1.3 has this register as count_copied (specification, section 14.2).

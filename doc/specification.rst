@@ -893,7 +893,7 @@ arm_in_flight are those of release 1.2.
 Bit                Value from release 1.3
 =================  ==============================================================
 STATUS.BUSY        busy_sync or arm_in_flight or count_wait
-STATUS.DONE        done_sync and not STATUS.BUSY
+STATUS.DONE        done_sync and count_copied and not STATUS.BUSY
 INT_STATUS.DONE    set in the pclk cycle after STATUS.DONE rises
 =================  ==============================================================
 
@@ -909,11 +909,12 @@ The following hold as a consequence:
    wait included. An ARM written during the wait is refused and sets
    ERROR.ARM_REFUSED, and a core reset during the wait sets
    ERROR.CORE_RESET.
-4. Either reset starts a count wait, because it clears the copy. After
-   rst_pclk_n alone the core may still hold the DONE of its last replay,
-   and STATUS shows it again only with that replay's counts in CHECK_COUNT.
-   STATUS therefore reads BUSY from a reset until the first copy after it,
-   and INT_STATUS.DONE is set again when DONE rises after a pclk reset.
+4. After rst_pclk_n alone the core may still hold the DONE of its last
+   replay, while the copy reads 0. STATUS.DONE therefore also waits for the
+   first copy after either reset, and it then rises with that replay's
+   counts in CHECK_COUNT. INT_STATUS.DONE is set on that rise too, which
+   release 1.2 did not do. A host that enables the DONE interrupt after a
+   pclk reset is thus told of the last replay's end once more.
 
 A round trip of the snapshot handshake takes at most four pclk cycles: the
 request reaches clk_core within three clk_core periods, which is less than
@@ -924,39 +925,38 @@ after busy_sync falls, so DONE rises up to 80 ns later than in release 1.2.
 14.2 New state
 --------------
 
-Three pclk registers are added. None of them crosses a clock domain.
+Four pclk registers are added. None of them crosses a clock domain.
 
 ==============  =====  ===========================================================
 Register        Reset  Function
 ==============  =====  ===========================================================
-count_wait      1      Set by either reset and while busy_sync or arm_in_flight
-                       is 1. Cleared by the copy of a snapshot when
-                       count_request is 1.
+count_wait      0      Set while busy_sync or arm_in_flight is 1. Cleared by the
+                       copy of a snapshot when count_request is 1.
 count_request   none   Set when the request in flight was sent while count_wait
                        was 1 and busy_sync and arm_in_flight were 0. Cleared
                        while busy_sync or arm_in_flight is 1 or count_wait is 0.
+count_copied    0      Set by the first copy of a snapshot after a reset.
 done_low        none   1 when STATUS.DONE read 0 in the previous pclk cycle.
 ==============  =====  ===========================================================
 
-count_wait is set by rst_pclk_n and by rst_core_n, the resets of the
-snapshot handshake. count_request has no reset of its own. A reset leaves
-the handshake idle with count_wait at 1, so count_request is 1 from the
-second pclk edge of the reset, and the first copy after the reset ends the
-wait. done_low is 1 from the first pclk edge of either reset, since
-STATUS.DONE is 0 then. The effect of each reset alone during the wait is
-listed below.
+count_wait and count_copied are cleared by rst_pclk_n and by rst_core_n, the
+resets of the snapshot handshake. count_request has no reset of its own. It
+acts only while count_wait is 1 and is 0 from the second pclk edge of either
+reset. done_low is 1 from the first pclk edge of either reset, since
+STATUS.DONE is 0 then. STATUS keeps its reset value of 0. The effect of each
+reset alone during the wait is listed below.
 
 ==============  ==================================================================
 Reset           Effect during the count wait
 ==============  ==================================================================
-rst_core_n      ERROR.CORE_RESET is set and the wait starts again. CHECK_COUNT
-                and CYCLE are refused while CORE_IN_RESET is 1. The first copy
-                after the reset holds the cleared counts and ends the wait, so
-                BUSY falls with CHECK_COUNT at 0 and DONE stays 0.
-rst_pclk_n      Clears the other pclk registers and starts the wait again. The
-                replay has already ended in clk_core, so the first copy after
-                the reset holds its final values and ends the wait, and DONE
-                rises with them if the replay ended with DONE.
+rst_core_n      ERROR.CORE_RESET is set, and BUSY and DONE read 0 once the reset
+                reaches pclk. CHECK_COUNT and CYCLE are refused while
+                CORE_IN_RESET is 1 and read 0 after it. The next replay ends
+                with its own final values.
+rst_pclk_n      Clears the pclk registers. The replay has already ended in
+                clk_core, so BUSY reads 0 after the reset. DONE rises with the
+                first copy after the reset, which holds the replay's final
+                values, if the replay ended with DONE.
 rst_emu_n       No effect on the wait. The replay has ended, so no abort is
                 reported.
 ==============  ==================================================================
@@ -980,8 +980,8 @@ on after its first divergence.
 -------------------
 
 Release 1.3 is release 1.2 with the change wired in metal alone. The
-registers and gates of section 14.2 are release 1.2's spare cells: three
-spare flops on pclk leaves and thirteen spare gates, found with the spare
+registers and gates of section 14.2 are release 1.2's spare cells: four
+spare flops on pclk leaves and fourteen spare gates, found with the spare
 finder. No cell is added, moved, resized or removed, and only signal wires
 and vias change. Each used spare flop is spliced into the scan chain ahead
 of the nearest flop of its clock. Every target of this specification holds

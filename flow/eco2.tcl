@@ -153,9 +153,7 @@ set seen_n     [net_of {u_apb_registers.cycle_seen$_DFF_P_} QN]
 set event_n    [net_of eco1_cell_4 Y]
 set busy_raw_n [net_of _065447_ Y]
 set busy_raw_m [net_of eco1_cell_435 Y]
-set busy_n     [net_of {u_apb_registers.u_busy_sync.stage[1]$_DFF_P_} QN]
-set arm_n      [net_of {u_apb_registers.arm_in_flight$_DFFE_PP_} QN]
-set no_reset   [net_of _075654_ Y]
+set core_reset [net_of _075655_ Y]
 set done_n     [net_of {u_apb_registers.u_done_sync.stage[1]$_DFF_P_} QN]
 
 # Loads that move to the new logic
@@ -170,19 +168,23 @@ if {[llength $busy_loads] != 5} {
   utl::error FLW 730 "Expected 5 loads of the busy view, found [llength $busy_loads]."
 }
 
-# count_wait: set by either reset and the busy view, held until the copy of
-# a snapshot that was asked for with the core idle
+# count_wait: set by the busy view, held until the copy of a snapshot that
+# was asked for with the core idle
 attach [spare wait_hit] A [output_of count_request]
 attach [spare wait_hit] B $event_n
 attach [spare wait_keep] A [output_of count_wait]
 attach [spare wait_keep] B [output_of wait_hit]
-attach [spare busy_raw] A $busy_n
-attach [spare busy_raw] B $arm_n
-attach [spare wait_idle] A [output_of busy_raw]
-attach [spare wait_idle] B [output_of wait_keep]
-attach [spare wait_next] A $no_reset
-attach [spare wait_next] B [output_of wait_idle]
+attach [spare wait_keep_n] A [output_of wait_keep]
+attach [spare wait_next] A1 $busy_raw_m
+attach [spare wait_next] A2 [output_of wait_keep_n]
+attach [spare wait_next] B $core_reset
 attach [spare count_wait] D [output_of wait_next]
+
+# count_copied: a snapshot has been copied since the last reset
+attach [spare copied_next] A1 [output_of count_copied]
+attach [spare copied_next] A2 $event_n
+attach [spare copied_next] B $core_reset
+attach [spare count_copied] D [output_of copied_next]
 
 # count_request: the request in flight was sent with the core idle
 attach [spare request_turn] A $request_n
@@ -203,9 +205,11 @@ foreach load $busy_loads {
   attach {*}$load [output_of busy_view_n]
 }
 
-# STATUS.DONE is the synchronized done outside the busy view.
-attach [spare done_sync] A $done_n
-attach [spare done_view_n] A [output_of done_sync]
+# STATUS.DONE is the synchronized done outside the busy view, once a copy
+# has been made since the last reset.
+attach [spare done_copied] A $done_n
+attach [spare done_copied] B [output_of count_copied]
+attach [spare done_view_n] A [output_of done_copied]
 attach [spare done_view_n] B [output_of busy_view_n]
 attach eco1_cell_539 B1 [output_of done_view_n]
 
@@ -217,7 +221,7 @@ attach _065853_ A2 [output_of done_rise]
 attach _065853_ A3 [output_of done_rise]
 
 # Scan: each used flop goes ahead of a chain flop of its clock.
-foreach function {count_wait count_request done_low} {
+foreach function {count_wait count_request count_copied done_low} {
   set after [dict get $eco2_splices $function]
   set flop [spare $function]
   set shift_in [net_of $after SI]

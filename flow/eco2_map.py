@@ -18,12 +18,10 @@ ANCHORS = {
     "u_apb_registers.cycle_request$_DFFE_PP_": "SDFHx1_ASAP7_75t_L",
     "u_apb_registers.cycle_seen$_DFF_P_":      "SDFHx1_ASAP7_75t_L",
     "u_apb_registers.u_done_sync.stage[1]$_DFF_P_": "SDFHx1_ASAP7_75t_L",
-    "u_apb_registers.u_busy_sync.stage[1]$_DFF_P_": "SDFHx1_ASAP7_75t_L",
-    "u_apb_registers.arm_in_flight$_DFFE_PP_": "SDFHx1_ASAP7_75t_L",
     "eco1_cell_4":   "XNOR2x2_ASAP7_75t_L",
     "_065447_":      "AND2x2_ASAP7_75t_L",
     "eco1_cell_435": "AND2x2_ASAP7_75t_L",
-    "_075654_":      "AND2x2_ASAP7_75t_L",
+    "_075655_":      "INVx1_ASAP7_75t_L",
     "eco1_cell_539": "OA331x1_ASAP7_75t_L",
     "_065853_":      "AO33x2_ASAP7_75t_L",
 }
@@ -33,20 +31,20 @@ ANCHORS = {
 GATES = [
     ("wait_hit",      "nor2"),
     ("wait_keep",     "nor2"),
-    ("busy_raw",      "nand2"),
-    ("wait_idle",     "nor2"),
-    ("wait_next",     "nand2"),
+    ("wait_keep_n",   "inv"),
+    ("wait_next",     "aoi21"),
+    ("copied_next",   "aoi21"),
     ("request_turn",  "xor2"),
     ("request_hold",  "nand2"),
     ("request_gate",  "nand2"),
     ("request_next",  "nor2"),
     ("busy_view",     "nand2"),
     ("busy_view_n",   "inv"),
-    ("done_sync",     "inv"),
+    ("done_copied",   "nor2"),
     ("done_view_n",   "nand2"),
     ("done_rise",     "nor2"),
 ]
-FLOPS = ["count_wait", "count_request", "done_low"]
+FLOPS = ["count_wait", "count_request", "count_copied", "done_low"]
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 FINDER_ROW = re.compile(r"^(spare_\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\d.]+)$")
@@ -211,10 +209,17 @@ def main():
             if best is None:
                 raise MapError(f"no chain flop on the pclk tree for {name}")
             splices[function] = best[1]
+        # Every SDFHx1 inverts, so a chain keeps the polarity of its scan
+        # output only if it gains an even number of flops.
+        added = {}
         for function in FLOPS:
             after = splices[function]
             chain, index = position_of[after]
             chains[chain].insert(chains[chain].index(after), chosen[function][0])
+            added[chain] = added.get(chain, 0) + 1
+        odd = sorted(chain for chain, count in added.items() if count % 2)
+        if odd:
+            raise MapError(f"chains {odd} gain an odd number of flops, which inverts their scan output")
         write_chains(arguments.chains_out, chains)
 
         with open(arguments.tcl, "w") as handle:

@@ -40,3 +40,28 @@ eco2-lock:
 eco2-function: eco2-sources
 	signoff run signoff/pandanus_rpi_eco2.toml --only lock,design,bench,coverage,mutants -j 6 \
 	  --out build/signoff/eco2_function
+
+# ------------------------------------------------------------------------------
+# Protocol models
+# ------------------------------------------------------------------------------
+
+.PHONY: eco2-model eco2-model-fault
+
+ECO2_MODEL_BUILD := $(abspath $(ECO2_DIR)/murphi)
+
+eco2-model: eco2-sources
+	cd $(ECO2_SRC) && MODEL_BUILD=$(ECO2_MODEL_BUILD) model/murphi/run_models.sh
+
+# The status model with DONE shown before the first copy after a reset, as
+# the first ECO 2 draft had it, must fail on the counts read after DONE.
+eco2-model-fault: eco2-sources
+	mkdir -p $(ECO2_MODEL_BUILD)/fault
+	sed 's/^\(  DONE_AFTER_FIRST_COPY: \)true;/\1false;/' $(ECO2_SRC)/model/murphi/status_counts.m \
+	  > $(ECO2_MODEL_BUILD)/fault/status_counts.m
+	grep -q '^  DONE_AFTER_FIRST_COPY: false;' $(ECO2_MODEL_BUILD)/fault/status_counts.m
+	rumur --threads 2 --deadlock-detection stuttering --output $(ECO2_MODEL_BUILD)/fault/status_counts.c \
+	  $(ECO2_MODEL_BUILD)/fault/status_counts.m
+	cc -O2 -mcx16 -std=c11 -o $(ECO2_MODEL_BUILD)/fault/status_counts $(ECO2_MODEL_BUILD)/fault/status_counts.c -lpthread
+	! timeout 300 $(ECO2_MODEL_BUILD)/fault/status_counts > $(ECO2_MODEL_BUILD)/fault/status_counts.log 2>&1
+	grep -q 'invariant "counts final when the host sees the end" failed' $(ECO2_MODEL_BUILD)/fault/status_counts.log
+	@echo "status model fails without the wait for the first copy, as it must"
