@@ -9,7 +9,7 @@ FLOORPLAN_DEF  := build/layout/floorplan.def
 FLOORPLAN_OPTIONS :=
 CHECK_DIR      := build/checks
 
-.PHONY: ci ci-release ci-eco1 test-model signoff-function check-floorplan equivalence-placed signoff-early
+.PHONY: ci ci-release ci-eco1 ci-eco2 test-model signoff-function check-floorplan equivalence-placed signoff-early
 
 # ------------------------------------------------------------------------------
 # Reference model and cases
@@ -44,15 +44,18 @@ signoff-early: $(PLACED_DEF)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The ECO's sources, bench and early run go beside the release's placement,
-# so that CI stays near 20 minutes.
+# The ECOs' sources, benches and early runs go beside the release's
+# placement, so that CI stays under 20 minutes.
 ci: test-model
 	mkdir -p build
+	$(MAKE) --no-print-directory eco1-sources eco2-sources
 	$(MAKE) --no-print-directory ci-eco1 > build/ci-eco1.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory ci-eco2 > build/ci-eco2.log 2>&1 & eco2=$$!; \
 	  $(MAKE) --no-print-directory ci-release; release=$$?; \
 	  wait $$eco; eco_status=$$?; \
-	  cat build/ci-eco1.log; \
-	  test $$release = 0 && test $$eco_status = 0
+	  wait $$eco2; eco2_status=$$?; \
+	  cat build/ci-eco1.log build/ci-eco2.log; \
+	  test $$release = 0 && test $$eco_status = 0 && test $$eco2_status = 0
 
 ci-release: signoff-function
 	$(MAKE) place
@@ -60,7 +63,9 @@ ci-release: signoff-function
 	$(MAKE) equivalence-placed
 	$(MAKE) signoff-early
 
-ci-eco1: eco1-test-model eco1-function eco1-early spares-lock spares-early eco2-lock eco2-test-model eco2-function eco2-early
+ci-eco1: eco1-test-model eco1-function eco1-early spares-lock spares-early
+
+ci-eco2: eco2-lock eco2-test-model eco2-function eco2-early
 
 # ------------------------------------------------------------------------------
 # Targets on the final layout
