@@ -49,6 +49,14 @@ doc/images/spares_clusters.png: build/spares/layout/final.def flow/spares_pictur
 	mkdir -p doc/images
 	python3 flow/spares_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $< $@
 
+# Used spares and rerouted nets of release 1.3 over release 1.2, and the list
+# of rerouted nets
+doc/images/eco2_changes.png: build/spares/layout/final.def build/eco2/layout/final.def build/eco2/layout/used_spares.txt \
+                             build/eco2/layout/mapping.txt flow/eco2_picture.py flow/unit_picture.py
+	mkdir -p doc/images
+	python3 flow/eco2_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(wordlist 1,3,$^) $@ \
+	  --mapping build/eco2/layout/mapping.txt --nets-out build/eco2/layout/rerouted_nets.txt
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
