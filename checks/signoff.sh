@@ -112,6 +112,8 @@ step "reset X fault"            make check-reset-x-fault
 step "ECO count proof"          make eco1-proof
 step "ECO count proof fault"    make eco1-proof-fault
 step "ECO count proof tag fault" make eco1-proof-fault-tag
+step "mutant 112 proof"         make m112-proof
+step "mutant 112 proof fault"   make m112-proof-fault
 step "ECO power reports"        make eco1-power-reports
 step "ECO power report fault"   make eco1-power-reports-fault
 step "ECO offset table"         make eco1-offset-table
