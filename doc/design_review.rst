@@ -524,3 +524,155 @@ the Fix column gives what was done.
      - low
      - Section 10.2 gives the place of the APB logic as laid out.
      - the specification text only
+
+
+7 Review of ECO 2
+=================
+
+The count wait of release 1.3 (S 14) and its metal-only implementation were
+reviewed by a reviewer who had no part in them. The review read the
+specification and register rules, the RTL patch on the ECO 1 copy, the
+spare mapping and the change script, and two trial layouts made from
+release 1.2's final database. The first has three spare flops and a count
+wait started by either reset. The second has four spare flops with
+count_wait cleared by the resets and DONE held for count_copied, which is
+the change as it now stands. Figures are from the second trial unless a
+finding says otherwise.
+
+Simulations and checks were run besides the reading. The APB register
+logic of each trial netlist (the fan-in of the 377 registers of
+apb_registers and of the spare flops, 1,488 gates in the second trial, with
+the cell functions of the typical Liberty) was simulated in Icarus Verilog
+against the patched apb_registers, for three seeds of 40,000 pclk cycles
+with random APB accesses, random toggles from clk_core and resets of both
+kinds. Each trial matched the RTL it was made from in every register and
+output, in function mode (scan_en 0), and in one seed the wait ended 645
+times and DONE rose 559 times. The same simulation finds release 1.2's
+netlist equal to the release 1.2 RTL and different from the 1.3 RTL within
+50 cycles. A directed run of apb_registers alone gave the reset outcome of
+E2-1. The scan shift check and the spare finder were run on the second
+trial.
+
+The following cases gave no finding. A read of CHECK_COUNT or CYCLE in the
+first pclk cycle after a STATUS read that returned DONE, or after BUSY fell
+at the end of an aborted replay, returns the final values. Read data are
+taken in the setup phase, and the copy that ends the wait was requested at
+least one pclk edge after busy_sync fell, while the counts settle two
+clk_core cycles after the last compare and the core's busy falls only after
+four idle cycles. The wait ends within the eight pclk cycles of S 14.1. A
+divergence in the last window reaches pclk through the event handshake about
+three pclk cycles after its compare, ahead of DONE, so the DONE handler
+finds DIV_* in full, and the rule of S 14.3 for the DIVERGENCE handler holds
+as stated. An ARM in the wait is refused, a DISARM in the wait reaches a core
+that is not active, and an ARM right after DONE raises BUSY on the next edge
+through arm_in_flight. Each reset alone and both together leave
+count_request and done_low defined from the second pclk edge of the reset.
+In the layout no start cell moved, no clock net was routed again (31 nets
+changed route and 18 are new), and no net has an M1 wire, only V1 vias at
+the pins. Paths through the new nets keep at least 8,959.7 ps of setup at
+SS and 25.97 ps of hold at FF (spare_c03r01b_flop_1 to the SI of
+``cycle[5]`` in shift). The worst pclk setup at SS moves from 4,328.5 to
+4,327.9 ps, and the worst FF hold of each clock stays at 5.7 ps or more, as
+in release 1.2.
+
+The findings are listed below. E2-1 called for a change of the RTL and the
+mapping, which was made, and the Fix column gives what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - In the first version every rst_pclk_n set ERROR.CORE_RESET and
+       INT_STATUS.ERROR, alone or with the other resets, power-up included.
+       The synchronizer of the core reset into pclk resets to 1 and reads 1
+       for two pclk cycles after rst_pclk_n ends, core_reset_seen resets to
+       0, and count_wait at 1 made the busy view 1, so the core reset term
+       fired in the first cycle after the reset. In release 1.2 the busy
+       view is 0 there. The directed run read ERROR 0x08 and INT_STATUS 0x2,
+       and the bench runs idle, reset_alone, reset_all, registers and
+       count_reset failed on ERROR 0x08. The first trial netlist matched
+       that RTL, so it carried the fault too.
+     - high
+     - count_wait is cleared by either reset, and STATUS.DONE also waits
+       for count_copied, which the first copy after a reset sets (S 14.2).
+       The busy view is 0 after a reset, and the directed run reads ERROR
+       0. The second trial matches this RTL.
+     - reset_all, idle and registers (ERROR reads 0 after the resets),
+       count_reset (pclk reset and both resets in the wait)
+   * - E2-2
+     - The change uses four of the five pclk spare flops. Only
+       spare_c08r01_flop_1 at (171.5, 30.8) um is left, and the spare
+       finder's pclk flop reach grows from 43.8 um in release 1.2 to
+       121.2 um (``apb_prdata[5]``). Only 74 of the 377 flops of
+       apb_registers lie within 25 um of it, so the next fix that needs a
+       pclk register will mostly find no pclk spare flop in reach.
+     - medium
+     - None for this change, which needs all four registers. Such a fix
+       moves a spare flop of another clock to a pclk leaf by the rule of
+       I 12.3. The nearest, spare_c04r01_flop_0 (clk_core) and
+       spare_c04r01_flop_1 (clk_emu), lie 6.3 and 7.7 um from this change.
+       I 12.1 should list the spare flops left per clock after release 1.3.
+     - eco2-spares (flop reach per clock, reported without a limit)
+   * - E2-3
+     - The four spare flops lie 25.4, 27.9, 49.9 and 50.2 um from the
+       centre of the change, against the reach of 25 um in S 13.1, and the
+       nets of count_copied and done_low run about 50 um. S 14.4 does not
+       say why this is allowed.
+     - low
+     - None needed in the layout. The reach of S 13.1 is a clk_core budget,
+       and the pclk paths through the new nets keep 8,959.7 ps of setup at
+       SS and 25.97 ps of hold at FF. S 14.4 should say so.
+     - the change's slack table at both corners, and sign-off slack in
+       both modes
+   * - E2-4
+     - S 14.1 says that CHECK_COUNT and CYCLE read in the first pclk cycle
+       after BUSY falls at the end of an aborted replay hold the final
+       values. count_read tests DONE and both handlers, and count_reset
+       tests resets and CONTROL writes in the wait, but no test reads the
+       counts at once after a DISARM or an error ends a replay.
+     - low
+     - count_read should disarm a cut case in its last window, poll STATUS
+       back to back until BUSY falls, read CHECK_COUNT, CYCLE_LO and
+       CYCLE_HI at once, and compare them with the same registers read
+       20 pclk cycles later.
+     - not covered until that case is added
+   * - E2-5
+     - After rst_pclk_n alone that follows a replay ended with DONE, DONE
+       rises again with the first copy and sets INT_STATUS.DONE (S 14.1),
+       which release 1.2 did not do. A host that enables the DONE interrupt
+       after its own reset is interrupted for the last replay. count_reset
+       reads STATUS, CHECK_COUNT and ERROR after the pclk reset, but not
+       INT_STATUS.
+     - low
+     - None in the design, since the outcome is specified. count_reset
+       should check that INT_STATUS.DONE reads 1 once DONE has returned.
+     - count_reset, once extended
+   * - E2-6
+     - All four flops are spliced into chain 4, the pclk chain, ahead of
+       ``index_base[22]``, ``cycle[5]``, ``log_base[10]`` and
+       ``u_pclk_reset.stage[0]``, and the chain grows from 384 to 388 flops
+       (the longest has 782). The mapping refuses a chain that gains an
+       odd number of flops, so that its scan output keeps its polarity,
+       while the first trial put three on chain 4. This rule stands only in
+       the mapping script, and the chain's test patterns must be made again
+       in either case, since its length changed.
+     - low
+     - I 12.3 should state the rule, or the rule can go, since the chain
+       list is written again for every change. The scan shift check passes
+       on the second trial (16 chains, 11,835 flops).
+     - scan shift check of release 1.3 (every chain)
+   * - E2-7
+     - S 14.2 says that done_low is 1 from the first pclk edge of a reset,
+       since STATUS.DONE is 0 then. A reset that arrives while DONE is shown
+       finds DONE at 1 in the cycle before that edge, so done_low is 0 after
+       the first edge and 1 from the second. INT_STATUS.DONE cannot be set
+       in between, because count_copied holds DONE at 0 from the first edge.
+     - low
+     - S 14.2 should read "from the second pclk edge of either reset".
+     - the specification text only

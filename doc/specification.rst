@@ -942,8 +942,8 @@ done_low        none   1 when STATUS.DONE read 0 in the previous pclk cycle.
 count_wait and count_copied are cleared by rst_pclk_n and by rst_core_n, the
 resets of the snapshot handshake. count_request has no reset of its own. It
 acts only while count_wait is 1 and is 0 from the second pclk edge of either
-reset. done_low is 1 from the first pclk edge of either reset, since
-STATUS.DONE is 0 then. STATUS keeps its reset value of 0. The effect of each
+reset. done_low is 1 from the second pclk edge of either reset, since
+STATUS.DONE is 0 from the first. STATUS keeps its reset value of 0. The effect of each
 reset alone during the wait is listed below.
 
 ==============  ==================================================================
@@ -986,3 +986,10 @@ finder. No cell is added, moved, resized or removed, and only signal wires
 and vias change. Each used spare flop is spliced into the scan chain ahead
 of the nearest flop of its clock. Every target of this specification holds
 on release 1.3 with the same limits.
+
+Release 1.2 has five spare flops on pclk leaves, and the nearest four lie
+25 to 50 um from the rewired logic, beyond the reach of section 13.1. That
+reach is set by the clk_core budget of 93.75 ps. The new paths are pclk
+paths with a period of 10 ns, where 50 um of wire adds well under 100 ps,
+so the far spare flops were taken rather than moving the clock pins of
+nearer clk_core spare flops to pclk leaves.
