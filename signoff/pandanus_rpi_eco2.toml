@@ -181,7 +181,8 @@ reason = "release cycle and window count snapshots held from the acknowledge tog
 # ------------------------------------------------------------------------------
 
 # The start is release 1.2's final layout as make rebuilds it. The change
-# rewires spare cells of release 1.2 in the routing layers alone.
+# rewires spare cells of release 1.2 in the routing layers alone, and each
+# used spare flop keeps the pclk leaf that it hangs on.
 [frozen]
 start = "build/spares/layout/final.def"
 keep  = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -201,3 +202,10 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# Planned from the mapping (specification, section 14.4): 45 nets whose pins
+# change, 18 of them new, and those that the router moves aside, which were
+# 4 in the trial of this mapping and 76 in a trial of an earlier draft.
+[[goal]]
+figure = "nets_rerouted"
+max    = 130
