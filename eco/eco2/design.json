@@ -84,10 +84,10 @@
       "+test=workload",
       "+test=idle",
       "+test=seek",
-      "+test=host",
+      "+test=host +then=count_read",
       "+test=diverge",
       "+test=errors",
-      "+test=disarm",
+      "+test=disarm +then=count_reset",
       "+test=backpressure",
       "+test=reset_alone",
       "+test=reset_all",
