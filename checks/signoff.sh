@@ -143,6 +143,7 @@ step "spare flop reach fault"   make spares-flop-reach-fault
 # Own checks of release 1.3
 step "ECO 2 protocol model"     make eco2-model
 step "ECO 2 protocol model fault" make eco2-model-fault
+step "ECO 2 protocol model request fault" make eco2-model-fault-request
 step "ECO 2 spares"             make eco2-spares
 step "ECO 2 spare finder fault" make eco2-spares-fault
 step "ECO 2 power reports"      make eco2-power-reports

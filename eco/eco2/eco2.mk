@@ -45,7 +45,7 @@ eco2-function: eco2-sources
 # Protocol models
 # ------------------------------------------------------------------------------
 
-.PHONY: eco2-model eco2-model-fault
+.PHONY: eco2-model eco2-model-fault eco2-model-fault-request
 
 ECO2_MODEL_BUILD := $(abspath $(ECO2_DIR)/murphi)
 
@@ -65,3 +65,20 @@ eco2-model-fault: eco2-sources
 	! timeout 300 $(ECO2_MODEL_BUILD)/fault/status_counts > $(ECO2_MODEL_BUILD)/fault/status_counts.log 2>&1
 	grep -q 'invariant "counts final when the host sees the end" failed' $(ECO2_MODEL_BUILD)/fault/status_counts.log
 	@echo "status model fails without the wait for the first copy, as it must"
+
+# The status model with count_request set whenever the core is idle in the
+# wait, not only by a fresh request, must fail on the counts as well. Neither
+# this nor the fault above is caught by the bench, whose clocks always land
+# the copy before a chained read can see the difference.
+eco2-model-fault-request: eco2-sources
+	mkdir -p $(ECO2_MODEL_BUILD)/fault_request
+	sed 's/^\(    next_count_request := count_wait & !raw\) & (count_request | cycle_request = cycle_seen);/\1;/' \
+	  $(ECO2_SRC)/model/murphi/status_counts.m > $(ECO2_MODEL_BUILD)/fault_request/status_counts.m
+	! cmp -s $(ECO2_SRC)/model/murphi/status_counts.m $(ECO2_MODEL_BUILD)/fault_request/status_counts.m
+	rumur --threads 2 --deadlock-detection stuttering --output $(ECO2_MODEL_BUILD)/fault_request/status_counts.c \
+	  $(ECO2_MODEL_BUILD)/fault_request/status_counts.m
+	cc -O2 -mcx16 -std=c11 -o $(ECO2_MODEL_BUILD)/fault_request/status_counts \
+	  $(ECO2_MODEL_BUILD)/fault_request/status_counts.c -lpthread
+	! timeout 300 $(ECO2_MODEL_BUILD)/fault_request/status_counts > $(ECO2_MODEL_BUILD)/fault_request/status_counts.log 2>&1
+	grep -q 'invariant "counts final when the host sees the end" failed' $(ECO2_MODEL_BUILD)/fault_request/status_counts.log
+	@echo "status model fails with count_request set without a fresh request, as it must"
