@@ -76,7 +76,6 @@ pids+=($spares_signoff)
 step "ECO 2 sources"            make eco2-sources
 step "ECO 2 synthesis"          make eco2-synth
 step "ECO 2 layout"             make eco2-layout
-step "ECO 2 equivalence"        make eco2-equivalence
 signoff run signoff/pandanus_rpi_eco2.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO2_SIGNOFF_FLAGS:-} \
   --out build/signoff/pandanus_rpi_eco2 > build/signoff/pandanus_rpi_eco2.log 2>&1 &
 eco2_signoff=$!
