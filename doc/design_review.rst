@@ -530,7 +530,7 @@ the Fix column gives what was done.
 =================
 
 The count wait of release 1.3 (S 14) and its metal-only implementation were
-reviewed by a reviewer who had no part in them. The review read the
+reviewed apart from their design. The review read the
 specification and register rules, the RTL patch on the ECO 1 copy, the
 spare mapping and the change script, and two trial layouts made from
 release 1.2's final database. The first has three spare flops and a count
@@ -617,7 +617,7 @@ mapping, which was made, and the Fix column gives what was done.
        moves a spare flop of another clock to a pclk leaf by the rule of
        I 12.3. The nearest, spare_c04r01_flop_0 (clk_core) and
        spare_c04r01_flop_1 (clk_emu), lie 6.3 and 7.7 um from this change.
-       I 12.1 should list the spare flops left per clock after release 1.3.
+       I 13.4 lists the spare flops left per clock after release 1.3.
      - eco2-spares (flop reach per clock, reported without a limit)
    * - E2-3
      - The four spare flops lie 25.4, 27.9, 49.9 and 50.2 um from the
@@ -627,7 +627,7 @@ mapping, which was made, and the Fix column gives what was done.
      - low
      - None needed in the layout. The reach of S 13.1 is a clk_core budget,
        and the pclk paths through the new nets keep 8,959.7 ps of setup at
-       SS and 25.97 ps of hold at FF. S 14.4 should say so.
+       SS and 25.97 ps of hold at FF. S 14.4 now says so.
      - the change's slack table at both corners, and sign-off slack in
        both modes
    * - E2-4
@@ -640,8 +640,11 @@ mapping, which was made, and the Fix column gives what was done.
      - count_read should disarm a cut case in its last window, poll STATUS
        back to back until BUSY falls, read CHECK_COUNT, CYCLE_LO and
        CYCLE_HI at once, and compare them with the same registers read
-       20 pclk cycles later.
-     - not covered until that case is added
+       20 pclk cycles later. The bench now aborts a cut diverge replay by
+       rst_emu_n in count_reset and compares the reads at once after BUSY
+       falls with those 300 ns later. An abort by DISARM or an error is
+       still not read at once.
+     - count_reset (emu-reset abort); DISARM and error aborts not covered
    * - E2-5
      - After rst_pclk_n alone that follows a replay ended with DONE, DONE
        rises again with the first copy and sets INT_STATUS.DONE (S 14.1),
@@ -651,8 +654,9 @@ mapping, which was made, and the Fix column gives what was done.
        INT_STATUS.
      - low
      - None in the design, since the outcome is specified. count_reset
-       should check that INT_STATUS.DONE reads 1 once DONE has returned.
-     - count_reset, once extended
+       should check that INT_STATUS.DONE reads 1 once DONE has returned,
+       which it now does.
+     - count_reset (pclk reset alone)
    * - E2-6
      - All four flops are spliced into chain 4, the pclk chain, ahead of
        ``index_base[22]``, ``cycle[5]``, ``log_base[10]`` and
@@ -663,9 +667,8 @@ mapping, which was made, and the Fix column gives what was done.
        the mapping script, and the chain's test patterns must be made again
        in either case, since its length changed.
      - low
-     - I 12.3 should state the rule, or the rule can go, since the chain
-       list is written again for every change. The scan shift check passes
-       on the second trial (16 chains, 11,835 flops).
+     - I 13.3 states the rule, which the mapping keeps. The scan shift
+       check passes on the second trial (16 chains, 11,835 flops).
      - scan shift check of release 1.3 (every chain)
    * - E2-7
      - S 14.2 says that done_low is 1 from the first pclk edge of a reset,
@@ -674,5 +677,5 @@ mapping, which was made, and the Fix column gives what was done.
        the first edge and 1 from the second. INT_STATUS.DONE cannot be set
        in between, because count_copied holds DONE at 0 from the first edge.
      - low
-     - S 14.2 should read "from the second pclk edge of either reset".
+     - S 14.2 now reads "from the second pclk edge of either reset".
      - the specification text only

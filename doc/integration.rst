@@ -482,3 +482,139 @@ in place and change only the routing layers.
   ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
   (the same cells in the same places, fill included). Its equivalence is
   proved against the changed RTL.
+
+
+13 Changes in release 1.3
+=========================
+
+13.1 What the host may do
+-------------------------
+
+Release 1.3 shows the end of a replay only once CHECK_COUNT and CYCLE hold
+its final values (*Pandanus-RPI replay input injector*, section 14). A host
+may read CHECK_COUNT, CYCLE_LO and CYCLE_HI in the first pclk cycle after
+the STATUS read that shows DONE, or BUSY low after an aborted replay, or
+after the DONE interrupt, and needs no wait. STATUS.DONE and STATUS.BUSY
+never read 1 together, and BUSY falls in the cycle in which DONE rises. The
+end is shown up to eight pclk cycles (80 ns) later than in release 1.2.
+
+Releases 1.1 and 1.2 still need the wait of 20 pclk cycles after DONE,
+BUSY falling or the interrupt before the final counts are read. Software
+that keeps that wait runs unchanged on release 1.3, so one driver serves
+all three. Software must not rely on the count wait to detect release 1.3:
+the ID register is the same.
+
+The following behaviour is new and visible to software:
+
+- An ARM written while BUSY is 1 in the count wait is refused and sets
+  ERROR.ARM_REFUSED, as for any ARM while BUSY.
+- After rst_pclk_n alone the DONE of the last replay returns with the first
+  copy, a few pclk cycles after CORE_IN_RESET falls, and sets
+  INT_STATUS.DONE again. A host that enables the DONE interrupt after its
+  own reset is told of the last replay's end once more.
+- In the DIVERGENCE handler CHECK_COUNT gives running counts, which may lag
+  by up to 20 pclk cycles, so DIVERGED can still read 0 there. DIV_* hold
+  the first divergence, and the counts are final when BUSY falls. This is
+  the same in every release.
+
+No port, pin, clock, reset, budget or mode changes, and no register is
+added.
+
+13.2 Views
+----------
+
+The layout of release 1.3 is release 1.2's with 18 spare cells rewired in
+metal. Its views differ from release 1.2's as listed below.
+
+=============================  =================================================
+View                           Change against release 1.2
+=============================  =================================================
+``final.gds``, ``final.v``,    18 spare cells take part in the logic; 49 signal
+``final.spef``                 nets routed again, 18 of them new; no cell
+                               added, removed, moved or resized; M1, vias V0
+                               and the power grid unchanged
+``pandanus_rpi.lef``           same outline, pins and supply pins; the routing
+                               obstructions follow the new wires
+``pandanus_rpi_SS.lib``,       @VIEWS_LIB@
+``pandanus_rpi_FF.lib``
+SDC of both modes              @VIEWS_SDC@
+=============================  =================================================
+
+13.3 The change in metal
+------------------------
+
+The registers and gates of the count wait are spares of release 1.2,
+chosen by ``flow/eco2_map.py``, which asks the spare finder for the unused
+spares of each kind nearest the centre of the rewired cells, at (100.4,
+28.9) um. The table below is the mapping of run 014
+(``build/eco2/layout/mapping.txt``).
+
+=============  =====  ======================  =========  ===============================
+Function       Kind   Spare                   Distance   Scan chain
+=============  =====  ======================  =========  ===============================
+wait_hit       nor2   spare_c04r01_nor2_1     5.6 um
+wait_keep      nor2   spare_c04r01_nor2_0     5.8 um
+wait_keep_n    inv    spare_c04r01_inv_1      6.3 um
+wait_next      aoi21  spare_c04r01_aoi21_0    6.2 um
+copied_next    aoi21  spare_c04r02b_aoi21_0   17.1 um
+request_turn   xor2   spare_c04r01_xor2_0     5.9 um
+request_hold   nand2  spare_c04r01_nand2_0    7.0 um
+request_gate   nand2  spare_c04r01_nand2_1    7.3 um
+request_next   nor2   spare_c05r01_nor2_0     11.9 um
+busy_view      nand2  spare_c05r01_nand2_1    15.3 um
+busy_view_n    inv    spare_c04r01_inv_0      6.4 um
+done_copied    nor2   spare_c05r01_nor2_1     16.5 um
+done_view_n    nand2  spare_c04r02b_nand2_0   16.0 um
+done_rise      nor2   spare_c04r02b_nor2_1    17.7 um
+count_wait     flop   spare_c03r01_flop_1     25.4 um    4, ahead of ``index_base[22]``
+count_request  flop   spare_c03r01b_flop_1    27.9 um    4, ahead of ``cycle[5]``
+count_copied   flop   spare_c03r02_flop_1     49.9 um    4, ahead of ``log_base[10]``
+done_low       flop   spare_c02r01_flop_1     50.2 um    4, ahead of ``u_pclk_reset.stage[0]``
+=============  =====  ======================  =========  ===============================
+
+The change reads existing nets of ``u_apb_registers``: the QN of
+cycle_request, cycle_seen and the second stage of the done synchronizer,
+the XNOR that gives the inverse of cycle_event, the two copies of the
+inverted busy view (busy_sync or arm_in_flight) and the handshake reset. It
+moves these loads onto new nets:
+
+- the five loads of the busy view (STATUS.BUSY, the ARM refusal and accept,
+  the core reset error and busy_before) to the busy view with the count
+  wait (net ``eco2_busy_view_n``);
+- input B1 of the read data gate of STATUS.DONE to the new DONE
+  (``eco2_done_view_n``);
+- inputs A2 and A3 of the set term of INT_STATUS.DONE, which took the DONE
+  event, to the rise of STATUS.DONE (``eco2_done_rise``).
+
+Each spare flop keeps the pclk leaf that it hangs on, so the clock tree is
+unchanged. Each is spliced into scan chain 4, the chain of the APB
+registers, from the QN of the flop before to the SI of the flop named
+above, and takes that flop's scan enable. Chain 4 grows from 384 to 388
+flops, and ``build/eco2/layout/scan_chains.txt`` is the new chain list.
+Every SDFHx1 inverts, so a chain keeps the polarity of its scan output only
+if it gains an even number of flops, and the mapping refuses a change that
+adds an odd number to any chain.
+
+13.4 Spare map after the change
+-------------------------------
+
+The used spares are in 7 clusters near the APB logic. The spare finder
+sees exactly the 18 mapped spares as used and every other spare on its own
+tie nets. Every standard cell still lies within 20.73 um of a cluster, as
+the cluster reach counts clusters and not spares. The reach of the unused
+spare flops of each clock, from each flop of that clock to the nearest
+unused spare flop on its tree, is listed below (``make eco2-spares``).
+
+==========  =====  ===================  ==========  ===============  ==================
+Clock       Flops  Unused spare flops   Worst       99th percentile  Release 1.2 worst
+==========  =====  ===================  ==========  ===============  ==================
+clk_core    10935  157                  20.20 um    17.98 um         20.20 um
+clk_emu     512    16                   18.85 um    17.71 um         18.85 um
+pclk        384    1                    121.18 um   120.47 um        43.85 um
+==========  =====  ===================  ==========  ===============  ==================
+
+One pclk spare flop is left, spare_c08r01_flop_1 at (171.5, 30.8) um. The
+next fix that needs a pclk register will move the clock pin of a spare
+flop of another clock to a pclk leaf, by the rules of section 12.3. The
+nearest to the APB logic are spare_c04r01_flop_0 (clk_core) and
+spare_c04r01_flop_1 (clk_emu), about 7 um from this change.

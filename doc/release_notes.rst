@@ -88,7 +88,7 @@ The items below are open or rest on estimates.
   a proof.
 - **Surviving mutants.** Mutants 13, 21, 22, 28, 90 and 112 survive. Each
   was read and is reasoned not to show at the ports, but none is proved
-  equivalent.
+  equivalent, except mutant 112 from release 1.3 (section 3.3).
 - **Core reset with a stalled emulator.** The bench of the release stalls
   the emulator on either beat across a core reset. Other stall patterns
   across a core reset, such as random ready, are not run in the release
@@ -347,5 +347,15 @@ now covers (section 2.3). The items below are added.
   and the bench did not catch it. It adds writes of the last accepted
   vector to its own slot, which no port shows: such a write either repeats
   the value already written or lands in a slot that is written again
-  before any read in the same run. It was not proved equivalent. The bars
-  are met (18 of 20).
+  before any read in the same run. The bars are met (18 of 20). From
+  release 1.3 it is proved equivalent at the ports of the replay core
+  (``make m112-proof``): a miter of the release and the mutant vector ring
+  keeps write ready, write pending, landed and read data equal from the
+  cycle after reset, given that a slot is read only after it has landed
+  since the last reset or start, and a second proof shows that the delta
+  expander, the ring and release control keep that rule with every other
+  input free. Both close by induction. The ring's read data feeds only the
+  injection beats, a step taken from the RTL and not by the proof, and the
+  banks are assumed to power up alike in both designs. ``make
+  m112-proof-fault`` plants a wrong bank row and an early read, and both
+  proofs fail on them.
