@@ -535,9 +535,14 @@ View                           Change against release 1.2
                                and the power grid unchanged
 ``pandanus_rpi.lef``           same outline, pins and supply pins; the routing
                                obstructions follow the new wires
-``pandanus_rpi_SS.lib``,       @VIEWS_LIB@
-``pandanus_rpi_FF.lib``
-SDC of both modes              @VIEWS_SDC@
+``pandanus_rpi_SS.lib``,       same pins and arcs; the clock-to-output arcs of
+``pandanus_rpi_FF.lib``        ``apb_prdata[21]`` and ``apb_prdata[22]``, whose
+                               wires run past the change, move by up to 3.3 ps
+                               at SS and 1.5 ps at FF, and every other arc by
+                               less than 2 ps
+SDC of both modes              same clocks, budgets and exceptions; the budgets,
+                               written as delays from the clock ports, follow the
+                               mean clock arrival by up to 0.5 ps
 =============================  =================================================
 
 13.3 The change in metal
