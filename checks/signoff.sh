@@ -34,12 +34,14 @@ finished() {
 
 # Each level's sign-off run starts in the background as soon as its layout
 # is built, and the views and own checks of the four levels run beside
-# them. The four runs share 12 of the 15 cores. SIGNOFF_FLAGS applies to
+# them. At three jobs a run, each run's two constraint audits, about two
+# hours each, ran one after the other (run 014); at four they run side by
+# side, as in run 013, so four is the default. SIGNOFF_FLAGS applies to
 # every run (--record makes them the project's record, --release applies the
 # release bars, which compare with the record); RELEASE_SIGNOFF_FLAGS,
 # ECO1_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS and ECO2_SIGNOFF_FLAGS add flags
 # to one level's run.
-jobs=${SIGNOFF_JOBS:-3}
+jobs=${SIGNOFF_JOBS:-4}
 mkdir -p build/signoff
 pids=()
 trap 'kill "${pids[@]}" 2>/dev/null; exit 130' INT TERM
