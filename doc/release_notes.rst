@@ -359,3 +359,151 @@ now covers (section 2.3). The items below are added.
   banks are assumed to power up alike in both designs. ``make
   m112-proof-fault`` plants a wrong bank row and an early read, and both
   proofs fail on them.
+
+
+4 Release 1.3
+=============
+
+4.1 Contents
+------------
+
+Release 1.3 is release 1.2 with a second engineering change, ECO 2, made in
+metal alone. STATUS.BUSY holds after the core's busy falls until a snapshot
+requested after that fall has been copied into CHECK_COUNT and CYCLE,
+STATUS.DONE shows only outside BUSY and after the first copy since a reset,
+and INT_STATUS.DONE is set on the rise of STATUS.DONE (*Pandanus-RPI replay
+input injector*, section 14). A host reads the final counts at once after
+it sees the end, which fixes design review finding E1-1 of releases 1.1
+and 1.2. The release consists of the repository at commit 77b2268 and the
+views that ``make eco2-views`` builds from it (*Pandanus-RPI integration
+notes*, sections 10 and 13).
+
+The change was specified first and written as patches on ECO 1's copy of
+the RTL, bench and model (``eco/eco2/``). A new Rumur model of the status
+crossing and a review of the first two drafts and their trial layouts
+(*Pandanus-RPI design review*, section 7) each found a fault in a draft,
+which the release fixes. The review ran beside the RTL drafts, not ahead
+of them. The RTL adds four pclk registers. The
+layout takes them and fourteen gates from release 1.2's spares: three
+clusters' gates beside the APB logic and four spare flops on pclk leaves,
+found by the spare finder. Only signal wires and vias change: 18 new nets
+and 49 nets routed again in all, within M7. No cell was added, removed,
+moved or resized, no fill or tap changed, and every spare flop kept its
+clock leaf. The four flops were spliced into the APB registers' scan chain.
+
+The main figures of the layout are listed below, from run 014.
+
+=======================================  =====================================
+Figure                                   Value
+=======================================  =====================================
+Die                                      306.72 x 155.52 um, as release 1.0
+Standard cells                           58,669 placed, as release 1.2, with
+                                         19 macros; 18 spares used
+Setup slack, function mode, SS           +33.8 ps
+Hold slack, both modes, worst corner     +5.4 ps (FF)
+clk_core insertion delay, SS             305.1 ps (flow report)
+Register skew, SS                        clk_core 68.3 ps, clk_emu 57.1 ps,
+                                         pclk 8.2 ps, scan_clk 68.3 ps
+Idle over full-load standard-cell power  5.5% (1.52 against 27.82 mW)
+Static IR drop                           1.38% (estimate)
+=======================================  =====================================
+
+4.2 Sign-off
+------------
+
+Run 014 ran ``make signoff`` in a fresh clone of commit 77b2268, with the
+release bars on releases 1.0 to 1.2 and the ECO 2 level writing its first
+record. It rebuilt releases 1.0, 1.1 and 1.2 byte for byte, made ECO 2 on
+release 1.2's final database and started the four sign-off runs side by
+side at three jobs each. When this release note was written, the run had
+not ended. Every one of its 77 project steps before the sign-off verdicts
+had passed, each with its fault twin, and each of the four sign-off runs
+had passed 26 checks: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, frozen (not judged for release
+1.0), placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack and electrical, with antenna and rebuilt not applicable.
+The constraint audit (sdc, constrained, exceptions) and the checks that
+follow it (clocks, goals, levels, faults and record) were still running,
+so release 1.3 is not yet signed off, and run 014 does not yet add to
+the sign-off of releases 1.0 to 1.2 by run 013.
+
+For the ECO 2 level, the frozen check found the base layers (the same
+cells in the same places, fill included), ports, pins, pin order, outline,
+placement and clock tree of release 1.2 unchanged (7 of 7), and counted no
+cell added, removed, moved or resized and 49 nets rerouted, against goals
+of 0 and 130 that the goals check will judge. Its equiv check proved the
+netlist against the synthesized patched RTL and its rtl check against the
+patched RTL. ``signoff/pending`` holds three rows, all for CI's early runs
+on a synthesized netlist (section 4.3). The record of the run is
+*Pandanus-RPI runs*, run 014.
+
+The SHA-256 of the files of each release, as run 014 built them, are
+listed below. Releases 1.0 to 1.2 equal those of run 013.
+
+=======  =====================================  ================================================================
+Release  File                                   SHA-256
+=======  =====================================  ================================================================
+1.0      ``build/synth/pandanus_rpi.v``         77798299edc62005adf87ed5816f6e9c912743e9befa45beda31d9e1fadc2d42
+1.0      ``build/layout/final.def``             3ec60f391de66ca4e8b60a1894d9aa7e699be340224a1e8d352a657a30e64e69
+1.1      ``build/eco1/synth/pandanus_rpi.v``    886a814f736d9c1faec73e7dcfab1ea000b4d7d79fe1c606b2a2d9ed6032c706
+1.1      ``build/eco1/layout/final.def``        1d741c42c5f86b57eccd278372cf25f48121f234e1d711f91c19caa28569fb4b
+1.2      ``build/spares/layout/final.v``        97e3cb5dd32be6a9a8b4a96086c4d63da6edef39a5d42477bae4c2af8d32d31a
+1.2      ``build/spares/layout/final.def``      202ebdef67a8680b44f480ef17bbb4008587086cd827fce3177377d8d25ef75a
+1.3      ``build/eco2/synth/pandanus_rpi.v``    6fa66e520995feca69a7de989636e1ee95fa5f22750fd6ba0ba855464133d600
+1.3      ``build/eco2/layout/final.v``          e8705f48efc8a398432ade7d206bbd3a8aa40a280c20314766d2dcd8e77ce716
+1.3      ``build/eco2/layout/final.def``        8abb53dcf10cf6e64256caf10f083c6b65ae0d95f6ecd2f70a972d31a006f808
+=======  =====================================  ================================================================
+
+The synthesized netlist of release 1.3 is the equivalence reference of its
+sign-off, and is not the layout's netlist, which is release 1.2's with the
+spares rewired.
+
+4.3 Open items and known weaknesses
+-----------------------------------
+
+The weaknesses of releases 1.0 to 1.2 (sections 1.3, 2.3 and 3.3) hold for
+release 1.3, except those that this release closes: the wait for the
+counts, the untried metal-only change, the missing per-clock reach of the
+spare flops and the proof of mutant 112. The items below are added.
+
+- **Run 014 not ended.** The sign-off verdicts of run 014 were not in when
+  this was written (section 4.2), so release 1.3 is not yet signed off,
+  and release 1.2 has not yet been signed off with the release bars. The
+  run took over 4.5 hours at three jobs a sign-off run, since each run's
+  two constraint audits ran one after the other. ``make signoff`` now
+  uses four jobs a run, as run 013 did, which is untried with four levels.
+
+- **Early run on the synthesized netlist.** As for ECO 1 and the spare
+  level, CI's early run of the ECO 2 level fails the four scan port
+  exceptions on the synthesized netlist, a fault of the command that stands
+  as a third row in ``signoff/pending``. The ECO 1 row was tried again and
+  fails the same way.
+- **Equivalence tool.** The project's equivalence tool ended without an
+  answer on release 1.3 (no relation found between the registers), also
+  with the spare flops renamed to their RTL registers, so ``make signoff``
+  leaves that step out. The sign-off command's equiv and rtl checks proved
+  the netlist.
+- **Faults the bench does not see.** The bench does not catch DONE shown
+  before the first copy after a reset, or count_request set without a
+  fresh request, because at the block's clock ratios the copy lands before
+  a chained read can see the difference. The status model fails on both
+  (``make eco2-model-fault`` and ``make eco2-model-fault-request``). An
+  abort by DISARM or an error is not read at once after BUSY falls; the
+  bench covers the abort by rst_emu_n.
+- **Status model assumptions.** The status model takes each synchronizer
+  as two or three pclk edges with at most one cycle between busy and done,
+  and assumes the order of a pclk reset and the toggles that it clears
+  (*Pandanus-RPI protocol models*, section 6.3). INT_STATUS.DONE, ERROR and
+  the DIVERGED count are not in the model.
+- **pclk spare flops.** The change used four of the five pclk spare flops,
+  so the worst distance from a pclk flop to an unused pclk spare flop grew
+  from 43.8 um to 121.2 um (*Pandanus-RPI integration notes*, section
+  13.4). The next fix that needs a pclk register moves the clock pin of a
+  spare flop of another clock. The four flops lie 25 to 50 um from the
+  change, beyond the 25 um reach of the clk_core budget, which these pclk
+  paths do not need.
+- **DONE interrupt after a pclk reset.** After rst_pclk_n alone, DONE of
+  the last replay returns with its counts and sets INT_STATUS.DONE again,
+  which release 1.2 did not do.
+- **No record before release.** The ECO 2 level writes its first record in
+  run 014, so the release bars are not applied to it.

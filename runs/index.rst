@@ -34,9 +34,14 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 013   make signoff, 3 levels     8f0a4cc      +33.9     0         +5.6      86        0      8,661 um2   013_spares_release.rst
 013   ECO 1, release 1.1: PASS   8f0a4cc      +33.6     0         +5.2      --        0      8,743 um2   013_spares_release.rst
 013   spares, release 1.2: PASS  8f0a4cc      +33.2     0         +5.4      --        0      8,898 um2   013_spares_release.rst
+014   signoff, 4 levels (b)      77b2268      +33.9     0         +5.6      86        0      8,661 um2   014_eco2_release.rst
+014   ECO 2, release 1.3 (b)     77b2268      +33.8     0         +5.4      --        0      8,898 um2   014_eco2_release.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
+
+(b) Sign-off slack; the run's constraint audits and verdicts had not ended
+when its record was written, so neither row is a pass.
 
 The slack of runs 005, 007, 008 and 010 to 013 is sign-off's, worst of
 both modes. Run 012 has two rows: release 1.0 rebuilt and signed off with

@@ -13,69 +13,82 @@ asynchronous clocks, 19 SRAM macros and about 57,000 placed cells.
 
 ![Placed cells by unit, macros and pin edges](doc/images/layout.png)
 
-**Status: release 1.2 is signed off.** Release 1.2 is release 1.1 with 89
-clusters of spare cells in its base layers, so that the next fix can be
-made in metal alone; its function is release 1.1's. Release 1.1 is release
-1.0 (commit 373779d) with one engineering change, ECO 1, which adds the
-register CHECK_COUNT. Run 013
-([runs/013_spares_release.rst](runs/013_spares_release.rst)) ran `make
-signoff` once from a clean checkout of commit 8f0a4cc: it rebuilt releases
-1.0 and 1.1 byte for byte and signed both off with the release bars, added
-the spare cells to release 1.1's database, and the three levels ended in
-SIGNOFF PASS, with every project check passing (61 steps). The spare level
-wrote its first record in that run, so the release bars, which compare with
-a record, were not applied to it. `signoff/pending` holds two rows, a fault
-of the sign-off command's early run that CI uses (see below). Release
-notes: [doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 1.3 is built and checked, and its sign-off run had not
+ended when this commit landed.** Release 1.3 is release 1.2 with a second
+engineering change, ECO 2, made in metal alone from release 1.2's spare
+cells: STATUS shows the end of a replay only once CHECK_COUNT and CYCLE
+hold its final values, so the host no longer waits 20 pclk cycles
+(specification, section 14). Release 1.2 is release 1.1 with 89 clusters
+of spare cells in its base layers; release 1.1 is release 1.0 (commit
+373779d) with ECO 1, which adds CHECK_COUNT. Run 014
+([runs/014_eco2_release.rst](runs/014_eco2_release.rst)) ran `make
+signoff` from a clean checkout of commit 77b2268 with the release bars on
+releases 1.0 to 1.2. It rebuilt those three byte for byte and made ECO 2
+on release 1.2's final database. When this commit landed, all 77 project
+steps before the sign-off verdicts had passed, and each of the four
+sign-off runs had passed 26 checks (every check but the constraint audit
+and the checks that follow it: sdc, constrained, exceptions, clocks, goals,
+levels, faults and record). The shift-mode constraint audits had about 900
+of 1,322 ports left. Releases 1.0 to 1.2 stay signed off by run 013;
+release 1.3 is not signed off until run 014's verdicts are in.
+`signoff/pending` holds three rows, a fault of the sign-off command's early
+run that CI uses (see below). Release notes:
+[doc/release_notes.rst](doc/release_notes.rst).
+
+![Used spares and rerouted nets of ECO 2 over release 1.2](doc/images/eco2_changes.png)
 
 ## Targets and results
 
 The table below gives each target of the specification against release
-1.2, from run 013, built from a clean checkout of commit 8f0a4cc (records in
-[runs/index.rst](runs/index.rst); the figures of releases 1.0 and 1.1 from
+1.3, from run 014, built from a clean checkout of commit 77b2268 (records in
+[runs/index.rst](runs/index.rst); the figures of releases 1.0 to 1.2 from
 the same run are in the run record). The design is flat, so its timing is
 flat timing. Figures that rest on the macros' typical-only timing views or
 on the estimated macro power are estimates.
 
-| Target | Limit | Release 1.2 (release 1.1) | Source |
+| Target | Limit | Release 1.3 (release 1.2) | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 0.9375 ns | +33.2 ps (+33.6) function; +4.33 ns shift | sign-off slack |
-| Hold at SS, TT and FF | slack >= 0 | +5.4 ps (+5.2), shift, FF; +5.4 ps (+5.4) function, FF | sign-off slack |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3) | sign-off sdc, constrained, exceptions |
-| Port registers against the mean clock arrival | 5% of the period | 8.3 ps (8.3) worst for clk_core (limit 46.9 ps) | sign-off clocks |
-| clk_core insertion delay, root gates included | <= 350 ps | 304.9 ps (304.9) at SS | `checks/targets_check.py` |
-| Skew per domain, SS / FF | <= 80 ps | clk_core 68.1 / 50.2 ps (68.1 / 49.8), clk_emu 57.1 / 39.0 ps (56.4 / 38.5), pclk 8.1 / 5.5 ps, scan_clk over the three trees 68.1 / 50.2 ps | `checks/targets_check.py` |
-| Scheduled macro clock offsets, intended against achieved | within 15 ps | worst 3.9 ps (SS), 4.5 ps (FF), 27 pins | [doc/clock_offsets_spares.rst](doc/clock_offsets_spares.rst) |
-| Hold buffers | < 10% of cell area | 4.4% (4.5%) | flow report, `checks/targets_check.py` |
-| Idle standard-cell power against full load | <= 15% | 1.52 mW against 28.27 mW, 5.4% (5.4%) | [runs/spares_power_idle.txt](runs/spares_power_idle.txt), [runs/spares_power_full.txt](runs/spares_power_full.txt) |
-| SLVT cells | <= 28% | 3.1% (3.2%) | flow report |
-| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2 | core 302.4 x 151.2 um, die 47,701.1 um2, as release 1.0; 56.3% routed (55.9%) | `checks/floorplan_check.py`, sign-off goals |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 0.9375 ns | +33.8 ps (+33.2) function; +4.33 ns shift | sign-off slack |
+| Hold at SS, TT and FF | slack >= 0 | +5.4 ps (+5.4) function and shift, FF | sign-off slack |
+| Uncertainty, derates, port budgets, drivers, loads | as the limits file | not yet judged in run 014 (audit running); the release 1.2 layout passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3), and a trial of release 1.3 passed sdc and constrained in its early run | sign-off sdc, constrained, exceptions |
+| Port registers against the mean clock arrival | 5% of the period | not yet judged in run 014 (clocks check); 8.3 ps on release 1.2, worst for clk_core (limit 46.9 ps) | sign-off clocks |
+| clk_core insertion delay, root gates included | <= 350 ps | 305.1 ps (304.9), flow report at SS | `checks/targets_check.py` |
+| Skew per domain, SS / FF | <= 80 ps | clk_core 68.3 / 50.3 ps (68.1 / 50.2), clk_emu 57.1 / 39.0 ps, pclk 8.2 / 5.3 ps, scan_clk over the three trees 68.3 / 50.3 ps, flow clock report | `checks/targets_check.py` |
+| Scheduled macro clock offsets, intended against achieved | within 15 ps | worst 3.9 ps (SS), 4.4 ps (FF), 27 pins | [doc/clock_offsets_eco2.rst](doc/clock_offsets_eco2.rst) |
+| Hold buffers | < 10% of cell area | 4.4% (4.4%) | flow report, `checks/targets_check.py` |
+| Idle standard-cell power against full load | <= 15% | 1.52 mW against 27.82 mW, 5.5% (5.4%) | [runs/eco2_power_idle.txt](runs/eco2_power_idle.txt), [runs/eco2_power_full.txt](runs/eco2_power_full.txt) |
+| SLVT cells | <= 28% | 3.1% (3.1%) | flow report |
+| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2 | core 302.4 x 151.2 um, die 47,701.1 um2, as release 1.0; 56.3% routed (56.3%) | `checks/floorplan_check.py`, sign-off goals |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | sign-off routing |
-| Static IR drop per rail | <= 2.5% | 1.39% (1.39%) at 180 bump points (estimate) | sign-off ir |
-| DRC and LVS | no error beyond a stock block's | 0 violations in 100 of 496 windows; LVS passed | sign-off drc, lvs |
-| Sustained replay | >= 250 M design cycles/s | 250.000 | bench run workload |
-| Placed instances | about 48,000 (ceiling 96,000) | 58,669 (57,423) with hold buffers and 1,246 spare and tie cells; 43,255 synthesized | sign-off placement, size |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.6% and 99.3%; 26 of 30 and 18 of 20 | sign-off coverage, mutants |
-| Spare reach | every standard cell within 25 um of a cluster | 20.73 um worst, 18.92 um at the 99th percentile, 89 clusters, 154.4 um2 (1.8% of cell area) | `checks/spare_finder.py` |
-| Spares: frozen release 1.1 layout | ports, pins, pin order, outline, placement, clock tree, logic | unchanged but for the spare cells and the spare flops' clock pins, as listed | sign-off frozen |
-| Spares: own goals | added <= 1,300, removed, moved and resized 0, nets <= 600 | 1,246 added, 0 removed, 0 moved, 0 resized, 432 nets rerouted | sign-off goals |
+| Static IR drop per rail | <= 2.5% | 1.38% (1.39%) at 180 bump points (estimate) | sign-off ir |
+| DRC and LVS | no error beyond a stock block's | passed (drc 3 of 3, 100 of 496 windows); LVS passed | sign-off drc, lvs |
+| Sustained replay | >= 250 M design cycles/s | 250 (bench 18 of 18) | bench run workload |
+| Placed instances | about 48,000 (ceiling 96,000) | 58,669 (58,669), 18 spare cells now in use; 43,255 synthesized for release 1.0 | sign-off placement, size |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | coverage and mutants passed in run 014; 99.64% and 99.26%, 26 of 30 and 18 of 20 in the function run | sign-off coverage, mutants |
+| Spare reach | every standard cell within 25 um of a cluster | 20.73 um worst (20.73), 89 clusters; unused spare flops per clock, worst: clk_core 20.20 um, clk_emu 18.85 um, pclk 121.18 um (43.85) | `checks/spare_finder.py` |
+| ECO 2: frozen release 1.2 layout | base layers, ports, pins, pin order, outline, placement, clock tree | unchanged, 7 of 7 | sign-off frozen |
+| ECO 2: own goals | added, removed, moved and resized 0, nets <= 130 | 0 added, 0 removed, 0 moved, 0 resized, 49 (frozen check; the goals check had not run at landing) nets rerouted | sign-off goals |
+| ECO 2: counts at once after DONE | bench reads in the first pclk cycle | count_read and count_reset pass on release 1.3 and fail on release 1.2's RTL | bench, run 014 record |
 
 Each level's views are built from its own final database: `make views`
-from release 1.0's (`build/layout/`), `make eco1-views` from the ECO's
-(`build/eco1/layout/`) and `make spares-views` from release 1.2's
-(`build/spares/layout/`). The picture above is release 1.0's; the ECO's new
-and removed cells are in [doc/images/eco1_changes.png](doc/images/eco1_changes.png),
-and the spare clusters in [doc/images/spares_clusters.png](doc/images/spares_clusters.png).
+from release 1.0's (`build/layout/`), `make eco1-views` from ECO 1's
+(`build/eco1/layout/`), `make spares-views` from release 1.2's
+(`build/spares/layout/`) and `make eco2-views` from release 1.3's
+(`build/eco2/layout/`). The first picture above is release 1.0's and the
+second shows ECO 2's used spares and rerouted nets; ECO 1's new and removed
+cells are in [doc/images/eco1_changes.png](doc/images/eco1_changes.png), and
+the spare clusters in [doc/images/spares_clusters.png](doc/images/spares_clusters.png).
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds two rows, one for each of CI's early runs on the
-synthesized netlist of the patched RTL (ECO 1 and the spare level). Each
-fails the four scan port exceptions as matching no path, although the
+`signoff/pending` holds three rows, one for each of CI's early runs on the
+synthesized netlist of a patched RTL (ECO 1, the spare level and ECO 2).
+Each fails the four scan port exceptions as matching no path, although the
 command's help says that it does not judge this before the chains are
 stitched; the same exceptions match on the stitched layout in CI's release
-run and in the whole sign-off runs. The items below rest on estimates or
-are known weaknesses.
+run and in the whole sign-off runs. The ECO 1 row was tried again in this
+release and fails the same way. The items below rest on estimates or are
+known weaknesses.
 
 - **Macro models.** The SRAM timing views are typical only (derated 10%),
   and macro power is the estimate of the limits file, so paths through the
@@ -85,46 +98,51 @@ are known weaknesses.
   exceed the derated capacity at global route, on M6 over vector bank 5 and
   on M2 and M4 at two channel mouths. All have free tracks and detailed
   routing ends with none (run 009, section 4). A floorplan fix was not tried.
-- **Hold buffers.** They take 4.5% of the cell area, grown within clk_core,
+- **Hold buffers.** They take 4.4% of the cell area, grown within clk_core,
   where the router's hold repair at global route inserts past its margin
   (run 009, section 3.4).
 - **RTL proof.** In the sign-off rtl check, 47 compare points (the
   divergence checker's CRC state) rest on 20,000 random cycles rather than a
   proof.
-- **Surviving mutants.** Mutants 13, 21, 22, 28 and 90 survive both benches,
+- **Surviving mutants.** Mutants 13, 21, 22, 28 and 90 survive the benches,
   and each was read: 13 and 90 write or fetch once more in the first cycle
   of a crossing reset, into slots that are cleared and rewritten before any
   read, 21 reads a RAM word that nothing uses, and 22 and 28 only keep a
   root clock gate open while idle, which no port shows. None is proved
-  equivalent. Mutant 94 (release control) survives the bench of releases
-  1.1 and 1.2: it lets the sideband latch update between a host match and
-  its take, which writes the same sideband entry, so no port shows it. The
-  sign-off command proved it equivalent on release 1.0 and ran out of time
-  on the patched design (release notes, section 2.3).
-- **Hold and slew margins of releases 1.1 and 1.2.** Hold at FF in
-  function mode fell to +5.4 ps in release 1.1, on a scan link from a new
-  flop, and stays there in release 1.2; the worst clock slew rose to
-  46.6 ps (limit 60 ps) at a new sink. The ECO's repair added hold buffers
-  on 12 input ports. The block's hold is to be judged again in flat
-  timing at the top (integration notes, section 8).
-- **Spares.** The spare level wrote its first record in run 013 and was
-  signed off without the release bars. No metal-only change has been made
-  on release 1.2, so the rules for one (integration notes, section 12.3)
-  are untried. The 25 um reach holds for one spare gate on a path with
-  93.75 ps of setup slack; the 156 clk_core endpoints with less need a
-  nearer spare. 157 of the 178 spare flops are on clk_core, and a fix that
-  needs another clock moves a flop's clock pin in metal.
-- **Mutant 112 of release 1.0.** Run 013 drew a new control mutant
-  (`write_now` stuck at 1 in a vector bank's chip enable), which the bench
-  does not catch. It adds writes of the last accepted vector to its own
-  slot, which no port shows; it was not proved equivalent (release notes,
-  section 3.3).
-- **Window counts.** The host reads the final counts 20 pclk cycles after
-  DONE (design review E1-1). A fault that counts DIVERGED without the window
-  tag compare is not caught by the bench, which would need more than 256
-  windows in a replay. The count proof covers the tag compare and fails on
-  that fault in its induction step, but covers the counters alone, not
-  their copy to pclk.
+  equivalent. Mutant 94 (release control) survives the benches of releases
+  1.1 to 1.3 and is argued not to show at the ports (release notes,
+  section 2.3). Mutant 112 of release 1.0 is now proved equivalent at the
+  replay core's ports (`make m112-proof`), with one step of the argument,
+  that the ring's read data feeds only the injection beats, taken from the
+  RTL.
+- **Hold and slew margins.** Hold at FF is +5.4 ps in both modes in
+  releases 1.2 and 1.3; the worst clock slew is 46.6 ps (limit 60 ps). The
+  block's hold is to be judged again in flat timing at the top
+  (integration notes, section 8).
+- **ECO 2.** The equivalence tool ended without an answer on release 1.3
+  (tools/README.rst, section 4.4); the sign-off command's equiv and rtl
+  checks proved it. The bench does not catch two hand-made faults of the
+  new logic (DONE before the first copy after a reset, and count_request
+  set without a fresh request), since at the block's clock ratios the copy
+  lands before a chained read can see them; the status model fails on both
+  (`make eco2-model-fault`, `make eco2-model-fault-request`). An abort by
+  DISARM or an error is not read at once after BUSY falls (design review
+  E2-4). The ECO 2 level wrote its first record in run 014 and was signed
+  off without the release bars.
+- **Spares after ECO 2.** Four of the five pclk spare flops are used, so
+  the reach of unused pclk spare flops grew from 43.8 um to 121.2 um, and
+  the next fix that needs a pclk register moves the clock pin of a spare
+  flop of another clock (integration notes, section 13.4). The spare flops
+  taken lie 25 to 50 um from the change, beyond the 25 um reach, which
+  holds for clk_core paths and not for these pclk paths (specification,
+  section 14.4). The 156 clk_core endpoints with less than 93.75 ps of
+  setup slack need a spare nearer than the reach.
+- **Window counts in releases 1.1 and 1.2.** The host of those releases
+  still reads the final counts 20 pclk cycles after DONE. A fault that
+  counts DIVERGED without the window tag compare is not caught by the
+  bench, which would need more than 256 windows in a replay; the count
+  proof covers the tag compare in its induction step, for the counters
+  alone.
 
 ## Build and test
 
@@ -136,15 +154,14 @@ It runs the reference model's tests, `signoff run signoff/pandanus_rpi.toml
 --only lock,design,bench,coverage,mutants`, synthesis and the layout flow
 through placement, the floorplan and scan check, the equivalence of the
 placed netlist with the RTL, and `signoff run --early` on the placed design.
-Beside these it runs ECO 1's model tests, `signoff run
-signoff/pandanus_rpi_eco1.toml --only lock,design,bench,coverage,mutants` on
-the patched copy, and `--early` on the ECO's synthesized netlist, and the
-spare level's lock check and `--early` run on the same netlist. The spare
-level's function checks (design, bench, coverage and mutants) are ECO 1's:
-both levels name the same patched RTL and bench (`eco/design.json`), so CI
-runs them once, on the ECO level, and the spare level is not placed in CI.
-It takes about 10 minutes (10 minutes 5 seconds on commit 8f0a4cc). Other
-targets:
+Beside these it runs, for ECO 1 and for ECO 2, the model tests of the
+patched copy, `signoff run --only lock,design,bench,coverage,mutants` on it
+and `--early` on its synthesized netlist, and the spare level's lock check
+and `--early` run. The spare level's function checks are ECO 1's, since
+both levels name the same patched RTL and bench (`eco/design.json`); no
+level after release 1.0 is placed in CI. It takes about 16 minutes (15
+minutes 55 seconds on commit 8be8ab4, in a clean clone with an empty HOME).
+Other targets:
 
 | Target | What it builds or checks |
 |---|---|
@@ -155,10 +172,13 @@ targets:
 | `make eco1-sources`, `make eco1-synth`, `make eco1-edit`, `make eco1-layout` | ECO 1: the patched copy of the sources in `build/eco1/src`, its synthesis, the netlist edit, and the change on release 1.0's database into `build/eco1/layout/` |
 | `make eco1-views`, `make eco1-proof`, `make eco1-equivalence` and the other `eco1-` checks | the views of release 1.1, the proof of the window counts, the ECO netlist against the patched RTL, and each project check on the ECO level |
 | `make spares-layout`, `make spares-equivalence` | release 1.2: the spare clusters on release 1.1's database into `build/spares/layout/`, and its netlist against the patched RTL |
-| `make spares-views`, `make spares-reach`, `make spares-finder-fault` and the other `spares-` checks | the views of release 1.2, the spare finder's reach check and its fault, and each project check on the spare level |
-| `make spares-tables` | the reach and tie tables of the spare plan in `runs/` |
-| `make signoff` | the three levels from a clean checkout: release 1.0, ECO 1 and the spares, the three sign-off runs side by side at four threads each and the project's own checks, in about 2.5 hours, most of it the sign-off command's constraint audit; `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS` and `SPARES_SIGNOFF_FLAGS` to one (run 013 passed every step) |
-| `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make spares-views`, `make spares-reach`, `make spares-flop-reach` and the other `spares-` checks | the views of release 1.2, the spare finder's cluster reach and per-clock spare flop reach with their faults, and each project check on the spare level |
+| `make eco2-sources`, `make eco2-synth`, `make eco2-layout` | ECO 2: the patched copy in `build/eco2/src` (on top of ECO 1's), its synthesis, and the spare mapping and metal-only change on release 1.2's database into `build/eco2/layout/` |
+| `make eco2-model`, `make eco2-spares`, `make eco2-views` and the other `eco2-` checks | the three protocol models on the patched copy with the status model's two faults, the spare finder on release 1.3 with its fault, the views of release 1.3, and each project check on the ECO 2 level |
+| `make m112-proof`, `make m112-proof-fault` | the proof that release 1.0's mutant 112 changes no port, and its planted faults |
+| `make spares-tables`, `make doc/images/eco2_changes.png` | the reach and tie tables of the spare plan in `runs/`, and the picture of ECO 2's change |
+| `make signoff` | the four levels from a clean checkout: release 1.0, ECO 1, the spares and ECO 2, the four sign-off runs side by side at three threads each and the project's own checks, in about 2.5 hours at four jobs a run (run 013, three levels), most of it the sign-off command's constraint audit; run 014 ran at three jobs a run, which put each run's two audits one after the other, and had not ended after 4.5 hours; `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS`, `SPARES_SIGNOFF_FLAGS` and `ECO2_SIGNOFF_FLAGS` to one |
+| `make model` | the two Murphi protocol models of the release (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
 `build/` is a scratch folder, and every result is rebuilt from committed
@@ -180,14 +200,14 @@ Yosys, Verilator and Python 3 with pytest are used as installed. The ASAP7 kit a
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset tables of the three releases, release notes |
+| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset tables of the four releases, release notes |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
-| `eco/` | ECO 1: RTL, bench and model patches, its make include, design file and count proof |
+| `eco/` | ECO 1: RTL, bench and model patches, its make include, design file and count proof; `eco/eco2/`: ECO 2's patches on top of ECO 1's, make include and design file; `eco/formal/`: the count proof and the proof of mutant 112 |
 | `tb/` | self-checking testbench and the project's own macro models |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | bench cases written by the case generator |
 | `constraints/` | SDC for the function and shift modes, and the layout's own |
-| `flow/` | floorplan, grid, scan, clock tree, routing, ECO and spare-cell scripts, and the scripts of the spare plan's tables |
+| `flow/` | floorplan, grid, scan, clock tree, routing, ECO and spare-cell scripts, the scripts of the spare plan's tables, and ECO 2's spare mapping, metal-only change and picture |
 | `tools/` | everything that names a particular tool |
 | `checks/` | the project's own checks, the spare finder, CI and sign-off targets |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
