@@ -25,6 +25,11 @@ every level's function-mode audit had ended and the shift-mode audits had
 about 900 of their 1,322 ports left, so the run's verdicts are not in this
 record.
 
+Soon after this record was written, the run was ended, before its
+verdicts, when the machine's working session ended (after 17:48). It gave
+no verdict and wrote no record. Run 015 ran ``make signoff`` again
+(*Pandanus-RPI runs*, run 015).
+
 
 0 Verdicts at the time of writing
 =================================

@@ -29,6 +29,21 @@ pandanus_rpi_eco1,setup_slack_ns,0.033623
 pandanus_rpi_eco1,synth_cells,43255
 pandanus_rpi_eco1,timed_endpoints,52357
 pandanus_rpi_eco1,wire_length_um,681101
+pandanus_rpi_eco2,bench_cycles,7051
+pandanus_rpi_eco2,bench_replay_mcps,250
+pandanus_rpi_eco2,cell_area_um2,8897.77
+pandanus_rpi_eco2,core_area_um2,45722.9
+pandanus_rpi_eco2,die_area_um2,47701.1
+pandanus_rpi_eco2,excepted_endpoints,1070
+pandanus_rpi_eco2,exceptions,22
+pandanus_rpi_eco2,hold_slack_ns,0.005392
+pandanus_rpi_eco2,max_delays_ns,12.9375
+pandanus_rpi_eco2,period_ns,0.9375
+pandanus_rpi_eco2,power_mw,139.376
+pandanus_rpi_eco2,setup_slack_ns,0.033807
+pandanus_rpi_eco2,synth_cells,43210
+pandanus_rpi_eco2,timed_endpoints,52373
+pandanus_rpi_eco2,wire_length_um,683096
 pandanus_rpi_spares,bench_cycles,6933
 pandanus_rpi_spares,bench_replay_mcps,250
 pandanus_rpi_spares,cell_area_um2,8897.77
