@@ -374,7 +374,8 @@ STATUS.DONE shows only outside BUSY and after the first copy since a reset,
 and INT_STATUS.DONE is set on the rise of STATUS.DONE (*Pandanus-RPI replay
 input injector*, section 14). A host reads the final counts at once after
 it sees the end, which fixes design review finding E1-1 of releases 1.1
-and 1.2. The release consists of the repository at commit 77b2268 and the
+and 1.2. The release consists of the repository at commit 77b2268 (run 015
+built the same files from commit e3d0278) and the
 views that ``make eco2-views`` builds from it (*Pandanus-RPI integration
 notes*, sections 10 and 13).
 
@@ -391,7 +392,7 @@ and 49 nets routed again in all, within M7. No cell was added, removed,
 moved or resized, no fill or tap changed, and every spare flop kept its
 clock leaf. The four flops were spliced into the APB registers' scan chain.
 
-The main figures of the layout are listed below, from run 014.
+The main figures of the layout are listed below, from run 015.
 
 =======================================  =====================================
 Figure                                   Value
@@ -411,34 +412,35 @@ Static IR drop                           1.38% (estimate)
 4.2 Sign-off
 ------------
 
-Run 014 ran ``make signoff`` in a fresh clone of commit 77b2268, with the
+Run 014 ran ``make signoff`` in a fresh clone of commit 77b2268 and was
+ended, before its verdicts, when the machine's working session ended; it
+gave no verdict. Run 015 ran ``make signoff`` again in a fresh clone of
+commit e3d0278, which differs from 77b2268 only in documents, generated
+reports, the tools' notes and the job count of ``make signoff``, with the
 release bars on releases 1.0 to 1.2 and the ECO 2 level writing its first
-record. It rebuilt releases 1.0, 1.1 and 1.2 byte for byte, made ECO 2 on
-release 1.2's final database and started the four sign-off runs side by
-side at three jobs each. When this release note was written, the run had
-not ended. Every one of its 77 project steps before the sign-off verdicts
-had passed, each with its fault twin, and each of the four sign-off runs
-had passed 26 checks: lock, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings, frozen (not judged for release
-1.0), placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, slack and electrical, with antenna and rebuilt not applicable.
-The constraint audit (sdc, constrained, exceptions) and the checks that
-follow it (clocks, goals, levels, faults and record) were still running,
-so release 1.3 is not yet signed off, and run 014 does not yet add to
-the sign-off of releases 1.0 to 1.2 by run 013.
+record. It rebuilt releases 1.0, 1.1 and 1.2 byte for byte and made the
+same release 1.3 as run 014, in 2 hours 35 minutes. Releases 1.0 and 1.1
+passed with the release bars (SIGNOFF PASS, 29 and 30 checks), and the ECO
+2 level passed (SIGNOFF PASS, 29 checks, record written). The kernel ended
+the spare level's run for want of memory, and that run was started again
+alone in the same build: it passed with the release bars (SIGNOFF PASS,
+30 checks). Every other project step of the
+four levels passed, each with its fault twin (199 of 201 steps; the two
+others are the spare level's run and its layout-target step, which reads
+that run's report).
 
 For the ECO 2 level, the frozen check found the base layers (the same
 cells in the same places, fill included), ports, pins, pin order, outline,
-placement and clock tree of release 1.2 unchanged (7 of 7), and counted no
-cell added, removed, moved or resized and 49 nets rerouted, against goals
-of 0 and 130 that the goals check will judge. Its equiv check proved the
+placement and clock tree of release 1.2 unchanged (7 of 7), and the goals
+check counted no cell added, removed, moved or resized and 49 nets
+rerouted, against goals of 0 and 130 (7 of 7). Its equiv check proved the
 netlist against the synthesized patched RTL and its rtl check against the
 patched RTL. ``signoff/pending`` holds three rows, all for CI's early runs
-on a synthesized netlist (section 4.3). The record of the run is
-*Pandanus-RPI runs*, run 014.
+on a synthesized netlist (section 4.3). The records of the runs are
+*Pandanus-RPI runs*, runs 014 and 015.
 
-The SHA-256 of the files of each release, as run 014 built them, are
-listed below. Releases 1.0 to 1.2 equal those of run 013.
+The SHA-256 of the files of each release, as runs 014 and 015 built them,
+are listed below. Releases 1.0 to 1.2 equal those of run 013.
 
 =======  =====================================  ================================================================
 Release  File                                   SHA-256
@@ -466,18 +468,18 @@ release 1.3, except those that this release closes: the wait for the
 counts, the untried metal-only change, the missing per-clock reach of the
 spare flops and the proof of mutant 112. The items below are added.
 
-- **Run 014 not ended.** The sign-off verdicts of run 014 were not in when
-  this was written (section 4.2), so release 1.3 is not yet signed off,
-  and release 1.2 has not yet been signed off with the release bars. The
-  run took over 4.5 hours at three jobs a sign-off run, since each run's
-  two constraint audits ran one after the other. ``make signoff`` now
-  uses four jobs a run, as run 013 did, which is untried with four levels.
-
+- **make signoff at four levels.** In run 015 the machine's 47 GB did
+  not hold four sign-off runs in their first checks beside the ECO 2
+  layout: the kernel ended the spare level's run, which then ran alone in
+  the same build. No single ``make signoff`` has yet signed off all four
+  levels on this machine; starting the last two runs once the layouts and
+  views are built is not tried.
 - **Early run on the synthesized netlist.** As for ECO 1 and the spare
   level, CI's early run of the ECO 2 level fails the four scan port
   exceptions on the synthesized netlist, a fault of the command that stands
   as a third row in ``signoff/pending``. The ECO 1 row was tried again and
-  fails the same way.
+  fails the same way. All three rows were tried again in run 015's
+  session and fail the same way.
 - **Equivalence tool.** The project's equivalence tool ended without an
   answer on release 1.3 (no relation found between the registers), also
   with the spare flops renamed to their RTL registers, so ``make signoff``
@@ -505,5 +507,5 @@ spare flops and the proof of mutant 112. The items below are added.
 - **DONE interrupt after a pclk reset.** After rst_pclk_n alone, DONE of
   the last replay returns with its counts and sets INT_STATUS.DONE again,
   which release 1.2 did not do.
-- **No record before release.** The ECO 2 level writes its first record in
-  run 014, so the release bars are not applied to it.
+- **No record before release.** The ECO 2 level wrote its first record in
+  run 015, so the release bars are not applied to it.

@@ -13,24 +13,26 @@ asynchronous clocks, 19 SRAM macros and about 57,000 placed cells.
 
 ![Placed cells by unit, macros and pin edges](doc/images/layout.png)
 
-**Status: release 1.3 is built and checked, and its sign-off run had not
-ended when this commit landed.** Release 1.3 is release 1.2 with a second
+**Status: releases 1.0 to 1.3 are signed off (SIGNOFF PASS) in run 015,
+the spare level's sign-off run alone after the other three.** Release
+1.3 is release 1.2 with a second
 engineering change, ECO 2, made in metal alone from release 1.2's spare
 cells: STATUS shows the end of a replay only once CHECK_COUNT and CYCLE
 hold its final values, so the host no longer waits 20 pclk cycles
 (specification, section 14). Release 1.2 is release 1.1 with 89 clusters
 of spare cells in its base layers; release 1.1 is release 1.0 (commit
-373779d) with ECO 1, which adds CHECK_COUNT. Run 014
-([runs/014_eco2_release.rst](runs/014_eco2_release.rst)) ran `make
-signoff` from a clean checkout of commit 77b2268 with the release bars on
-releases 1.0 to 1.2. It rebuilt those three byte for byte and made ECO 2
-on release 1.2's final database. When this commit landed, all 77 project
-steps before the sign-off verdicts had passed, and each of the four
-sign-off runs had passed 26 checks (every check but the constraint audit
-and the checks that follow it: sdc, constrained, exceptions, clocks, goals,
-levels, faults and record). The shift-mode constraint audits had about 900
-of 1,322 ports left. Releases 1.0 to 1.2 stay signed off by run 013;
-release 1.3 is not signed off until run 014's verdicts are in.
+373779d) with ECO 1, which adds CHECK_COUNT. Run 015
+([runs/015_eco2_signoff.rst](runs/015_eco2_signoff.rst)) ran `make
+signoff` from a clean checkout of commit e3d0278, in 2 hours 35 minutes.
+It rebuilt releases 1.0 to 1.2 byte for byte and made ECO 2 on release
+1.2's final database, the same release 1.3 as run 014, which was ended
+before its verdicts. Release 1.0 and release 1.1 passed with the release
+bars (SIGNOFF PASS), and the ECO 2 level passed and wrote its first record
+(SIGNOFF PASS). The kernel ended the spare level's run for want of memory
+(four sign-off runs at once did not fit in the machine's 47 GB), so that
+run was started again alone in the same build and passed with the release
+bars (SIGNOFF PASS); no single `make signoff` has yet passed all four. Every other
+project step of the four levels passed, each with its fault twin.
 `signoff/pending` holds three rows, a fault of the sign-off command's early
 run that CI uses (see below). Release notes:
 [doc/release_notes.rst](doc/release_notes.rst).
@@ -40,7 +42,7 @@ run that CI uses (see below). Release notes:
 ## Targets and results
 
 The table below gives each target of the specification against release
-1.3, from run 014, built from a clean checkout of commit 77b2268 (records in
+1.3, from run 015, built from a clean checkout of commit e3d0278 (records in
 [runs/index.rst](runs/index.rst); the figures of releases 1.0 to 1.2 from
 the same run are in the run record). The design is flat, so its timing is
 flat timing. Figures that rest on the macros' typical-only timing views or
@@ -50,8 +52,8 @@ on the estimated macro power are estimates.
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 0.9375 ns | +33.8 ps (+33.2) function; +4.33 ns shift | sign-off slack |
 | Hold at SS, TT and FF | slack >= 0 | +5.4 ps (+5.4) function and shift, FF | sign-off slack |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | not yet judged in run 014 (audit running); the release 1.2 layout passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3), and a trial of release 1.3 passed sdc and constrained in its early run | sign-off sdc, constrained, exceptions |
-| Port registers against the mean clock arrival | 5% of the period | not yet judged in run 014 (clocks check); 8.3 ps on release 1.2, worst for clk_core (limit 46.9 ps) | sign-off clocks |
+| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | sign-off sdc, constrained, exceptions |
+| Port registers against the mean clock arrival | 5% of the period | 8.3 ps (8.3), worst for clk_core at SS (limit 46.9 ps); clock slew 46.8 ps (limit 60 ps) | sign-off clocks |
 | clk_core insertion delay, root gates included | <= 350 ps | 305.1 ps (304.9), flow report at SS | `checks/targets_check.py` |
 | Skew per domain, SS / FF | <= 80 ps | clk_core 68.3 / 50.3 ps (68.1 / 50.2), clk_emu 57.1 / 39.0 ps, pclk 8.2 / 5.3 ps, scan_clk over the three trees 68.3 / 50.3 ps, flow clock report | `checks/targets_check.py` |
 | Scheduled macro clock offsets, intended against achieved | within 15 ps | worst 3.9 ps (SS), 4.4 ps (FF), 27 pins | [doc/clock_offsets_eco2.rst](doc/clock_offsets_eco2.rst) |
@@ -64,10 +66,10 @@ on the estimated macro power are estimates.
 | DRC and LVS | no error beyond a stock block's | passed (drc 3 of 3, 100 of 496 windows); LVS passed | sign-off drc, lvs |
 | Sustained replay | >= 250 M design cycles/s | 250 (bench 18 of 18) | bench run workload |
 | Placed instances | about 48,000 (ceiling 96,000) | 58,669 (58,669), 18 spare cells now in use; 43,255 synthesized for release 1.0 | sign-off placement, size |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | coverage and mutants passed in run 014; 99.64% and 99.26%, 26 of 30 and 18 of 20 in the function run | sign-off coverage, mutants |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.64% and 99.26%, 26 of 30 and 18 of 20 | sign-off coverage, mutants |
 | Spare reach | every standard cell within 25 um of a cluster | 20.73 um worst (20.73), 89 clusters; unused spare flops per clock, worst: clk_core 20.20 um, clk_emu 18.85 um, pclk 121.18 um (43.85) | `checks/spare_finder.py` |
 | ECO 2: frozen release 1.2 layout | base layers, ports, pins, pin order, outline, placement, clock tree | unchanged, 7 of 7 | sign-off frozen |
-| ECO 2: own goals | added, removed, moved and resized 0, nets <= 130 | 0 added, 0 removed, 0 moved, 0 resized, 49 (frozen check; the goals check had not run at landing) nets rerouted | sign-off goals |
+| ECO 2: own goals | added, removed, moved and resized 0, nets <= 130 | 0 added, 0 removed, 0 moved, 0 resized, 49 nets rerouted; goals 7 of 7 | sign-off goals |
 | ECO 2: counts at once after DONE | bench reads in the first pclk cycle | count_read and count_reset pass on release 1.3 and fail on release 1.2's RTL | bench, run 014 record |
 
 Each level's views are built from its own final database: `make views`
@@ -86,8 +88,8 @@ synthesized netlist of a patched RTL (ECO 1, the spare level and ECO 2).
 Each fails the four scan port exceptions as matching no path, although the
 command's help says that it does not judge this before the chains are
 stitched; the same exceptions match on the stitched layout in CI's release
-run and in the whole sign-off runs. The ECO 1 row was tried again in this
-release and fails the same way. The items below rest on estimates or are
+run and in the whole sign-off runs. All three rows were tried again on
+run 014's synthesized netlists and fail the same way (run 015, section 4). The items below rest on estimates or are
 known weaknesses.
 
 - **Macro models.** The SRAM timing views are typical only (derated 10%),
@@ -127,8 +129,16 @@ known weaknesses.
   lands before a chained read can see them; the status model fails on both
   (`make eco2-model-fault`, `make eco2-model-fault-request`). An abort by
   DISARM or an error is not read at once after BUSY falls (design review
-  E2-4). The ECO 2 level wrote its first record in run 014 and was signed
+  E2-4). The ECO 2 level wrote its first record in run 015 and was signed
   off without the release bars.
+- **make signoff at four levels.** In run 015 the kernel ended the spare
+  level's sign-off run for want of memory nine minutes after it started,
+  while four runs were in their first checks beside the ECO 2 layout (each
+  run holds 6 to 8 GB in its own process). `make signoff` reported the
+  step as failed, and the run was started again alone in the same build
+  once the other three had ended. So no single `make signoff` has yet
+  signed off all four levels on this machine; starting the last two runs
+  once the layouts and views are built is not tried.
 - **Spares after ECO 2.** Four of the five pclk spare flops are used, so
   the reach of unused pclk spare flops grew from 43.8 um to 121.2 um, and
   the next fix that needs a pclk register moves the clock pin of a spare
@@ -159,8 +169,9 @@ patched copy, `signoff run --only lock,design,bench,coverage,mutants` on it
 and `--early` on its synthesized netlist, and the spare level's lock check
 and `--early` run. The spare level's function checks are ECO 1's, since
 both levels name the same patched RTL and bench (`eco/design.json`); no
-level after release 1.0 is placed in CI. It takes about 16 minutes (15
-minutes 55 seconds on commit 8be8ab4, in a clean clone with an empty HOME).
+level after release 1.0 is placed in CI. It takes 11 to 16 minutes (11
+minutes 22 seconds on commit f18c841, in a clean clone with an empty HOME,
+beside one sign-off run; 15 minutes 55 seconds on commit 8be8ab4).
 Other targets:
 
 | Target | What it builds or checks |
@@ -177,7 +188,7 @@ Other targets:
 | `make eco2-model`, `make eco2-spares`, `make eco2-views` and the other `eco2-` checks | the three protocol models on the patched copy with the status model's two faults, the spare finder on release 1.3 with its fault, the views of release 1.3, and each project check on the ECO 2 level |
 | `make m112-proof`, `make m112-proof-fault` | the proof that release 1.0's mutant 112 changes no port, and its planted faults |
 | `make spares-tables`, `make doc/images/eco2_changes.png` | the reach and tie tables of the spare plan in `runs/`, and the picture of ECO 2's change |
-| `make signoff` | the four levels from a clean checkout: release 1.0, ECO 1, the spares and ECO 2, the four sign-off runs side by side at three threads each and the project's own checks, in about 2.5 hours at four jobs a run (run 013, three levels), most of it the sign-off command's constraint audit; run 014 ran at three jobs a run, which put each run's two audits one after the other, and had not ended after 4.5 hours; `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS`, `SPARES_SIGNOFF_FLAGS` and `ECO2_SIGNOFF_FLAGS` to one |
+| `make signoff` | the four levels from a clean checkout: release 1.0, ECO 1, the spares and ECO 2, the four sign-off runs side by side at four jobs each and the project's own checks, in 2 hours 35 minutes (run 015), most of it the sign-off command's constraint audit; in run 015 the machine's 47 GB did not hold four runs at once, and the spare level's run was ended for want of memory and rerun alone (see the open items); run 014 ran at three jobs a run, which put each run's two audits one after the other, and had not ended after 4.5 hours; `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS`, `SPARES_SIGNOFF_FLAGS` and `ECO2_SIGNOFF_FLAGS` to one |
 | `make model` | the two Murphi protocol models of the release (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
