@@ -11,9 +11,119 @@ cd "$(dirname "$0")/.."
 status=0
 summary=()
 
+# -----------------------------------------------------------------------------
+# Sign-off pool
+# -----------------------------------------------------------------------------
+
+# A sign-off run holds 6 to 8 GB in its own process and 2 to 2.5 GB in each
+# of its two constraint audits, so 13 GB is reserved for each. In run 015
+# four runs at once and a layout passed the machine's 47 GB and the kernel
+# ended one run. Runs are therefore queued as their layouts are built and
+# started by a scheduler in the background, at most three at once, and each
+# only when the memory available, less what the running ones may still
+# take to reach 13 GB, leaves 13 GB for it. Project steps wait for 4 GB on
+# the same count. The scheduler writes each run's start, end, time and peak
+# memory to build/signoff/pool_usage.txt.
+jobs=${SIGNOFF_JOBS:-4}
+pool_size=${SIGNOFF_POOL:-3}
+run_reserve_kb=$(( ${SIGNOFF_RUN_GB:-13} * 1048576 ))
+step_reserve_kb=$(( ${SIGNOFF_STEP_GB:-4} * 1048576 ))
+pool=build/signoff/pool
+usage=build/signoff/pool_usage.txt
+rm -rf "$pool"
+mkdir -p "$pool"
+: > "$usage"
+
+# Resident memory of a process and every process below it, in kB
+tree_kb() {
+  ps -eo pid=,ppid=,rss= | awk -v root="$1" '
+    { parent[$1] = $2; rss[$1] = $3 }
+    END {
+      for (p in parent) {
+        q = p
+        while (q != root && q in parent && q > 1) q = parent[q]
+        if (q == root) total += rss[p]
+      }
+      print total + 0
+    }'
+}
+
+# Memory available less what the running runs may still take
+headroom_kb() {
+  local available taken pid_file name
+  available=$(awk '/^MemAvailable:/ {print $2}' /proc/meminfo)
+  for pid_file in "$pool"/*.pid; do
+    [ -e "$pid_file" ] || continue
+    name=$(basename "$pid_file" .pid)
+    [ -e "$pool/$name.rc" ] && continue
+    taken=$(tree_kb "$(cat "$pid_file")")
+    (( taken < run_reserve_kb )) && available=$(( available - run_reserve_kb + taken ))
+  done
+  echo "$available"
+}
+
+# queue NAME ARGS...: the run's command, in order of arrival
+queue() {
+  local name=$1
+  shift
+  printf '%s\n' "$@" > "$pool/$(date +%s%N).$name.cmd"
+}
+
+scheduler() {
+  local -A started=() peak=()
+  local name cmd pid_file pid taken
+  trap 'for pid_file in "$pool"/*.pid; do kill -- -"$(cat "$pid_file")" 2>/dev/null; done; exit 130' INT TERM
+  while true; do
+
+    # Peaks and ends
+    for name in "${!started[@]}"; do
+      pid=$(cat "$pool/$name.pid")
+      taken=$(tree_kb "$pid")
+      (( taken > peak[$name] )) && peak[$name]=$taken
+      if [ -e "$pool/$name.rc" ]; then
+        awk -v name="$name" -v start="$(date -d @"${started[$name]}" +%H:%M)" -v end="$(date +%H:%M)" \
+          -v seconds="$(( $(date +%s) - started[$name] ))" -v kb="${peak[$name]}" -v rc="$(cat "$pool/$name.rc")" \
+          'BEGIN { printf "%-22s start %s  end %s  %5.2f h  peak %5.1f GB  exit %s\n",
+                   name, start, end, seconds / 3600, kb / 1048576, rc }' >> "$usage"
+        unset "started[$name]"
+      fi
+    done
+
+    # Next run, if the pool and the memory allow
+    cmd=$(ls "$pool"/*.cmd 2>/dev/null | head -n 1)
+    if [ -n "$cmd" ] && (( ${#started[@]} < pool_size )) && (( $(headroom_kb) >= run_reserve_kb )); then
+      name=$(basename "$cmd" .cmd)
+      name=${name#*.}
+      mapfile -t args < "$cmd"
+      rm "$cmd"
+      (
+        setsid "${args[@]}" > "build/signoff/$name.log" 2>&1 &
+        echo $! > "$pool/$name.pid"
+        code=0
+        wait $! || code=$?
+        echo $code > "$pool/$name.rc"
+      ) &
+      while [ ! -s "$pool/$name.pid" ]; do sleep 1; done
+      started[$name]=$(date +%s)
+      peak[$name]=0
+      echo "$(date +%H:%M) started $name with $(( $(headroom_kb) / 1048576 )) GB of headroom"
+      continue
+    fi
+
+    [ -e "$pool/closed" ] && [ -z "$cmd" ] && (( ${#started[@]} == 0 )) && break
+    sleep 15
+  done
+}
+
+scheduler > build/signoff/pool.log 2>&1 &
+scheduler_pid=$!
+trap 'kill "$scheduler_pid" 2>/dev/null; exit 130' INT TERM
+
+# A project step waits for memory, then runs.
 step() {
   local name=$1
   shift
+  while (( $(headroom_kb) < step_reserve_kb )); do sleep 15; done
   echo "=== $name"
   if "$@"; then
     summary+=("pass  $name")
@@ -23,37 +133,31 @@ step() {
   fi
 }
 
-# A sign-off run in the background is waited for by its step, which then
-# shows the end of its log.
+# A sign-off step waits for its run's exit code, then shows the end of its
+# log.
 finished() {
-  local code=0
-  wait "$1" || code=$?
-  tail -n 3 "$2"
-  return $code
+  local name=$1
+  while [ ! -e "$pool/$name.rc" ]; do
+    if ! kill -0 "$scheduler_pid" 2>/dev/null; then
+      echo "the scheduler ended before the run of $name"
+      return 1
+    fi
+    sleep 15
+  done
+  tail -n 3 "build/signoff/$name.log"
+  return "$(cat "$pool/$name.rc")"
 }
 
-# Each level's sign-off run starts in the background as soon as its layout
-# is built, and the views and own checks of the four levels run beside
-# them. At three jobs a run, each run's two constraint audits, about two
-# hours each, ran one after the other (run 014); at four they run side by
-# side, as in run 013, so four is the default. SIGNOFF_FLAGS applies to
-# every run (--record makes them the project's record, --release applies the
-# release bars, which compare with the record); RELEASE_SIGNOFF_FLAGS,
-# ECO1_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS and ECO2_SIGNOFF_FLAGS add flags
-# to one level's run.
-jobs=${SIGNOFF_JOBS:-4}
-mkdir -p build/signoff
-pids=()
-trap 'kill "${pids[@]}" 2>/dev/null; exit 130' INT TERM
+# SIGNOFF_FLAGS applies to every run (--record makes them the project's
+# record, --release applies the release bars, which compare with the
+# record); RELEASE_SIGNOFF_FLAGS, ECO1_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS
+# and ECO2_SIGNOFF_FLAGS add flags to one level's run.
 
 # Release 1.0
 step "synthesis"                make synth
 step "layout to GDS"            make eco -o build/synth/pandanus_rpi.v
-signoff run signoff/pandanus_rpi.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${RELEASE_SIGNOFF_FLAGS:-} \
-  --out build/signoff/pandanus_rpi \
-  > build/signoff/pandanus_rpi.log 2>&1 &
-release_signoff=$!
-pids+=($release_signoff)
+queue pandanus_rpi signoff run signoff/pandanus_rpi.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${RELEASE_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi
 
 # ECO 1
 step "ECO sources"              make eco1-sources
@@ -61,27 +165,22 @@ step "ECO synthesis"            make eco1-synth
 step "ECO netlist edit"         make eco1-edit
 step "ECO layout"               make eco1-layout
 step "ECO equivalence"          make eco1-equivalence
-signoff run signoff/pandanus_rpi_eco1.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO1_SIGNOFF_FLAGS:-} \
-  --out build/signoff/pandanus_rpi_eco1 > build/signoff/pandanus_rpi_eco1.log 2>&1 &
-eco_signoff=$!
-pids+=($eco_signoff)
+queue pandanus_rpi_eco1 signoff run signoff/pandanus_rpi_eco1.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO1_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_eco1
 
 # Release 1.2
 step "spare layout"             make spares-layout
 step "spare equivalence"        make spares-equivalence
-signoff run signoff/pandanus_rpi_spares.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${SPARES_SIGNOFF_FLAGS:-} \
-  --out build/signoff/pandanus_rpi_spares > build/signoff/pandanus_rpi_spares.log 2>&1 &
-spares_signoff=$!
-pids+=($spares_signoff)
+queue pandanus_rpi_spares signoff run signoff/pandanus_rpi_spares.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${SPARES_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_spares
 
 # Release 1.3
 step "ECO 2 sources"            make eco2-sources
 step "ECO 2 synthesis"          make eco2-synth
 step "ECO 2 layout"             make eco2-layout
-signoff run signoff/pandanus_rpi_eco2.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO2_SIGNOFF_FLAGS:-} \
-  --out build/signoff/pandanus_rpi_eco2 > build/signoff/pandanus_rpi_eco2.log 2>&1 &
-eco2_signoff=$!
-pids+=($eco2_signoff)
+queue pandanus_rpi_eco2 signoff run signoff/pandanus_rpi_eco2.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO2_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_eco2
+touch "$pool/closed"
 
 # Views of the four levels
 step "hand-off views"           make views
@@ -159,10 +258,11 @@ step "ECO 2 reset X on netlist" make eco2-check-reset-x-netlist
 step "ECO 2 reset X fault"      make eco2-check-reset-x-fault
 
 # Sign-off runs, and the targets that take power from them
-step "sign-off"                 finished $release_signoff build/signoff/pandanus_rpi.log
-step "ECO sign-off"             finished $eco_signoff build/signoff/pandanus_rpi_eco1.log
-step "spare sign-off"           finished $spares_signoff build/signoff/pandanus_rpi_spares.log
-step "ECO 2 sign-off"           finished $eco2_signoff build/signoff/pandanus_rpi_eco2.log
+step "sign-off"                 finished pandanus_rpi
+step "ECO sign-off"             finished pandanus_rpi_eco1
+step "spare sign-off"           finished pandanus_rpi_spares
+step "ECO 2 sign-off"           finished pandanus_rpi_eco2
+wait "$scheduler_pid"
 trap - INT TERM
 step "layout targets"           python3 checks/targets_check.py --power-full build/signoff/pandanus_rpi/report.json
 step "layout targets fault"     make check-targets-fault
@@ -174,4 +274,5 @@ step "ECO 2 layout targets"     make eco2-check-targets ECO2_TARGETS_POWER=build
 step "ECO 2 layout targets fault" make eco2-check-targets-fault
 
 printf '%s\n' "${summary[@]}"
+cat "$usage"
 exit $status
