@@ -9,9 +9,11 @@ include tools/layout.mk
 include checks/checks.mk
 include eco/eco1.mk
 include eco/eco2/eco2.mk
+include grade/grade.mk
 include tools/eco1.mk
 include tools/spares.mk
 include tools/eco2.mk
+include tools/grade.mk
 include eco/formal/formal.mk
 
 # ------------------------------------------------------------------------------

@@ -71,7 +71,7 @@ queue() {
 
 scheduler() {
   local -A started=() peak=()
-  local name cmd pid_file pid taken
+  local name cmd pid_file pid taken headroom
   trap 'for pid_file in "$pool"/*.pid; do kill -- -"$(cat "$pid_file")" 2>/dev/null; done; exit 130' INT TERM
   while true; do
 
@@ -91,7 +91,8 @@ scheduler() {
 
     # Next run, if the pool and the memory allow
     cmd=$(ls "$pool"/*.cmd 2>/dev/null | head -n 1)
-    if [ -n "$cmd" ] && (( ${#started[@]} < pool_size )) && (( $(headroom_kb) >= run_reserve_kb )); then
+    headroom=$(headroom_kb)
+    if [ -n "$cmd" ] && (( ${#started[@]} < pool_size )) && (( headroom >= run_reserve_kb )); then
       name=$(basename "$cmd" .cmd)
       name=${name#*.}
       mapfile -t args < "$cmd"
@@ -106,7 +107,7 @@ scheduler() {
       while [ ! -s "$pool/$name.pid" ]; do sleep 1; done
       started[$name]=$(date +%s)
       peak[$name]=0
-      echo "$(date +%H:%M) started $name with $(( $(headroom_kb) / 1048576 )) GB of headroom"
+      echo "$(date +%H:%M) started $name with $(( headroom / 1048576 )) GB of headroom before it"
       continue
     fi
 

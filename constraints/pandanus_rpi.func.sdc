@@ -6,7 +6,15 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 937.5   [get_ports clk_core]
+# The 1,200 MHz grade gives its period in CLK_CORE_PERIOD, and every bound
+# below that follows the clk_core period takes it from there.
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set core_period $::env(CLK_CORE_PERIOD)
+} else {
+  set core_period 937.5
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_emu  -period 2000.0  [get_ports clk_emu]
 create_clock -name pclk     -period 10000.0 [get_ports pclk]
 
@@ -97,7 +105,7 @@ set_output_delay {*}$register_edge -min 0.0    $register_outputs
 
 # Each reset port feeds only the first stage of its own domain's three-stage
 # synchronizer, so it is bounded by that clock's period and has no hold check.
-set_max_delay  937.5   -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay  2000.0  -ignore_clock_latency -from [get_ports rst_emu_n]
 set_max_delay  10000.0 -ignore_clock_latency -from [get_ports rst_pclk_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_emu_n rst_pclk_n}]
@@ -122,10 +130,10 @@ set_false_path -hold -to   [get_ports scan_out*]
 # an arm. Each is bounded by the shorter of the two periods, which keeps the
 # bits of a Gray pointer within one source period, and has no hold check.
 # Nothing crosses from pclk to clk_emu.
-set_max_delay  937.5  -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_emu]
-set_max_delay  937.5  -ignore_clock_latency -from [get_clocks clk_emu]  -to [get_clocks clk_core]
-set_max_delay  937.5  -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay  937.5  -ignore_clock_latency -from [get_clocks pclk]     -to [get_clocks clk_core]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_emu]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_emu]  -to [get_clocks clk_core]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks pclk]     -to [get_clocks clk_core]
 set_max_delay  2000.0 -ignore_clock_latency -from [get_clocks clk_emu]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_emu pclk}]
 set_false_path -hold -from [get_clocks clk_emu]  -to [get_clocks {clk_core pclk}]

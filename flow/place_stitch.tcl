@@ -1,0 +1,12 @@
+# ==============================================================================
+# place_stitch.tcl : skip-IO placement, then the scan chains
+# ==============================================================================
+
+# The pins are fixed from the floorplan on, so the flow skips its placement
+# without pins. The chains are ordered by location, so that placement runs
+# here, with the flow's settings, before they are stitched.
+global_placement -skip_io -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
