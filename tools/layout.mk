@@ -8,6 +8,7 @@ LAYOUT_THREADS ?= 8
 
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= constraints/pandanus_rpi.func.sdc
+LAYOUT_CONFIG  ?= flow/config.mk
 LAYOUT_DIR      = $(abspath build/layout)
 LAYOUT_RESULTS  = $(LAYOUT_DIR)/orfs/results/asap7/pandanus_rpi/base
 LAYOUT_ECO      = $(LAYOUT_DIR)/orfs/results/asap7/pandanus_rpi/eco
@@ -26,15 +27,15 @@ LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -laten
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-LAYOUT_INPUTS_floorplan = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
-  flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl
+LAYOUT_INPUTS_floorplan = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) \
+  flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl $(LAYOUT_GRADE_INPUTS)
 LAYOUT_INPUTS_place     = flow/scan_stitch.tcl
 LAYOUT_INPUTS_cts       = constraints/pandanus_rpi.flow.sdc flow/clock_prepare.tcl \
   flow/clock_finish.tcl flow/clock_report.tcl flow/scan_clock_balance.tcl
 LAYOUT_INPUTS_route     =
 LAYOUT_INPUTS_gds       = flow/final_prepare.tcl
 
-LAYOUT_SETTINGS_floorplan = DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+LAYOUT_SETTINGS_floorplan = DONT_USE_CELLS="$(LAYOUT_DONT_USE)"$(LAYOUT_GRADE_SETTINGS)
 LAYOUT_SETTINGS_cts       = CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
 LAYOUT_INPUTS = $(foreach stage,floorplan place cts route gds,$(LAYOUT_INPUTS_$(stage)))
@@ -43,7 +44,7 @@ LAYOUT_INPUTS = $(foreach stage,floorplan place cts route gds,$(LAYOUT_INPUTS_$(
 # old for it, so that a touched file redoes nothing and only the stamps below
 # restart a stage.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
   WORK_HOME=$(LAYOUT_DIR)/orfs \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   NUM_CORES=$(LAYOUT_THREADS) \
@@ -96,9 +97,9 @@ stage_done = mv $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1).sha256
 
 # A hook named in the settings but in no stage's inputs would be missed.
 layout-hooks:
-	@for hook in $$(grep -o '[A-Za-z0-9_]*\.tcl' flow/config.mk); do \
+	@for hook in $$(grep -ho '[A-Za-z0-9_]*\.tcl' $(sort flow/config.mk $(LAYOUT_CONFIG))); do \
 	  case " $(LAYOUT_INPUTS) " in *" flow/$$hook "*) ;; \
-	    *) echo "flow/$$hook is named in flow/config.mk but is no stage input"; exit 1;; esac; \
+	    *) echo "flow/$$hook is named in $(LAYOUT_CONFIG) but is no stage input"; exit 1;; esac; \
 	done
 
 floorplan: layout-netlist layout-hooks
@@ -229,3 +230,13 @@ mode-timing:
 	    STAGE_ODB=6_final.odb MODE_SDC=$(abspath constraints/pandanus_rpi.$$mode.sdc) \
 	    MODE_SPEF=$(LAYOUT_DIR)/eco.spef MODE_REPORT=$(LAYOUT_DIR)/$$mode.timing || exit 1; \
 	done
+
+# Worst setup endpoints and paths of a stage's database, while working:
+# make stage-paths PATHS_STAGE=3_place
+PATHS_STAGE ?= 3_place
+
+.PHONY: stage-paths
+
+stage-paths:
+	$(LAYOUT_RUN)=paths_$(PATHS_STAGE) RUN_SCRIPT=$(abspath flow/stage_paths.tcl) \
+	  STAGE_ODB=$(PATHS_STAGE).odb STAGE_PATHS=$(LAYOUT_DIR)/$(PATHS_STAGE).paths
