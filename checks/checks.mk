@@ -48,14 +48,16 @@ signoff-early: $(PLACED_DEF)
 # placement, so that CI stays under 20 minutes.
 ci: test-model
 	mkdir -p build
-	$(MAKE) --no-print-directory eco1-sources eco2-sources
+	$(MAKE) --no-print-directory eco1-sources eco2-sources grade-sources
 	$(MAKE) --no-print-directory ci-eco1 > build/ci-eco1.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory ci-eco2 > build/ci-eco2.log 2>&1 & eco2=$$!; \
+	  $(MAKE) --no-print-directory ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory ci-release; release=$$?; \
 	  wait $$eco; eco_status=$$?; \
 	  wait $$eco2; eco2_status=$$?; \
-	  cat build/ci-eco1.log build/ci-eco2.log; \
-	  test $$release = 0 && test $$eco_status = 0 && test $$eco2_status = 0
+	  wait $$grade; grade_status=$$?; \
+	  cat build/ci-eco1.log build/ci-eco2.log build/ci-grade.log; \
+	  test $$release = 0 && test $$eco_status = 0 && test $$eco2_status = 0 && test $$grade_status = 0
 
 ci-release: signoff-function
 	$(MAKE) place
@@ -66,6 +68,10 @@ ci-release: signoff-function
 ci-eco1: eco1-test-model eco1-function eco1-early spares-lock spares-early
 
 ci-eco2: eco2-lock eco2-test-model eco2-function eco2-early
+
+# The grade's pins come from release 1.3's layout, which CI does not build,
+# so its constraints are held against its synthesized netlist.
+ci-grade: grade-lock grade-function grade-early
 
 # ------------------------------------------------------------------------------
 # Targets on the final layout
@@ -497,6 +503,63 @@ eco2-spares:
 
 eco2-spares-fault:
 	$(MAKE) --no-print-directory spares-finder-fault SPARES_FINAL_DEF=$(ECO2_FINAL_DEF) SPARES_CHECKS=$(ECO2_CHECKS)
+
+# ------------------------------------------------------------------------------
+# Checks and views of the 1,200 MHz grade
+# ------------------------------------------------------------------------------
+
+# Each grade- target below runs the target of the same name on the grade's
+# final layout, the routed layout with its spare clusters, with the grade's
+# period and settings.
+GRADE_FINAL_DEF     ?= build/grade/spares/final.def
+GRADE_FINAL_NETLIST ?= build/grade/spares/final.v
+GRADE_FINAL_SPEF    ?= build/grade/spares/final.spef
+GRADE_FINAL_CLOCKS  ?= build/grade/spares/final.clocks
+GRADE_FINAL_REPORT  ?= build/grade/spares/final.rpt
+GRADE_FINAL_GDS     ?= build/grade/spares/final.gds
+GRADE_FINAL_ODB     ?= build/grade/spares/orfs/results/asap7/pandanus_rpi/spares/6_final.odb
+GRADE_FINAL_CHAINS  ?= build/grade/layout/orfs/reports/asap7/pandanus_rpi/base/scan_chains.txt
+
+GRADE_VIEWS         ?= build/grade/spares/views
+GRADE_OFFSETS       ?= build/grade/spares/offsets
+GRADE_CHECKS        ?= build/grade/checks
+GRADE_POWER_FULL    ?= build/signoff/grade_power_full
+GRADE_POWER_IDLE    ?= build/signoff/grade_power_idle
+GRADE_TARGETS_POWER ?= $(GRADE_POWER_FULL)/report.json
+GRADE_REPORT_LAYOUT ?= the 1,200 MHz grade at commit $(shell git rev-parse --short HEAD)
+
+GRADE_SETTINGS = CHECK_DIR=$(GRADE_CHECKS) REPORT_LAYOUT='$(GRADE_REPORT_LAYOUT)' \
+  CLK_CORE_PERIOD=$(GRADE_PERIOD) LAYOUT_CONFIG=flow/config_1200.mk \
+  PLACED_DEF=$(GRADE_FINAL_DEF) FLOORPLAN_DEF= \
+  FLOORPLAN_OPTIONS="--config flow/config_1200.mk --spare-flops '$(SPARE_FLOPS)'" SCAN_OPTIONS="--spare-flops '$(SPARE_FLOPS)'" \
+  VIEW_DIR=$(abspath $(GRADE_VIEWS)) VIEW_DEF=$(abspath $(GRADE_FINAL_DEF)) VIEW_SPEF=$(abspath $(GRADE_FINAL_SPEF)) \
+  VIEW_NETLIST=$(abspath $(GRADE_FINAL_NETLIST)) VIEW_GDS=$(abspath $(GRADE_FINAL_GDS)) \
+  POWER_CONFIG=$(GRADE_CONFIG) POWER_LIMITS=signoff/pandanus_rpi_1200.limits.toml \
+  POWER_FULL_RUN=$(GRADE_POWER_FULL) POWER_IDLE_RUN=$(GRADE_POWER_IDLE) \
+  POWER_FULL_REPORT=runs/grade_power_full.txt POWER_IDLE_REPORT=runs/grade_power_idle.txt \
+  TARGETS_REPORT=$(GRADE_FINAL_REPORT) TARGETS_CLOCKS=$(GRADE_FINAL_CLOCKS) \
+  TARGETS_POWER_FULL=$(GRADE_TARGETS_POWER) TARGETS_POWER_IDLE=$(GRADE_POWER_IDLE)/report.json \
+  OFFSET_DIR=$(abspath $(GRADE_OFFSETS)) OFFSET_ODB=$(abspath $(GRADE_FINAL_ODB)) OFFSET_SPEF=$(abspath $(GRADE_FINAL_SPEF)) \
+  OFFSET_DOC=doc/clock_offsets_1200.rst OFFSET_COMMAND='make grade-offset-table' \
+  CHECK_NETLIST=$(GRADE_FINAL_NETLIST) SCAN_CHAIN_REPORT=$(GRADE_FINAL_CHAINS) RESET_RTL=$(GRADE_RTL)
+
+GRADE_CHECK_TARGETS := views check-views-sdc check-views-sdc-fault \
+  power-full power-idle power-reports power-report-files power-reports-fault \
+  offset-table check-offsets-fault check-floorplan \
+  check-scan check-scan-fault check-reset-x check-reset-x-netlist check-reset-x-fault \
+  check-targets check-targets-fault
+
+.PHONY: $(addprefix grade-,$(GRADE_CHECK_TARGETS)) grade-spares-reach grade-spares-finder-fault \
+  grade-spares-flop-reach grade-spares-flop-reach-fault
+
+$(addprefix grade-,$(GRADE_CHECK_TARGETS)):
+	$(MAKE) --no-print-directory $(patsubst grade-%,%,$@) $(GRADE_SETTINGS)
+
+grade-check-reset-x grade-check-reset-x-fault: grade-sources
+
+# Spare reach and spare flop reach of the grade, and their fault twins
+grade-spares-reach grade-spares-finder-fault grade-spares-flop-reach grade-spares-flop-reach-fault:
+	$(MAKE) --no-print-directory $(patsubst grade-%,%,$@) SPARES_FINAL_DEF=$(GRADE_FINAL_DEF) SPARES_CHECKS=$(GRADE_CHECKS)
 
 # ------------------------------------------------------------------------------
 # Full sign-off from a clean build

@@ -130,10 +130,23 @@ def read_def(path):
     return design
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    # Included files are read in place, with the folder of the including
+    # file for $(FLOW_DIR) and $(dir $(lastword $(MAKEFILE_LIST))), so that
+    # a later setting replaces an earlier one as in make.
+    settings = {} if settings is None else settings
+    folder = os.path.dirname(os.path.abspath(path))
     with open(path) as config:
         for line in config:
+            include = re.match(r"\s*include\s+(.+?)\s*$", line)
+            if include:
+                name = include.group(1)
+                name = name.replace("$(dir $(lastword $(MAKEFILE_LIST)))", folder + "/")
+                name = name.replace("$(FLOW_DIR)", folder)
+                if "$" in name:
+                    raise SystemExit(f"FAIL cannot resolve the include '{include.group(1)}' of {path}")
+                read_config(name, settings)
+                continue
             match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip()

@@ -151,8 +151,8 @@ finished() {
 
 # SIGNOFF_FLAGS applies to every run (--record makes them the project's
 # record, --release applies the release bars, which compare with the
-# record); RELEASE_SIGNOFF_FLAGS, ECO1_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS
-# and ECO2_SIGNOFF_FLAGS add flags to one level's run.
+# record); RELEASE_SIGNOFF_FLAGS, ECO1_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS,
+# ECO2_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS add flags to one level's run.
 
 # Release 1.0
 step "synthesis"                make synth
@@ -169,21 +169,27 @@ step "ECO equivalence"          make eco1-equivalence
 queue pandanus_rpi_eco1 signoff run signoff/pandanus_rpi_eco1.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO1_SIGNOFF_FLAGS:-} \
   --out build/signoff/pandanus_rpi_eco1
 
-# Release 1.2
+# Releases 1.2 and 1.3, whose runs are queued after the grade's
 step "spare layout"             make spares-layout
 step "spare equivalence"        make spares-equivalence
-queue pandanus_rpi_spares signoff run signoff/pandanus_rpi_spares.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${SPARES_SIGNOFF_FLAGS:-} \
-  --out build/signoff/pandanus_rpi_spares
-
-# Release 1.3
 step "ECO 2 sources"            make eco2-sources
 step "ECO 2 synthesis"          make eco2-synth
 step "ECO 2 layout"             make eco2-layout
+
+# The 1,200 MHz grade, whose pins come from release 1.3's layout, takes the
+# third place of the first group of runs.
+step "grade sources"            make grade-sources
+step "grade synthesis"          make grade-synth
+step "grade layout"             make grade-layout
+queue pandanus_rpi_1200 signoff run signoff/pandanus_rpi_1200.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${GRADE_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_1200
+queue pandanus_rpi_spares signoff run signoff/pandanus_rpi_spares.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${SPARES_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_spares
 queue pandanus_rpi_eco2 signoff run signoff/pandanus_rpi_eco2.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO2_SIGNOFF_FLAGS:-} \
   --out build/signoff/pandanus_rpi_eco2
 touch "$pool/closed"
 
-# Views of the four levels
+# Views of the five levels
 step "hand-off views"           make views
 step "views SDC"                make check-views-sdc
 step "views SDC fault"          make check-views-sdc-fault
@@ -196,6 +202,9 @@ step "spare views SDC fault"    make spares-check-views-sdc-fault
 step "ECO 2 hand-off views"     make eco2-views
 step "ECO 2 views SDC"          make eco2-check-views-sdc
 step "ECO 2 views SDC fault"    make eco2-check-views-sdc-fault
+step "grade hand-off views"     make grade-views
+step "grade views SDC"          make grade-check-views-sdc
+step "grade views SDC fault"    make grade-check-views-sdc-fault
 
 # Own checks of release 1.0
 step "power reports"            make power-reports
@@ -258,11 +267,28 @@ step "ECO 2 reset X on RTL"     make eco2-check-reset-x
 step "ECO 2 reset X on netlist" make eco2-check-reset-x-netlist
 step "ECO 2 reset X fault"      make eco2-check-reset-x-fault
 
+# Own checks of the 1,200 MHz grade
+step "grade power reports"      make grade-power-reports
+step "grade power report fault" make grade-power-reports-fault
+step "grade offset table"       make grade-offset-table
+step "grade offset table fault" make grade-check-offsets-fault
+step "grade floorplan and scan" make grade-check-floorplan
+step "grade scan shift"         make grade-check-scan
+step "grade scan shift fault"   make grade-check-scan-fault
+step "grade reset X on RTL"     make grade-check-reset-x
+step "grade reset X on netlist" make grade-check-reset-x-netlist
+step "grade reset X fault"      make grade-check-reset-x-fault
+step "grade spare reach"        make grade-spares-reach
+step "grade spare finder fault" make grade-spares-finder-fault
+step "grade spare flop reach"   make grade-spares-flop-reach
+step "grade spare flop reach fault" make grade-spares-flop-reach-fault
+
 # Sign-off runs, and the targets that take power from them
 step "sign-off"                 finished pandanus_rpi
 step "ECO sign-off"             finished pandanus_rpi_eco1
 step "spare sign-off"           finished pandanus_rpi_spares
 step "ECO 2 sign-off"           finished pandanus_rpi_eco2
+step "grade sign-off"           finished pandanus_rpi_1200
 wait "$scheduler_pid"
 trap - INT TERM
 step "layout targets"           python3 checks/targets_check.py --power-full build/signoff/pandanus_rpi/report.json
@@ -273,6 +299,8 @@ step "spare layout targets"     make spares-check-targets SPARES_TARGETS_POWER=b
 step "spare layout targets fault" make spares-check-targets-fault
 step "ECO 2 layout targets"     make eco2-check-targets ECO2_TARGETS_POWER=build/signoff/pandanus_rpi_eco2/report.json
 step "ECO 2 layout targets fault" make eco2-check-targets-fault
+step "grade layout targets"     make grade-check-targets GRADE_TARGETS_POWER=build/signoff/pandanus_rpi_1200/report.json
+step "grade layout targets fault" make grade-check-targets-fault
 
 printf '%s\n' "${summary[@]}"
 cat "$usage"

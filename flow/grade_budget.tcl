@@ -44,35 +44,57 @@ set reader  $core.u_log_reader
 set banks   [get_cells -hierarchical *u_macro]
 set vectors [get_cells $core.u_vector_staging.*u_macro]
 
+# Registers that a layout may not have are "missing"
+proc named {objects} {
+  return [expr {[llength $objects] ? $objects : "missing"}]
+}
+
+# Each stage: name, start objects, end objects (an empty list is any)
 set stages [list \
-  "loop stage 1, host bank to match"       [list -from [get_cells $host.u_host_bank.u_macro] -to [get_pins $host.match_result*/D]] \
-  "loop stage 2, match to host bank"       [list -from [get_pins $host.match_result*/CLK] -to [get_cells $host.u_host_bank.u_macro]] \
-  "host bank to stamp error"               [list -from [get_cells $host.u_host_bank.u_macro] -to [get_pins -quiet "$host.log_error*/D $host.part_*/D"]] \
-  "index bank to probe compare"            [list -from [get_cells $seek.u_index_bank.u_macro] -to [get_pins -quiet "$seek.probe_fits*/D $seek.probe_below*/D $seek.probe_equal*/D"]] \
-  "vector banks to any register"           [list -from $vectors] \
-  "any register to vector banks"           [list -to $vectors] \
-  "AXI inputs to registers"                [list -from [get_ports axi_*]] \
-  "registers to AXI outputs"               [list -to [get_ports axi_*]] \
-  "AXI R port register to beat compare"    [list -from [get_pins -quiet $reader.port_data*/CLK]] \
-  "clk_core, every path"                   [list -to [get_clocks clk_core]] \
+  "loop stage 1, host bank to match"    [get_cells $host.u_host_bank.u_macro] [named [get_pins -quiet $host.match_result*/D]] \
+  "loop stage 2, match to host bank"    [named [get_pins -quiet $host.match_result*/CLK]] [get_cells $host.u_host_bank.u_macro] \
+  "host bank to stamp error"            [get_cells $host.u_host_bank.u_macro] [named [get_pins -quiet "$host.log_error*/D $host.part_*/D"]] \
+  "index bank to probe compare"         [get_cells $seek.u_index_bank.u_macro] [named [get_pins -quiet "$seek.probe_fits*/D $seek.probe_below*/D $seek.probe_equal*/D"]] \
+  "vector banks to any register"        $vectors {} \
+  "any register to vector banks"        {} $vectors \
+  "AXI inputs to registers"             [get_ports axi_*] {} \
+  "registers to AXI outputs"            {} [get_ports axi_*] \
+  "R port register to beat compare"     [named [get_pins -quiet $reader.port_data*/CLK]] {} \
+  "clk_core, every path"                {} [get_clocks clk_core] \
   ]
 
+proc stage_options {from to} {
+  set options {}
+  if {[llength $from]} {
+    lappend options -from $from
+  }
+  if {[llength $to]} {
+    lappend options -to $to
+  }
+  return $options
+}
+
 set report [open $::env(BUDGET_REPORT) w]
-puts $report [format "%-40s %10s %10s  %s" stage "slack" "arrival" "endpoint"]
-foreach {name options} $stages {
-  set paths [find_timing_paths {*}$options -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+puts $report [format "%-40s %10s  %-60s %s" stage "slack" "startpoint" "endpoint"]
+foreach {name from to} $stages {
+  if {$from eq "missing" || $to eq "missing"} {
+    puts $report [format "%-40s %10s" $name "no such register"]
+    continue
+  }
+  set paths [find_timing_paths {*}[stage_options $from $to] -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} {
     puts $report [format "%-40s %10s" $name "no path"]
     continue
   }
   set path [lindex $paths 0]
-  puts $report [format "%-40s %10.1f %10.1f  %s" $name [get_property $path slack] [get_property $path arrival] \
-    [get_full_name [get_property $path endpoint]]]
+  puts $report [format "%-40s %10.1f  %-60s %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $report
 
 # Full paths of the stages, for the record
-foreach {name options} $stages {
+foreach {name from to} $stages {
+  if {$from eq "missing" || $to eq "missing"} continue
   puts "=== $name"
-  report_checks {*}$options -path_delay max -format full_clock_expanded -digits 1
+  report_checks {*}[stage_options $from $to] -path_delay max -format full_clock_expanded -digits 1
 }

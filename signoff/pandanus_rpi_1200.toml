@@ -14,8 +14,8 @@ workload = "test=workload"
 
 [files]
 synth = "build/grade/synth/pandanus_rpi.v"
-def   = "build/grade/layout/final.def"
-gds   = "build/grade/layout/final.gds"
+def   = "build/grade/spares/final.def"
+gds   = "build/grade/spares/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
