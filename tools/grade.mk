@@ -37,6 +37,8 @@ ifeq ($(LAYOUT_GRADE),1200)
 empty                  :=
 LAYOUT_GRADE_INPUTS    := flow/config.mk flow/pins_fixed.tcl flow/place_stitch.tcl $(GRADE_PIN_DEF)
 LAYOUT_GRADE_SETTINGS  := $(empty) CLK_CORE_PERIOD=$(GRADE_PERIOD) PIN_DEF=$(abspath $(GRADE_PIN_DEF))
+LAYOUT_INPUTS_cts      += flow/config_1200_clock.mk
+LAYOUT_INPUTS_route    += flow/config_1200_route.mk
 endif
 
 GRADE_LAYOUT = $(MAKE) --no-print-directory LAYOUT_GRADE=1200 LAYOUT_DIR=$(GRADE_LAYOUT_DIR) \
@@ -63,3 +65,76 @@ grade-eco: grade-gds
 # Constraints and taps of the grade on its synthesized netlist
 grade-early: $(GRADE_SYNTH_NETLIST)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out build/signoff/grade_early
+
+# ------------------------------------------------------------------------------
+# Spare clusters on the routed layout
+# ------------------------------------------------------------------------------
+
+# Release 1.2's plan (specification, section 13) on the grade's repaired
+# layout: the same pitch and leaf margins. A cluster's second flop takes the
+# leaf of another clock whose flops lie within 20 um rather than 10 um, so
+# that the clusters over the APB logic carry pclk flops (section 15.8).
+GRADE_SPARES_DIR      = $(abspath $(GRADE_DIR)/spares)
+GRADE_SPARES_RESULTS  = $(GRADE_SPARES_DIR)/orfs/results/asap7/pandanus_rpi/spares
+GRADE_SPARES_REPORTS  = $(GRADE_SPARES_DIR)/orfs/reports/asap7/pandanus_rpi/spares
+GRADE_SPARES_START    = $(GRADE_LAYOUT_DIR)/orfs/results/asap7/pandanus_rpi/eco/6_final.odb
+GRADE_SPARE_MIX_UM   := 20
+
+GRADE_SPARES_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config_1200.mk) \
+  WORK_HOME=$(GRADE_SPARES_DIR)/orfs \
+  FLOW_VARIANT=spares \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(SPARES_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(GRADE_SYNTH_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  CLK_CORE_PERIOD=$(GRADE_PERIOD) PIN_DEF=$(abspath $(GRADE_PIN_DEF)) \
+  $(LAYOUT_SETTINGS_floorplan) \
+  $(LAYOUT_SETTINGS_cts) \
+  $(addprefix -o ,$(abspath $(LAYOUT_INPUTS) flow/config_1200.mk flow/config_1200_clock.mk \
+    flow/config_1200_route.mk flow/pins_fixed.tcl flow/place_stitch.tcl))
+
+GRADE_SPARES_RUN = $(GRADE_SPARES_FLOW) run RUN_LOG_NAME_STEM
+
+GRADE_FINAL_FILES = $(addprefix $(GRADE_SPARES_DIR)/,final.def final.v final.spef final.clocks final.rpt final.gds \
+  summary.txt spare_clusters.txt)
+
+.PHONY: grade-spares grade-layout
+
+grade-spares: $(GRADE_FINAL_FILES)
+
+grade-layout: grade-eco
+	$(MAKE) --no-print-directory grade-spares
+
+$(GRADE_SPARES_RESULTS)/6_1_fill.odb: $(GRADE_SPARES_START) flow/spares.tcl tools/grade.mk
+	rm -f $@
+	mkdir -p $(GRADE_SPARES_RESULTS)
+	cp $(GRADE_SPARES_START) $(GRADE_SPARES_RESULTS)/start.odb
+	cp $(basename $(GRADE_SPARES_START)).sdc $(GRADE_SPARES_RESULTS)/start.sdc
+	$(GRADE_SPARES_RUN)=spares RUN_SCRIPT=$(abspath flow/spares.tcl) STAGE_ODB=start.odb \
+	  SPARE_PITCH_UM=$(SPARE_PITCH_UM) SPARE_LEAF_HOLD_PS=$(SPARE_LEAF_HOLD_PS) SPARE_LEAF_SETUP_PS=$(SPARE_LEAF_SETUP_PS) \
+	  SPARE_MIX_UM=$(GRADE_SPARE_MIX_UM) \
+	  SPARES_ODB=$(GRADE_SPARES_RESULTS)/6_1_fill.odb SPARES_SDC=$(GRADE_SPARES_RESULTS)/6_1_fill.sdc \
+	  || { rm -f $@; exit 1; }
+
+$(GRADE_SPARES_RESULTS)/6_final.odb: $(GRADE_SPARES_RESULTS)/6_1_fill.odb
+	cp $(GRADE_SPARES_RESULTS)/6_1_fill.sdc $(GRADE_SPARES_RESULTS)/6_final.sdc
+	$(GRADE_SPARES_FLOW) do-6_report do-gds || { rm -f $@; exit 1; }
+
+$(GRADE_SPARES_DIR)/final.def: $(GRADE_SPARES_RESULTS)/6_final.odb
+	$(GRADE_SPARES_RUN)=write_final RUN_SCRIPT=$(abspath flow/write_stage.tcl) \
+	  STAGE_ODB=6_final.odb STAGE_DEF=$@ STAGE_VERILOG=$(GRADE_SPARES_DIR)/final.v
+
+$(GRADE_SPARES_DIR)/final.v: $(GRADE_SPARES_DIR)/final.def
+
+$(GRADE_SPARES_DIR)/final.rpt: $(GRADE_SPARES_RESULTS)/6_final.odb flow/report_stage.tcl flow/clock_report.tcl
+	$(GRADE_SPARES_RUN)=report_final RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
+	  STAGE_ODB=6_final.odb STAGE_REPORT=$@ STAGE_PARASITICS=extraction
+
+$(GRADE_SPARES_DIR)/final.spef $(GRADE_SPARES_DIR)/final.clocks: $(GRADE_SPARES_DIR)/final.rpt
+
+$(GRADE_SPARES_DIR)/final.gds: $(GRADE_SPARES_RESULTS)/6_final.odb
+	cp $(GRADE_SPARES_RESULTS)/6_final.gds $@
+
+$(addprefix $(GRADE_SPARES_DIR)/,summary.txt spare_clusters.txt): $(GRADE_SPARES_RESULTS)/6_1_fill.odb
+	cp $(GRADE_SPARES_REPORTS)/$(@F) $@
