@@ -14,12 +14,3 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export IO_CONSTRAINTS                 =
 export FOOTPRINT_TCL                  =  $(FLOW_DIR)/pins_fixed.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  =  $(FLOW_DIR)/place_stitch.tcl
-
-# ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-
-# The clock tree's and the router's settings are stage inputs of their own,
-# so that a change of them restarts the flow at that stage.
-include $(FLOW_DIR)/config_1200_clock.mk
-include $(FLOW_DIR)/config_1200_route.mk

@@ -60,7 +60,7 @@ set stages [list \
   "AXI inputs to registers"             [get_ports axi_*] {} \
   "registers to AXI outputs"            {} [get_ports axi_*] \
   "R port register to beat compare"     [named [get_pins -quiet $reader.port_data*/CLK]] {} \
-  "clk_core, every path"                {} [get_clocks clk_core] \
+  "clk_core to clk_core, every path"    [get_clocks clk_core] [get_clocks clk_core] \
   ]
 
 proc stage_options {from to} {

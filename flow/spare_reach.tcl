@@ -25,7 +25,7 @@ set segment_length   1.0
 set local_length     2.0
 set cluster_length   0.5
 set distances        {0 5 10 15 20 25 30 40 50}
-set period           937.5
+set period           [expr {[info exists ::env(CLK_CORE_PERIOD)] ? $::env(CLK_CORE_PERIOD) : 937.5}]
 
 # Spare variants and their cells in path order
 set spare_kinds {

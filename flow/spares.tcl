@@ -494,9 +494,11 @@ dict for {inst location} $before {
 check_start "legalization"
 puts [format "Spares legalization: displacement %.2f um in total, %.2f um at most" $total $worst_move]
 
-# The reach of the plan allows for moves of 5 um.
-if {$worst_move > 5.0} {
-  utl::error FLW 716 [format "Spares: legalization moved a spare by %.2f um, more than 5 um." $worst_move]
+# The reach of the plan allows for moves of 5 um unless SPARE_MOVE_UM says
+# otherwise.
+set move_limit [expr {[info exists ::env(SPARE_MOVE_UM)] ? $::env(SPARE_MOVE_UM) : 5.0}]
+if {$worst_move > $move_limit} {
+  utl::error FLW 716 [format "Spares: legalization moved a spare by %.2f um, more than %s um." $worst_move $move_limit]
 }
 
 # The spares are left alone by later repair.

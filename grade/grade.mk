@@ -40,3 +40,32 @@ grade-lock:
 grade-function: grade-sources
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
 	  --out build/signoff/grade_function
+
+# ------------------------------------------------------------------------------
+# Stage budgets
+# ------------------------------------------------------------------------------
+
+.PHONY: grade-budget
+
+# The stages of the grade's budget timed at its period on release 1.3's final
+# layout and on the grade's, at the slow corner (specification, section 15.2)
+grade-budget: runs/grade_budget.txt
+
+GRADE_BUDGET_DIR := $(GRADE_DIR)/budget
+
+$(GRADE_BUDGET_DIR)/%.txt: flow/grade_budget.tcl $(SYNTH_FUNC_SDC)
+	mkdir -p $(@D)
+	CLK_CORE_PERIOD=$(GRADE_PERIOD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  BUDGET_DEF=$(BUDGET_LAYOUT_$*)/final.def BUDGET_SPEF=$(BUDGET_LAYOUT_$*)/final.spef \
+	  BUDGET_SDC=$(SYNTH_FUNC_SDC) BUDGET_REPORT=$@ \
+	  openroad -exit -no_init -threads 2 flow/grade_budget.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+BUDGET_LAYOUT_release13 := build/eco2/layout
+BUDGET_LAYOUT_grade     := build/grade/spares
+
+runs/grade_budget.txt: $(GRADE_BUDGET_DIR)/release13.txt $(GRADE_BUDGET_DIR)/grade.txt
+	{ echo "# Written by make grade-budget from flow/grade_budget.tcl at commit $$(git rev-parse --short HEAD)."; \
+	  echo "# Setup slack in ps at SS with clk_core at $(GRADE_PERIOD) ps, worst path of each stage."; \
+	  echo; echo "Release 1.3, final layout"; cat $(GRADE_BUDGET_DIR)/release13.txt; \
+	  echo; echo "1,200 MHz grade, final layout"; cat $(GRADE_BUDGET_DIR)/grade.txt; } > $@
