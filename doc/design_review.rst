@@ -679,3 +679,136 @@ mapping, which was made, and the Fix column gives what was done.
      - low
      - S 14.2 now reads "from the second pclk edge of either reset".
      - the specification text only
+
+
+8 Review of the 1,200 MHz grade
+===============================
+
+The plan of the 1,200 MHz grade (S 15) and its change of the logic were
+reviewed by a reviewer who had no part in them. The review read S 15
+against sections 6, 9, 11 and 13, the patch on release 1.3's sources, the
+constraints and the grade's sign-off configuration, the timing of release
+1.3's routed layout with clk_core at 0.8333 ns, and the grade's first
+placement.
+
+Simulations and checks were run besides the reading. The log reader of the
+grade and that of release 1.3 were each run in Verilator against a memory
+model of their own, with in-order bursts, random ``axi_arready``, random
+gaps in ``axi_rvalid`` and random latency, and with the expander, host and
+index inputs stalled in five patterns (always ready, half at random, stalls
+of up to 40 cycles, every other cycle, one cycle in three). Each of three
+seeds ran 2,000 runs: half ran the index and the log to END, a quarter were
+stopped and a quarter reset at a random cycle. In the full runs both
+versions gave the same records in the same order, with the same kind,
+``record_below`` and mask prefixes, and the records matched the log. In
+every run no record was presented while stopping, ``axi_rready`` was 0 in
+reset, and ``idle`` never read 1 while the memory still owed a burst. In
+each seed the port register held a beat behind two full registers in about
+73,000 cycles, a stop found a beat in it about 290 times and a reset about
+320 times. host_staging of both versions was driven with the same stimulus
+for 400,000 cycles, with stamps near C across the 16-bit boundaries, stale
+entries, resets and starts. Every output matched cycle for cycle, and the
+grade's ``log_error`` equalled release 1.3's one cycle later in all of about
+100,400 stale-stamp flags, except where a reset or start came between.
+checkpoint_seek of both versions gave the same start address or the same
+SEEK error in 20,000 seeks over tables of 1 to 256 entries, with R on,
+between and below the entries, and with bad counts. The grade's seek took
+191 cycles on average against 186.
+
+The following cases gave no finding. On release 1.3's layout at 0.8333 ns
+the first stage of the cycle-match loop keeps 259.5 ps of setup slack at SS
+(its worst path to the match register starts at the core reset), and the
+second keeps 182.4 ps to the host bank's address with the macro's 50 ps
+setup. An AXI input counted from the mean clock arrival (289.5 ps) loses
+81.2 ps in the pin and input buffer and up to 39.6 ps to the reader's early
+leaves, which leaves about 286 ps where the port register needs none, and
+the AXI control inputs keep 84.1 ps or more. At the new ratios the
+injection loop of S 9.3 takes 15.0 ns, in which 3.75 vectors leave against
+6 in flight, and the return loop 13.3 ns, in which 6.7 of 64 beats arrive.
+The reset chains of S 6 take 52.5, 56.0 and 40.0 ns against 60 ns. The
+work per design cycle is set by the injection port, so only the clock part
+of full-load power grows with the frequency. Even with all idle power scaled
+by 1.125 and only the clock part of full load, idle is 1.71 of 28.74 mW,
+5.9%. The first placement has 15.0% SLVT cells, and its hold at the fast
+corner with ideal clocks is that of release 1.0's first placement (clk_emu
+-29.3 ps on 257 endpoints against -29.9 ps on 261).
+
+The findings are listed below. None called for a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - S 15.6 gives 9,442 um2 for standard cells below the 57% bound, but
+       the floorplan check counts every placed cell except fillers, and the
+       taps take 209.4 um2. In the check's measure the first trial is at
+       55.92% (8,740.3 um2 of cells, 209.4 um2 of taps, 16,619.7 um2 of
+       macros), 492.7 um2 below the bound. The budget adds about 665 um2
+       (tree and hold repair 500, spare clusters 155, pclk spare flops 10),
+       which gives 57.38%, 172 um2 over. Release 1.0 grew by 496.3 um2
+       from its first placement to its final layout in the same measure.
+     - high
+     - S 15.6 counts the taps, which leaves 9,232.9 um2 for standard cells
+       and about 8,570 um2 at placement. The grade needs about 172 um2 less
+       than the first trial with its additions (the port register alone is
+       514 scan flops, about 187 um2), or a higher bound of the check with
+       a written reason from a routed trial.
+     - the floorplan check on the grade's placed and final layouts, which
+       make does not run yet (G-2)
+   * - G-2
+     - No make target runs the floorplan check on the grade. The CI job of
+       the grade stops at its synthesized netlist, while each ECO level is
+       checked on its final DEF. Run by hand with the grade's settings
+       (``--config flow/config_1200.mk``) on the first trial, the check
+       fails on MAX_ROUTING_LAYER, CORE_AREA and DIE_AREA, because it reads
+       only the export lines of the file it is given, and those come from
+       ``flow/config.mk`` by include. With ``flow/config.mk`` it passes
+       (55.9%, 16 chains).
+     - medium
+     - The check follows include lines, and make runs it on the grade's
+       placed and final DEFs as on the other levels.
+     - those runs (not present)
+   * - G-3
+     - In the reach table of release 1.1 an inverter pair at 25 um adds
+       82.1 ps, which leaves 1.2 ps of the grade's 83.3 ps for detours and
+       vias, against the 11 ps of S 13.1. The pair uses the whole budget at
+       25.4 um, and keeps 11 ps up to 21.6 um. S 15.8 keeps the 25 um reach.
+       The reach script fixes the period at 937.5 ps, so the grade's table
+       of S 15.8 would again be made at 93.75 ps.
+     - medium
+     - Either the grade's reach is 21.6 um, with a grid pitch of about
+       16.6 um, about 30 more clusters and about 55 um2 more for the budget
+       of G-1, or S 15.8 states that 25 um leaves about 1 ps. The reach
+       script takes the period from CLK_CORE_PERIOD in either case.
+     - the grade's reach table and the spare finder's reach check on the
+       grade (not present)
+   * - G-4
+     - S 15.7 compares its 1.6% with the 2.5% limit, but the block keeps
+       1.5% of that limit and the chip grid 1.0% (S 12, I 7). At 1.6% the
+       chip grid would have 0.9%. Release 1.3 has 1.38% at 139.38 mW, so
+       the plan's own 150 mW gives 1.49%.
+     - low
+     - S 15.7 gives 1.49% against the block's 1.5%, and the grade's static
+       drop is read against 1.5%.
+     - the grade's sign-off IR run, which holds 2.5% only. The 1.5% share
+       is read from its report.
+   * - G-5
+     - S 15.2 takes 240 ps as the typical access time and 264 ps with the
+       macro derate. The Liberty view gives 218 ps, and 239.8 ps is the
+       derated figure of the path reports. The 50 ps offset is counted as
+       gain, but the capture registers of both stages sit on early leaves.
+       On release 1.3's layout at 0.8333 ns the index bank's clock arrives
+       at 236.6 ps and probe_fits at 244.8 ps, so with 25.2 ps of
+       reconvergence the gain is 33.4 ps. The logic and wire then have
+       833.3 + 33.4 - 28 - 23.6 - 239.8 = 575.3 ps, not 568 ps.
+     - low
+     - S 15.2 gives 218 ps typical and 240 ps derated, and counts the
+       offset against the capture register's clock. The conclusion stands,
+       since the 48-bit compares took 640 to 645 ps.
+     - the specification text only

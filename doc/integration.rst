@@ -623,3 +623,34 @@ next fix that needs a pclk register will move the clock pin of a spare
 flop of another clock to a pclk leaf, by the rules of section 12.3. The
 nearest to the APB logic are spare_c04r01_flop_0 (clk_core) and
 spare_c04r01_flop_1 (clk_emu), about 7 um from this change.
+
+
+14 The 1,200 MHz grade
+======================
+
+The 1,200 MHz grade, release 2.0, is a layout of release 1.3's function
+with clk_core at 0.8333 ns, for a chip that pairs the injectors with
+9,600 MT/s log memory. Either grade fits the same slot, as listed below.
+
+============================  ===========================================================
+Item                          1,200 MHz grade against release 1.3
+============================  ===========================================================
+Outline, pins, pin order      the same, placed from release 1.3's layout; one abstract
+                              outline serves both grades
+Ports, registers, modes       the same; latencies as in *Pandanus-RPI ports and
+                              registers*, section 3
+clk_core                      0.8333 ns, insertion at most 350 ps; the top's tree is
+                              balanced against the grade's clock table
+Port budgets                  the same delays in ps: 375 ps on AXI, 1.0 ns on the
+                              emulator ports, 4.0 ns on APB
+Crossing and reset bounds     833.3 ps where release 1.3 has 937.5 ps
+Power and IR drop             the grade's own reports; more than release 1.3 by the
+                              clk_core frequency
+Timing views                  the grade's own Liberty, SPEF and SDC; the views of
+                              release 1.3 do not time the grade
+============================  ===========================================================
+
+The top selects the grade by its views and constraints alone. The SDC of
+the grade is written from the block's constraint files with CLK_CORE_PERIOD
+set to 833.3, and a top that sources the block's constraints must set the
+same variable.

@@ -183,3 +183,24 @@ Offset   Name              Access  Reset         Fields
   resets to 1, so it also reads 1 for two pclk cycles after rst_pclk_n ends.
   Accesses to CONTROL, CHECK_COUNT and CYCLE in those cycles complete with
   ``apb_pslverr`` high. This holds in release 1.0 for CONTROL and CYCLE.
+
+
+3 The 1,200 MHz grade
+=====================
+
+The 1,200 MHz grade (``pandanus_rpi_1200``, release 2.0) has the ports,
+registers and rules of release 1.3, with clk_core at 0.8333 ns. Its changes
+of latency at the ports are listed below. None changes the order of
+transfers at a port or the value of a register.
+
+==================================  ===========================================================
+Behaviour                           1,200 MHz grade against release 1.3
+==================================  ===========================================================
+R beat to its use                   one clk_core cycle later; the reader holds one more beat
+``axi_rready``                      registered, 0 while the reader's spare register is full, as
+                                    in release 1.3; the beat accepted in the cycle in which it
+                                    fills is held, so no beat is dropped at any ``axi_rvalid``
+Seek                                one clk_core cycle more for each index probe, at most nine
+ERROR.LOG for a HOST record whose   set one clk_core cycle later, with the same abort
+stamp is below C
+==================================  ===========================================================

@@ -993,3 +993,222 @@ reach is set by the clk_core budget of 93.75 ps. The new paths are pclk
 paths with a period of 10 ns, where 50 um of wire adds well under 100 ps,
 so the far spare flops were taken rather than moving the clock pins of
 nearer clk_core spare flops to pclk leaves.
+
+
+15 Speed grade of 1,200 MHz
+===========================
+
+The 1,200 MHz grade pairs the block with 9,600 MT/s log memory, so clk_core
+runs at one eighth of that rate, 0.8333 ns. It is laid out afresh as its
+own level, ``pandanus_rpi_1200``, from the function of release 1.3, and it
+is released as 2.0. The 1,066.7 MHz grade (releases 1.0 to 1.3) is left as
+released. What changes and what stays is listed below.
+
+==================================  ===================================================
+Item                                1,200 MHz grade
+==================================  ===================================================
+clk_core period                     0.8333 ns (was 0.9375 ns)
+SDC bounds of one clk_core period   833.3 ps: rst_core_n, and the crossings between
+                                    clk_core and clk_emu or pclk in both directions
+AXI budget                          375 ps in and out, as before
+Uncertainty, clk_emu, pclk,         as before
+scan_clk, other port budgets
+Function at the ports, registers    as release 1.3, with the latencies of section 15.3
+Outline, ports, pin shapes, order   as release 1.3, read from its final layout
+Macros and their placement          as release 1.3
+Insertion and skew limits           at most 350 ps and 80 ps, as before
+==================================  ===================================================
+
+Every other target of this specification holds for the grade at its own
+period, with power and activity from the testbench run at 1,200 MHz.
+
+15.1 Constraints
+----------------
+
+The grade uses the constraint files of the block. The function-mode file
+takes the clk_core period from the environment variable CLK_CORE_PERIOD,
+in ps, and sets the reset bound and the crossing bounds of section 15 from
+it. Without the variable it gives 937.5 ps, and release 1.0's synthesis from
+it gives the netlist of run 015 byte for byte. The shift-mode file has no
+clk_core figure. Every step of the grade's flow, its
+views and its sign-off configuration set CLK_CORE_PERIOD to 833.3.
+
+15.2 Stage budgets
+------------------
+
+A register-to-register stage at the slow corner must fit, with the late
+derate of 5% (10% on the macros) in its delays,
+
+  T - U - t_setup + (L_capture - L_launch) >= t_clock_to_q + t_logic + t_wire
+
+where T is 833.3 ps, U the 28 ps setup uncertainty, t_setup about 23 ps for
+the scan flops, and L the clock latencies. A port path counts from the mean
+clock arrival at the registers, so an input stage has T - 375 - U - t_setup,
+about 407 ps, for the input buffer, wire and logic. A macro read stage has
+the access time of 218 ps typical, 240 ps with the macro derate, and gains
+what its macro's early clock leaves after the capturing registers' own early
+leaves, 33.4 ps on release 1.3's layout with the reconvergence credit. Its
+logic and wire therefore have about T + 33.4 - U - t_setup - 240 = 575 ps.
+
+The worst stages of release 1.3's layout timed at 0.8333 ns are listed
+below, from the stage report of that layout (run 017). Each is then given
+with the grade's change and its slack on the grade's layout.
+
+=========================================  =============  ===============================
+Stage                                      Release 1.3    Grade's change
+                                           at 0.8333 ns
+=========================================  =============  ===============================
+axi_rdata to the reader's beat compare     -70.2 ps       port register with skid buffer
+Index bank to the probe compare            -69.5 ps       compare in 16-bit parts, joined
+                                                          a cycle later
+Host bank to the stamp-below error         -62.8 ps       compare in 16-bit parts, joined
+                                                          a cycle later
+Core reset to inj_room                     -62.3 ps       none: repair at the new period
+Expander control to the head record        -40.6 ps       none: repair at the new period
+Other clk_core stages                      -60.6 to 0 ps  none: repair at the new period
+=========================================  =============  ===============================
+
+The AXI input stage of release 1.3 carries the stamp compare and the mask
+counts behind the input buffer, about 459 ps of logic and wire against the
+407 ps above, and no offset reaches a port. The two macro stages carry a
+48-bit magnitude compare as a chain of about 20 cells, 640 to 645 ps, against
+575 ps. A macro offset only moves slack between a macro's launched and
+captured paths, and their sums at 0.8333 ns are negative for the index and
+host banks, so neither is closed by the offset. Upsizing and SLVT shorten the
+cell delays by about 15% and leave the access time as it is.
+
+The cycle-match loop keeps its two stages. The first runs from the host
+bank's stamp row through the 48-bit equality compare with C into the match
+register, an XOR and an AND tree of about six levels. The second runs from
+the match register through the choice of the next queue entry to the host
+bank's address. Neither holds a magnitude compare, and both fit the budget
+above on release 1.3's layout at 0.8333 ns.
+
+15.3 Changes to the logic
+-------------------------
+
+The changes are one patch on release 1.3's sources. The function at the
+ports is that of release 1.3, and the locked testbench of release 1.3 runs
+unchanged on it, with clk_core at 1,200 MHz.
+
+=================  =========================================================  =======================
+Unit               Change                                                     Latency
+=================  =========================================================  =======================
+log_reader         R data, last and valid go into a port register that loads  +1 clk_core from an R
+                   while ``axi_rready`` is 1. The beat compare with R and     beat to its record
+                   the mask counts read that register. The parse and spare
+                   registers behind it take the port beat when either is
+                   free, and the port register holds it while both are full.
+                   ``axi_rready`` is registered and is 0 while the spare
+                   register is full, as before.
+checkpoint_seek    The probe's cycle is compared with R in three 16-bit       +1 clk_core per probe,
+                   parts as it leaves the index bank, and the parts are       at most 9 a seek
+                   joined into the fit decision in a state of its own.
+host_staging       The stamp-below-C error is compared in three 16-bit parts  ERROR.LOG +1 clk_core
+                   in the stamp cycle and joined a cycle later. The match     after a stale HOST
+                   with C stays in the stamp cycle.                           record
+=================  =========================================================  =======================
+
+The port register holds one beat, and the parse and spare registers two, so
+with ``axi_rready`` registered no beat is lost when the expander stalls: a
+beat accepted in the cycle that the spare register fills waits in the port
+register, and ``axi_rready`` is 0 from the next cycle until the spare
+register drains. The log stream opens only once the port register is empty
+as well. The change adds 514 registers to the reader (512 data bits, last
+and valid) and 12 to the other two units.
+
+15.4 Clock tree, offsets and hold
+---------------------------------
+
+The clock structure of section 11 is kept. The insertion delay does not
+depend on the period, so the estimate of section 11.2 holds, and the grade's
+tree is built with the same settings and limits, the scheduled offset of
+50 ps at SS and 33 ps at FF and the tree builder's request of 53 ps among
+them. A larger offset would help the macro read stages, which section 15.3
+already closes, and would cost hold buffers at the macro inputs in the
+fixed outline. The offsets that the tree gives follow the placement: the
+first routed trial gave 32.1 to 51.2 ps at SS, whose worst error of 17.9 ps
+failed, and the trial that spends spare slack on area (section 15.6) gave
+44.1 to 56.3 ps at SS and 28.7 to 36.7 ps at FF (run 017). Hold at the fast
+corner does not depend on the period, so the hold repair of the
+1,066.7 MHz grade applies with the same margin.
+
+15.5 Threshold voltages
+-----------------------
+
+Repair may swap any cell to SLVT. The stages of section 15.2 that are not
+changed in the logic, the expander's control and the reset fan-out, take
+SLVT first, since a swap keeps the cell's area. Hold-critical cells and hold
+buffers stay LVT. The limit is 28% of cells. The grade's trials have 14 to
+15% SLVT after placement and 4.7 to 8.4% after repair (run 017).
+
+15.6 Area in the fixed outline
+------------------------------
+
+The outline is release 1.3's, 45,722.9 um2 of core, and the floorplan check
+holds every placed cell but the fillers, with the macros and the tap cells,
+to 57% of it. The macros take 16,619.7 um2 and the taps 209.4 um2, which
+leaves 9,232.9 um2 for the standard cells with the spare clusters. The
+grade's budget is listed below with two routed trials (run 017).
+
+==================================  ============  ============  ============
+Item                                Budget        Trial 1       Trial 3
+==================================  ============  ============  ============
+Placed cells                        8,570 um2     8,740.3 um2   8,714.6 um2
+Clock tree, hold and setup repair   500 um2       356.9 um2     236.1 um2
+Spare clusters of section 13        160 um2       161.4 um2     (b)
+Total                               9,230 um2     9,258.6 um2   (b)
+Bound at 57%                        9,232.9 um2   9,232.9 um2   9,232.9 um2
+==================================  ============  ============  ============
+
+(b) See run 017.
+
+The first trial ends 25.7 um2 over the bound, at 57.06%. Its setup repair
+sized cells for slack well beyond the target (23 ps at the end), so the
+grade's placement and repair are set to give slack beyond the target back
+as area (``set_opt_config -spend_slack 1``), which cut the repaired cell
+area by 146.5 um2 and left 35.1 ps of setup slack. Power recovery after
+global routing and a hold margin of 2 ps instead of 5 ps were tried and
+gave no area worth having. The port register of section 15.3 alone takes
+about 187 um2. Repair prefers threshold swaps to upsizing, since a swap
+keeps the cell's area, and hold-critical cells stay LVT.
+
+15.7 Power, IR drop and idle
+----------------------------
+
+The work per design cycle is set by the injection port, so the clock part of
+full-load power grows with the clk_core frequency and the rest does not.
+Release 1.3 dissipates 139.4 mW at full load. Scaled by 1.125 in full, the
+grade would take about 150 mW and a static IR drop of about 1.49%, within
+the block's 1.5% share of the 2.5% limit (section 12). The idle ratio stays
+near release 1.3's 5.5%, and below 5.9% even with all idle power scaled by
+1.125, since the root clock gates close the same logic when no replay is
+armed. The grade's figures come from its own power runs at 1,200 MHz.
+
+15.8 Spare cells
+----------------
+
+The spare clusters of section 13 are inserted on the grade's routed and
+repaired layout by the same step as in release 1.2, at the same 20 um
+pitch. The reach of section 13.1 is a tenth of the clk_core period, 83.3 ps
+at the grade, and an inverter pair 25 um away adds 82.1 ps in the table of
+section 13.1, so the 25 um reach leaves about 1 ps for detours and vias at
+the grade against 11 ps at the 1,066.7 MHz grade. The reach table script
+takes the period from CLK_CORE_PERIOD. A denser grid would cost about
+30 clusters and 55 um2, which the outline does not have (section 15.6).
+
+Every clock's unused spare flops must lie within 25 um of its logic. A
+cluster's second flop takes the leaf of another clock whose flops lie
+within 20 um of the cluster, where release 1.2 took 10 um, so that the
+clusters over the APB logic carry pclk flops (release 1.3 has one pclk
+spare flop left, 121.2 um away).
+
+15.9 Crossings and resets
+-------------------------
+
+The crossings keep their synchronizers and bounds. At the new ratios the
+injection loop of section 9.3 takes 15.0 ns and the return loop 13.3 ns, so
+both keep their margins. The reset chain of rst_core_n in section 6 takes
+3 x 0.83 + 30 + 20 = 52.5 ns, and the other two do not involve clk_core, so
+the 60 ns minimum holds. Scan shift runs at 100 MHz on scan_clk and is
+unchanged by the period.
