@@ -60,6 +60,18 @@ grade-gds: grade-route
 grade-eco: grade-gds
 	$(GRADE_LAYOUT) eco
 
+# The grade's placed netlist against its patched RTL, as release 1.0's placed
+# netlist against its own, with the release's job and the stages of the
+# grade's synthesis as hints
+.PHONY: grade-equivalence
+
+grade-equivalence: $(GRADE_SYNTH_NETLIST)
+	test -e $(GRADE_LAYOUT_DIR)/placed.v
+	$(MAKE) --no-print-directory eqcheck-synth -o $(GRADE_SYNTH_NETLIST) \
+	  SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_NETLIST=$(GRADE_SYNTH_NETLIST) \
+	  SYNTH_RTL="$$(ls $(GRADE_RTL)/*.sv | sort | tr "\n" " ")" \
+	  EQCHECK_NETLIST=$(GRADE_LAYOUT_DIR)/placed.v EQCHECK_DIR=$(realpath build)/grade/eqcheck
+
 # Constraints and taps of the grade on its synthesized netlist
 grade-early: $(GRADE_SYNTH_NETLIST)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out build/signoff/grade_early
