@@ -189,6 +189,9 @@ queue pandanus_rpi_eco2 signoff run signoff/pandanus_rpi_eco2.toml -j "$jobs" ${
   --out build/signoff/pandanus_rpi_eco2
 touch "$pool/closed"
 
+# The grade's placed netlist against its RTL, while the runs go
+step "grade equivalence"        make grade-equivalence
+
 # Views of the five levels
 step "hand-off views"           make views
 step "views SDC"                make check-views-sdc

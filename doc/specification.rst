@@ -1127,8 +1127,8 @@ tree is built with the same settings and limits, the scheduled offset of
 them. A larger offset would help the macro read stages, which section 15.3
 already closes, and would cost hold buffers at the macro inputs in the
 fixed outline. The offsets that the tree gives follow the placement: the
-first routed trial gave 32.1 to 51.2 ps at SS, whose worst error of 17.9 ps
-failed, and the trial that spends spare slack on area (section 15.6) gave
+first routed trial gave offsets down to 32.1 ps at SS, a worst error of
+17.9 ps, and the trial that spends spare slack on area (section 15.6) gave
 44.1 to 56.3 ps at SS and 28.7 to 36.7 ps at FF (run 017). Hold at the fast
 corner does not depend on the period, so the hold repair of the
 1,066.7 MHz grade applies with the same margin.

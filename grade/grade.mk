@@ -69,3 +69,13 @@ runs/grade_budget.txt: $(GRADE_BUDGET_DIR)/release13.txt $(GRADE_BUDGET_DIR)/gra
 	  echo "# Setup slack in ps at SS with clk_core at $(GRADE_PERIOD) ps, worst path of each stage."; \
 	  echo; echo "Release 1.3, final layout"; cat $(GRADE_BUDGET_DIR)/release13.txt; \
 	  echo; echo "1,200 MHz grade, final layout"; cat $(GRADE_BUDGET_DIR)/grade.txt; } > $@
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The README's picture of the grade: placed cells by unit, macros, pins and
+# spare clusters of its final layout
+doc/images/grade_layout.png: build/grade/spares/final.def flow/spares_picture.py flow/unit_picture.py
+	mkdir -p doc/images
+	python3 flow/spares_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $< $@

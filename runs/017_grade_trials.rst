@@ -6,11 +6,14 @@
 Run 017: first layouts of the 1,200 MHz grade
 ==========================================
 
-Run 017 laid out the 1,200 MHz grade twice from commit a805090 and its
-successors in the working build, at four threads a step, while run 016 ran
-beside it. It decided the grade's logic change, its intended clock offsets
-and its routing settings. The grade is not signed off: no sign-off run of
-it has been made, and its second trial is reported below as far as it got.
+Run 017 laid out the 1,200 MHz grade three times from commit a805090 and
+its successors in the working build, at four threads a step, while run 016
+ran beside it. It decided the grade's logic change, its placement and
+repair setting, its intended clock offsets and the spare step's move
+limit. No sign-off run was made in run 017; the grade's first sign-off run
+is run 018's. The working build was lost when the machine was shut down,
+so the figures below are those read from the stage reports and logs at the
+time of each trial; the trials' databases are not kept.
 
 
 1 Release 1.3 at 0.8333 ns
@@ -95,3 +98,59 @@ The second trial ran the same netlist with the intended offsets of 40 and
 26 ps and power recovery after global routing on half of the paths with
 positive slack (``flow/config_1200_route.mk``), which sizes down cells
 that have slack to spare and so gives area back for the spare clusters.
+
+Neither setting gave area back. The flow's own power recovery stopped on
+an error of its power report before it changed a cell, and a hook of the
+project's that ran the same recovery on half of the paths with positive
+slack after global routing changed no cell's size. A hold margin of 2 ps
+in place of the flow's default saved about 5 um2. All three were dropped,
+and the routing settings file with them.
+
+
+4 Trial 3
+=========
+
+The third trial ran timed placement and setup repair with slack spending
+on (``set_opt_config -spend_slack 1`` in the grade's placement hook,
+``flow/place_stitch.tcl``), so that cells on paths with slack beyond the
+target are kept small rather than upsized, with the intended offsets of
+trial 2. Its stage reports read as below (as in section 2; a dash is a
+figure not read before the build was lost).
+
+==============  ===========  ==========  ==========  =====  =====  ==========
+Stage           Setup WNS    Hold WNS    Cell area   Util.  SLVT   Hold bufs
+==============  ===========  ==========  ==========  =====  =====  ==========
+Placed          -23.0        --          8,714.6     --     --     --
+Clock tree      +19.1        --          8,873.1     --     --     --
+Global route    --           --          8,938.5     --     --     --
+Repaired        +35.1        +9.8        8,950.7     56.4%  8.4%   3.4%
+==============  ===========  ==========  ==========  =====  =====  ==========
+
+Against trial 1 the repaired layout has 146.5 um2 less cell area, 12.0 ps
+more setup slack and 4.4 ps more hold slack, and the router ended with 0
+violations. The placed WNS is 2.8% of the period. The macro offsets came
+out at 44.1 to 56.3 ps at SS and 28.7 to 36.7 ps at FF. These are within
+15 ps of the block's intended 50 and 33 ps (worst 6.3 ps and 4.3 ps) but
+not of trial 2's 40 and 26 ps (16.3 ps at SS), so the grade keeps the
+block's intended offsets and the clock settings file was dropped.
+
+The spare step stopped on its own check: legalization moved one spare
+cell 5.84 um, past the 5 um that release 1.2's plan allows for. The
+spare plan's reach is checked on the final layout by the spare finder
+against 25 um, so the grade's spare step allows moves of 6 um
+(``SPARE_MOVE_UM``); the spare finder and the per-clock reach table still
+hold every cluster to the reach. The spare step with that limit ran first
+in run 018, from a clean checkout.
+
+
+5 What was decided
+==================
+
+- The logic change of the specification, section 15.3, closes the three
+  stages that failed on release 1.3's layout at 0.8333 ns.
+- Slack spending in timed placement and repair is the grade's area
+  setting (146.5 um2 less than trial 1, with more slack).
+- The grade's intended macro offsets are the block's 50 and 33 ps.
+- The grade's spare step allows legalization moves of 6 um.
+- Power recovery after global routing and a smaller hold margin were
+  tried and dropped.
