@@ -45,6 +45,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--cells-label", default="cells of release 1.1")
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef_dir)
@@ -87,7 +88,7 @@ def main():
     die_bottom = die_top + int(round(die_size[1] * scale))
     entries = [(f"{text} ({len(marks[index])})", colour) for index, (text, colour, _) in enumerate(KINDS)]
     entries.append((f"cluster outline ({len(clusters)})", CLUSTER_EDGE))
-    entries.append(("cells of release 1.1", "#9c9c9c"))
+    entries.append((arguments.cells_label, "#9c9c9c"))
     legend_top = die_bottom + MARGIN
     canvas = Canvas(arguments.width, legend_top + 17 * len(entries) + 8)
     canvas.fill(die_left, die_top, die_right, die_bottom, DIE_FILL)

@@ -74,8 +74,16 @@ runs/grade_budget.txt: $(GRADE_BUDGET_DIR)/release13.txt $(GRADE_BUDGET_DIR)/gra
 # Picture
 # ------------------------------------------------------------------------------
 
-# The README's picture of the grade: placed cells by unit, macros, pins and
-# spare clusters of its final layout
-doc/images/grade_layout.png: build/grade/spares/final.def flow/spares_picture.py flow/unit_picture.py
+# The README's pictures of the grade: placed cells by unit, macros and pin
+# edges of its final layout, and its spare clusters
+.PHONY: grade-pictures
+
+grade-pictures: doc/images/grade_layout.png doc/images/grade_spares.png
+
+doc/images/grade_layout.png: build/grade/spares/final.def flow/unit_picture.py
 	mkdir -p doc/images
-	python3 flow/spares_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $< $@
+	python3 flow/unit_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $< $@
+
+doc/images/grade_spares.png: build/grade/spares/final.def flow/spares_picture.py flow/unit_picture.py
+	mkdir -p doc/images
+	python3 flow/spares_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef --cells-label "cells of release 2.0" $< $@
