@@ -48,11 +48,13 @@ signoff-early: $(PLACED_DEF)
 # placement, so that CI stays under 20 minutes.
 ci: test-model
 	mkdir -p build
+	rm -f build/ci-placed.rc
 	$(MAKE) --no-print-directory eco1-sources eco2-sources grade-sources
 	$(MAKE) --no-print-directory ci-eco1 > build/ci-eco1.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory ci-eco2 > build/ci-eco2.log 2>&1 & eco2=$$!; \
 	  $(MAKE) --no-print-directory ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory ci-release; release=$$?; \
+	  test -e build/ci-placed.rc || echo 1 > build/ci-placed.rc; \
 	  wait $$eco; eco_status=$$?; \
 	  wait $$eco2; eco2_status=$$?; \
 	  wait $$grade; grade_status=$$?; \
@@ -60,7 +62,7 @@ ci: test-model
 	  test $$release = 0 && test $$eco_status = 0 && test $$eco2_status = 0 && test $$grade_status = 0
 
 ci-release: signoff-function
-	$(MAKE) place
+	$(MAKE) place; status=$$?; echo $$status > build/ci-placed.rc; exit $$status
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-placed
 	$(MAKE) signoff-early
@@ -69,9 +71,22 @@ ci-eco1: eco1-test-model eco1-function eco1-early spares-lock spares-early
 
 ci-eco2: eco2-lock eco2-test-model eco2-function eco2-early
 
-# The grade's pins come from release 1.3's layout, which CI does not build,
-# so its constraints are held against its synthesized netlist.
-ci-grade: grade-lock grade-function grade-early
+# The grade's pins come from release 1.3's layout, which CI does not build.
+# Release 1.0's placed DEF holds the same pins, byte for byte in its PINS
+# section (run 018), and CI builds it, so the grade is placed in CI with its
+# pins from there once ci-release has placed release 1.0: the floorplan
+# check, the equivalence of the placed netlist and the early run then run on
+# the grade's placed database. ci-release writes build/ci-placed.rc with the
+# status of its placement.
+CI_PIN_DEF := build/layout/placed.def
+
+ci-grade: grade-lock grade-synth grade-function
+	while [ ! -e build/ci-placed.rc ]; do sleep 10; done
+	test "$$(cat build/ci-placed.rc)" = 0
+	$(MAKE) --no-print-directory grade-place GRADE_PIN_DEF=$(CI_PIN_DEF) -o $(CI_PIN_DEF)
+	$(MAKE) --no-print-directory grade-check-floorplan GRADE_FINAL_DEF=build/grade/layout/placed.def
+	$(MAKE) --no-print-directory grade-equivalence
+	$(MAKE) --no-print-directory grade-early-placed
 
 # ------------------------------------------------------------------------------
 # Targets on the final layout

@@ -41,6 +41,13 @@ grade-function: grade-sources
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
 	  --out build/signoff/grade_function
 
+# The early run on the grade's placed database, which CI builds with release
+# 1.0's pins
+.PHONY: grade-early-placed
+
+grade-early-placed:
+	signoff run $(GRADE_CONFIG) --early build/grade/layout/placed.def --out build/signoff/grade_early
+
 # ------------------------------------------------------------------------------
 # Stage budgets
 # ------------------------------------------------------------------------------
@@ -64,8 +71,12 @@ $(GRADE_BUDGET_DIR)/%.txt: flow/grade_budget.tcl $(SYNTH_FUNC_SDC)
 BUDGET_LAYOUT_release13 := build/eco2/layout
 BUDGET_LAYOUT_grade     := build/grade/spares
 
+# BUDGET_BUILD names the build whose layouts were timed.
+BUDGET_BUILD ?= the build of this checkout
+
 runs/grade_budget.txt: $(GRADE_BUDGET_DIR)/release13.txt $(GRADE_BUDGET_DIR)/grade.txt
-	{ echo "# Written by make grade-budget from flow/grade_budget.tcl at commit $$(git rev-parse --short HEAD)."; \
+	{ echo "# Written by make grade-budget from flow/grade_budget.tcl at commit $$(git rev-parse --short HEAD),"; \
+	  echo "# on the final layouts of $(BUDGET_BUILD)."; \
 	  echo "# Setup slack in ps at SS with clk_core at $(GRADE_PERIOD) ps, worst path of each stage."; \
 	  echo; echo "Release 1.3, final layout"; cat $(GRADE_BUDGET_DIR)/release13.txt; \
 	  echo; echo "1,200 MHz grade, final layout"; cat $(GRADE_BUDGET_DIR)/grade.txt; } > $@
