@@ -1051,22 +1051,34 @@ leaves, 33.4 ps on release 1.3's layout with the reconvergence credit. Its
 logic and wire therefore have about T + 33.4 - U - t_setup - 240 = 575 ps.
 
 The worst stages of release 1.3's layout timed at 0.8333 ns are listed
-below, from the stage report of that layout (run 017). Each is then given
-with the grade's change and its slack on the grade's layout.
+below with the grade's change and the slack of the same stage on the
+grade's final layout, both from the stage report of run 018's layouts
+(``make grade-budget``, ``runs/grade_budget.txt``, setup at SS).
 
-=========================================  =============  ===============================
-Stage                                      Release 1.3    Grade's change
+=========================================  =============  ===============================  =============
+Stage                                      Release 1.3    Grade's change                   Grade
                                            at 0.8333 ns
-=========================================  =============  ===============================
-axi_rdata to the reader's beat compare     -70.2 ps       port register with skid buffer
-Index bank to the probe compare            -69.5 ps       compare in 16-bit parts, joined
+=========================================  =============  ===============================  =============
+axi_rdata to the reader's beat compare     -70.2 ps       port register with skid buffer   +157.4 ps to
+                                                                                           the port
+                                                                                           register,
+                                                                                           +76.4 ps on
+                                                                                           to the compare
+Index bank to the probe compare            -69.5 ps       compare in 16-bit parts, joined  +174.2 ps
                                                           a cycle later
-Host bank to the stamp-below error         -62.8 ps       compare in 16-bit parts, joined
+Host bank to the stamp-below error         -62.8 ps       compare in 16-bit parts, joined  +132.1 ps
                                                           a cycle later
-Core reset to inj_room                     -62.3 ps       none: repair at the new period
-Expander control to the head record        -40.6 ps       none: repair at the new period
-Other clk_core stages                      -60.6 to 0 ps  none: repair at the new period
-=========================================  =============  ===============================
+Loop stage 1, host bank to match           +306.8 ps      none                             +258.3 ps
+Loop stage 2, match to host bank           +138.5 ps      none                             +195.1 ps
+Registers to the vector banks              +86.5 ps       none                             +199.8 ps
+Registers to the AXI outputs               +223.8 ps      none                             +166.8 ps
+Core reset to inj_room                     -62.3 ps       none: repair at the new period   (a)
+Expander control to the head record        -40.6 ps       none: repair at the new period   (a)
+Every clk_core path                        -70.2 ps       as above                         +40.1 ps
+=========================================  =============  ===============================  =============
+
+(a) Within every clk_core path, whose worst on the grade is +40.1 ps, in
+the divergence check.
 
 The AXI input stage of release 1.3 carries the stamp compare and the mask
 counts behind the input buffer, about 459 ps of logic and wire against the
