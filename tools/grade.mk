@@ -151,3 +151,30 @@ $(GRADE_SPARES_DIR)/final.gds: $(GRADE_SPARES_RESULTS)/6_final.odb
 
 $(addprefix $(GRADE_SPARES_DIR)/,summary.txt spare_clusters.txt): $(GRADE_SPARES_RESULTS)/6_1_fill.odb
 	cp $(GRADE_SPARES_REPORTS)/$(@F) $@
+
+# ------------------------------------------------------------------------------
+# Reach table of the grade (specification, section 15.8)
+# ------------------------------------------------------------------------------
+
+# The reach table of release 1.2's plan at the grade's period, and the
+# clk_core setup slack spread of the grade's final layout
+.PHONY: grade-tables
+
+GRADE_TABLES_DIR = $(GRADE_DIR)/tables
+
+grade-tables: $(GRADE_SPARES_RESULTS)/6_final.odb $(GRADE_SPARES_DIR)/final.spef
+	rm -rf $(GRADE_TABLES_DIR)
+	mkdir -p $(GRADE_TABLES_DIR)
+	CLK_CORE_PERIOD=$(GRADE_PERIOD) SPARE_REACH_DIR=$(GRADE_TABLES_DIR)/reach sta -no_init -exit flow/spare_reach.tcl \
+	  > $(GRADE_TABLES_DIR)/reach.log 2>&1 || { tail -n 20 $(GRADE_TABLES_DIR)/reach.log; exit 1; }
+	CLK_CORE_PERIOD=$(GRADE_PERIOD) SPARE_ODB=$(GRADE_SPARES_RESULTS)/6_final.odb SPARE_SPEF=$(GRADE_SPARES_DIR)/final.spef \
+	  SPARE_REPORT=$(GRADE_TABLES_DIR)/slack.txt \
+	  $(LAYOUT_EXE) -exit -no_init flow/spare_slack.tcl > $(GRADE_TABLES_DIR)/slack.log 2>&1 \
+	  || { tail -n 20 $(GRADE_TABLES_DIR)/slack.log; exit 1; }
+	{ echo "# Written by make grade-tables from flow/spare_reach.tcl and flow/spare_slack.tcl at commit $$(git rev-parse --short HEAD)."; \
+	  echo "# Spare reach at the grade's period: a register path of x1 gates at fanout two, with a spare between its NAND2 and NOR2, d um of signal wire out to it and d um back."; \
+	  echo; sed -n '/^Baseline path slack/,$$p' $(GRADE_TABLES_DIR)/reach.log; echo; \
+	  echo "# clk_core setup slack of the grade's final layout with its spares (6_final.odb, final.spef, pandanus_rpi.func.sdc at $(GRADE_PERIOD) ps), worst path per endpoint."; \
+	  echo; cat $(GRADE_TABLES_DIR)/slack.txt; } > runs/grade_spare_reach.txt
+	grep -q "^ reach " runs/grade_spare_reach.txt
+	grep -q "^clk_core setup endpoints" runs/grade_spare_reach.txt
