@@ -758,9 +758,13 @@ The findings are listed below. None called for a change of the RTL.
        and about 8,570 um2 at placement. The grade needs about 172 um2 less
        than the first trial with its additions (the port register alone is
        514 scan flops, about 187 um2), or a higher bound of the check with
-       a written reason from a routed trial.
-     - the floorplan check on the grade's placed and final layouts, which
-       make does not run yet (G-2)
+       a written reason from a routed trial. Done: the grade's placement
+       and repair spend slack beyond the target on area (run 017, trial
+       3), and the bound is unchanged. Run 018's final layout has 9,108.6
+       um2 of cells with its 91 spare clusters, 56.7% in the flow's
+       report.
+     - the floorplan check on the grade's final layout in ``make signoff``
+       (run 018) and on its placed layout in CI
    * - G-2
      - No make target runs the floorplan check on the grade. The CI job of
        the grade stops at its synthesized netlist, while each ECO level is
@@ -772,8 +776,9 @@ The findings are listed below. None called for a change of the RTL.
        (55.9%, 16 chains).
      - medium
      - The check follows include lines, and make runs it on the grade's
-       placed and final DEFs as on the other levels.
-     - those runs (not present)
+       placed and final DEFs as on the other levels. Done.
+     - ``make grade-check-floorplan`` with its fault twin in ``make
+       signoff`` (run 018, final DEF) and in CI (placed DEF)
    * - G-3
      - In the reach table of release 1.1 an inverter pair at 25 um adds
        82.1 ps, which leaves 1.2 ps of the grade's 83.3 ps for detours and
@@ -785,9 +790,16 @@ The findings are listed below. None called for a change of the RTL.
      - Either the grade's reach is 21.6 um, with a grid pitch of about
        16.6 um, about 30 more clusters and about 55 um2 more for the budget
        of G-1, or S 15.8 states that 25 um leaves about 1 ps. The reach
-       script takes the period from CLK_CORE_PERIOD in either case.
-     - the grade's reach table and the spare finder's reach check on the
-       grade (not present)
+       script takes the period from CLK_CORE_PERIOD in either case. Done:
+       S 15.8 states that the 25 um reach leaves about 1 ps, and the reach
+       script reads CLK_CORE_PERIOD. The reach is kept at 25 um, since
+       the outline has no room for 30 more clusters (S 15.6).
+     - the spare finder's reach and per-clock spare flop reach on the
+       grade's final layout, each with its fault twin (``make
+       grade-spares-reach``, ``make grade-spares-flop-reach``, run 018),
+       and the grade's reach table at 83.3 ps (``make grade-tables``,
+       ``runs/grade_spare_reach.txt``): the budget is used up at 25.4 um
+       by the NAND2 and buffer pair and at 25.5 um by the inverter pair
    * - G-4
      - S 15.7 compares its 1.6% with the 2.5% limit, but the block keeps
        1.5% of that limit and the chip grid 1.0% (S 12, I 7). At 1.6% the
@@ -795,9 +807,9 @@ The findings are listed below. None called for a change of the RTL.
        the plan's own 150 mW gives 1.49%.
      - low
      - S 15.7 gives 1.49% against the block's 1.5%, and the grade's static
-       drop is read against 1.5%.
-     - the grade's sign-off IR run, which holds 2.5% only. The 1.5% share
-       is read from its report.
+       drop is read against 1.5%. Done in S 15.7.
+     - the grade's sign-off ir check (run 018), which holds 2.5% only. The
+       1.5% share is read from its report.
    * - G-5
      - S 15.2 takes 240 ps as the typical access time and 264 ps with the
        macro derate. The Liberty view gives 218 ps, and 239.8 ps is the
@@ -810,5 +822,7 @@ The findings are listed below. None called for a change of the RTL.
      - low
      - S 15.2 gives 218 ps typical and 240 ps derated, and counts the
        offset against the capture register's clock. The conclusion stands,
-       since the 48-bit compares took 640 to 645 ps.
-     - the specification text only
+       since the 48-bit compares took 640 to 645 ps. Done in S 15.2.
+     - the specification text, and the stage report of run 018's layouts
+       (``runs/grade_budget.txt``): the index and host stages keep 174.2
+       and 132.1 ps on the grade

@@ -1208,6 +1208,13 @@ section 13.1, so the 25 um reach leaves about 1 ps for detours and vias at
 the grade against 11 ps at the 1,066.7 MHz grade. The reach table script
 takes the period from CLK_CORE_PERIOD. A denser grid would cost about
 30 clusters and 55 um2, which the outline does not have (section 15.6).
+The grade's table (``make grade-tables``, ``runs/grade_spare_reach.txt``,
+on run 018's final layout) gives the budget used up at 25.4 um (NAND2 and
+buffer), 25.5 um (inverter pair) and 26.2 um (NAND2). Of the grade's
+22,905 clk_core flops, 22,662 (98.9%) end paths with at least 84 ps of
+setup slack at the slow corner, so a fix at full reach fits on them; the
+other 243 need a spare within a few micrometres or a path with room
+elsewhere (worst 35.7 ps).
 
 Every clock's unused spare flops must lie within 25 um of its logic. A
 cluster's second flop takes the leaf of another clock whose flops lie

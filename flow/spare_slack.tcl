@@ -86,7 +86,11 @@ puts $report [format "worst slack %.1f ps, median %.1f ps" \
   [tcl::mathfunc::min {*}$all_slacks] [lindex [lsort -real $all_slacks] [expr {[llength $all_slacks] / 2}]]]
 puts $report ""
 puts $report [format "%-16s %10s %8s %10s %8s" "slack at least" "endpoints" share flops share]
-foreach limit {0 20 40 60 80 94 100 150 200} {
+# The spare budget of a tenth of the clk_core period, rounded up: 94 ps at
+# 937.5 ps, 84 ps at the grade's 833.3 ps
+set period [expr {[info exists ::env(CLK_CORE_PERIOD)] ? $::env(CLK_CORE_PERIOD) : 937.5}]
+set budget [expr {int(ceil($period / 10.0))}]
+foreach limit [list 0 20 40 60 80 $budget 100 150 200] {
   set all   [count_at_least $all_slacks $limit]
   set flops [count_at_least $flop_slacks $limit]
   puts $report [format "%13d ps %10d %7.1f%% %10d %7.1f%%" $limit \
