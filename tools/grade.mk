@@ -37,6 +37,8 @@ ifeq ($(LAYOUT_GRADE),1200)
 empty                  :=
 LAYOUT_GRADE_INPUTS    := flow/config.mk flow/pins_fixed.tcl flow/place_stitch.tcl $(GRADE_PIN_DEF)
 LAYOUT_GRADE_SETTINGS  := $(empty) CLK_CORE_PERIOD=$(GRADE_PERIOD) PIN_DEF=$(abspath $(GRADE_PIN_DEF))
+LAYOUT_PINS_FIXED      := 1
+LAYOUT_SETTINGS_place  := LAYOUT_PINS_FIXED=1
 endif
 
 GRADE_LAYOUT = $(MAKE) --no-print-directory LAYOUT_GRADE=1200 LAYOUT_DIR=$(GRADE_LAYOUT_DIR) \

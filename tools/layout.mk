@@ -108,8 +108,15 @@ floorplan: layout-netlist layout-hooks
 	$(call stage_done,floorplan)
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/floorplan.def
 
+# With LAYOUT_PINS_FIXED, the pins come fixed from the floorplan, and
+# laypnr's pin placer is not run: the skip-IO placement's database is
+# copied into the pin placement step's result, as the flow does itself when
+# the floorplan brings its pins, and the flow goes on from there.
 place: floorplan
 	$(call stage_check,place,floorplan,3_*)
+	$(if $(LAYOUT_PINS_FIXED),$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb)
+	$(if $(LAYOUT_PINS_FIXED),[ $(LAYOUT_RESULTS)/3_2_place_iop.odb -nt $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb ] \
+	  || cp $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb $(LAYOUT_RESULTS)/3_2_place_iop.odb)
 	$(LAYOUT_FLOW) place
 	$(call stage_done,place)
 	$(LAYOUT_FILES) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.rpt
