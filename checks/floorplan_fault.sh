@@ -5,6 +5,8 @@
 
 # Turn one macro to E, move scan_in[0] to the west edge, cut chain 3 at its
 # first flop and widen the die to 316.72 um; the check must name all four.
+# The pins are PLACED in the block's layouts and FIXED in the grade's, whose
+# pins come fixed from release 1.3's layout.
 set -eu
 placed=$1
 damaged=${2:-build/checks/damaged.def}
@@ -12,7 +14,7 @@ mkdir -p "$(dirname "$damaged")"
 
 sed -e '/ fakeram_256x64 + FIXED/ s/ N ;$/ E ;/' \
     -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 316720 155520 ) ;/' \
-    -e '/^    - scan_in\[0\] + NET/,/PLACED/ s/+ PLACED ( [0-9]* / + PLACED ( 0 /' \
+    -e '/^    - scan_in\[0\] + NET/,/PLACED\|FIXED/ s/+ \(PLACED\|FIXED\) ( [0-9]* / + \1 ( 0 /' \
     -e '/^    - scan_in\[3\] ( PIN scan_in\[3\] )/ s/( PIN scan_in\[3\] ) .*/( PIN scan_in[3] ) + USE SIGNAL ;/' \
     "$placed" > "$damaged"
 
