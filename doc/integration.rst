@@ -654,3 +654,26 @@ The top selects the grade by its views and constraints alone. The SDC of
 the grade is written from the block's constraint files with CLK_CORE_PERIOD
 set to 833.3, and a top that sources the block's constraints must set the
 same variable.
+
+The base layers of the two grades differ: the grade has its own cells,
+clock tree and spare clusters (91 clusters with 182 spare flops, of which
+11 are on pclk leaves, against release 1.3's 89 clusters). A metal-only
+change is therefore made once for each grade, on that grade's own final
+layout, with the spare finder run on it; spare names do not carry over
+from one grade to the other. The figures below come from the flow's clock
+report of each grade's final layout, at SS (run 018).
+
+============================  ===================  ===================
+Figure                        1,200 MHz grade      Release 1.3
+============================  ===================  ===================
+clk_core insertion            286.5 ps             305.1 ps
+clk_core register arrivals    198.2 to 264.3 ps    213.9 to 282.1 ps
+clk_emu insertion             239.2 ps             249.7 ps
+pclk insertion                148.4 ps             148.8 ps
+scan_clk insertion            396.3 ps             534.5 ps
+Hold slack at FF, flow report +8.2 ps              +5.7 ps
+============================  ===================  ===================
+
+The top balances its clock tree to the grade's own clock table, and judges
+the grade's hold again in flat timing at the top, as for release 1.0
+(section 8).

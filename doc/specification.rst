@@ -1141,7 +1141,9 @@ already closes, and would cost hold buffers at the macro inputs in the
 fixed outline. The offsets that the tree gives follow the placement: the
 first routed trial gave offsets down to 32.1 ps at SS, a worst error of
 17.9 ps, and the trial that spends spare slack on area (section 15.6) gave
-44.1 to 56.3 ps at SS and 28.7 to 36.7 ps at FF (run 017). Hold at the fast
+44.1 to 56.3 ps at SS and 28.7 to 36.7 ps at FF (run 017). Release
+2.0's tree, the same as that trial's, is within 6.5 ps of the intended
+offsets at SS and 4.2 ps at FF (run 018). Hold at the fast
 corner does not depend on the period, so the hold repair of the
 1,066.7 MHz grade applies with the same margin.
 
@@ -1152,7 +1154,8 @@ Repair may swap any cell to SLVT. The stages of section 15.2 that are not
 changed in the logic, the expander's control and the reset fan-out, take
 SLVT first, since a swap keeps the cell's area. Hold-critical cells and hold
 buffers stay LVT. The limit is 28% of cells. The grade's trials have 14 to
-15% SLVT after placement and 4.7 to 8.4% after repair (run 017).
+15% SLVT after placement and 4.7 to 8.4% after repair (run 017), and
+release 2.0 has 8.2% with its spares (run 018).
 
 15.6 Area in the fixed outline
 ------------------------------
@@ -1164,16 +1167,19 @@ leaves 9,232.9 um2 for the standard cells with the spare clusters. The
 grade's budget is listed below with two routed trials (run 017).
 
 ==================================  ============  ============  ============
-Item                                Budget        Trial 1       Trial 3
+Item                                Budget        Trial 1       Run 018
 ==================================  ============  ============  ============
 Placed cells                        8,570 um2     8,740.3 um2   8,714.6 um2
 Clock tree, hold and setup repair   500 um2       356.9 um2     236.1 um2
-Spare clusters of section 13        160 um2       161.4 um2     (b)
-Total                               9,230 um2     9,258.6 um2   (b)
+Spare clusters of section 13        160 um2       161.4 um2     157.9 um2
+Total                               9,230 um2     9,258.6 um2   9,108.6 um2
 Bound at 57%                        9,232.9 um2   9,232.9 um2   9,232.9 um2
 ==================================  ============  ============  ============
 
-(b) See run 017.
+Run 018's layout is that of run 017's third trial, which had the same
+netlist and settings, with its 91 spare clusters. It ends 124.3 um2 below
+the bound, at 56.7% in the flow's report, with hold buffers at 3.3% of the
+cell area.
 
 The first trial ends 25.7 um2 over the bound, at 57.06%. Its setup repair
 sized cells for slack well beyond the target (23 ps at the end), so the
