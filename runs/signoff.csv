@@ -14,6 +14,21 @@ pandanus_rpi,setup_slack_ns,0.033867
 pandanus_rpi,synth_cells,43895
 pandanus_rpi,timed_endpoints,51965
 pandanus_rpi,wire_length_um,666446
+pandanus_rpi_1200,bench_cycles,7800
+pandanus_rpi_1200,bench_replay_mcps,250
+pandanus_rpi_1200,cell_area_um2,9108.59
+pandanus_rpi_1200,core_area_um2,45722.9
+pandanus_rpi_1200,die_area_um2,47701.1
+pandanus_rpi_1200,excepted_endpoints,1070
+pandanus_rpi_1200,exceptions,22
+pandanus_rpi_1200,hold_slack_ns,0.008078
+pandanus_rpi_1200,max_delays_ns,12.8333
+pandanus_rpi_1200,period_ns,0.8333
+pandanus_rpi_1200,power_mw,149.478
+pandanus_rpi_1200,setup_slack_ns,0.048149
+pandanus_rpi_1200,synth_cells,46034
+pandanus_rpi_1200,timed_endpoints,54473
+pandanus_rpi_1200,wire_length_um,708816
 pandanus_rpi_eco1,bench_cycles,6933
 pandanus_rpi_eco1,bench_replay_mcps,250
 pandanus_rpi_eco1,cell_area_um2,8743.35
