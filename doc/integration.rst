@@ -671,7 +671,7 @@ clk_core register arrivals    198.2 to 264.3 ps    213.9 to 282.1 ps
 clk_emu insertion             239.2 ps             249.7 ps
 pclk insertion                148.4 ps             148.8 ps
 scan_clk insertion            396.3 ps             534.5 ps
-Hold slack at FF, flow report +8.2 ps              +5.7 ps
+Hold at FF, flow report       +8.2 ps              +5.7 ps
 ============================  ===================  ===================
 
 The top balances its clock tree to the grade's own clock table, and judges

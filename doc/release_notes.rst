@@ -509,3 +509,177 @@ spare flops and the proof of mutant 112. The items below are added.
   which release 1.2 did not do.
 - **No record before release.** The ECO 2 level wrote its first record in
   run 015, so the release bars are not applied to it.
+
+
+5 Release 2.0, the 1,200 MHz grade
+==================================
+
+5.1 Contents
+------------
+
+Release 2.0 is release 1.3's function laid out again for clk_core at
+0.8333 ns, 1,200 MHz, for a chip that pairs the injectors with 9,600 MT/s
+log memory (*Pandanus-RPI replay input injector*, section 15). It is the
+sign-off level ``pandanus_rpi_1200``. It keeps release 1.3's outline,
+ports, pin shapes, pin positions and pin order, macros and macro
+placement, so that either grade fits the chip's slot with the same
+abstract outline, and it has a layout, clock tree and spare clusters of
+its own. Releases 1.0 to 1.3, the 1,066.7 MHz grade, are left as released
+and rebuild byte for byte.
+
+The grade's sources are release 1.3's with one patch on the RTL
+(``grade/rtl.patch``) and one on the bench's clk_core generator alone
+(``grade/bench.patch``). The RTL patch adds a port register with a skid
+buffer on the AXI R channel ahead of the reader's beat compare, and splits
+the probe compare of the checkpoint seek and the stamp-below compare of the
+host staging into 16-bit parts joined a cycle later. The function at the
+ports is release 1.3's with the latencies of *Pandanus-RPI ports and
+registers*, section 3: an R beat is used one clk_core cycle later, an index
+probe takes one cycle more, and ERROR.LOG for a stale HOST record is set
+one cycle later. The locked bench of release 1.3 runs unchanged on it with
+clk_core at 1,200 MHz.
+
+The constraints are the block's files with CLK_CORE_PERIOD=833.3, which
+sets the clk_core period and every bound of one clk_core period; release
+1.0's synthesis from the same files without the variable is unchanged byte
+for byte. The layout runs the block's floorplan, grid, macro, clock tree,
+scan and repair scripts with the pins placed from release 1.3's final DEF
+and without the pin placer, timed placement and repair that give slack
+beyond the target back as area, and release 1.2's spare step, with spare
+flops on the leaves of every clock near its logic (specification,
+sections 15.6 and 15.8).
+
+The main figures of the layout are listed below, from run 018.
+
+=======================================  =====================================
+Figure                                   Value
+=======================================  =====================================
+Die                                      306.72 x 155.52 um, as release 1.3
+Standard cells                           58,907 placed with 19 macros, 1,274
+                                         of them spare cells in 91 clusters
+Setup slack, function mode, SS           +48.1 ps at 0.8333 ns
+Hold slack, both modes, worst corner     +8.1 ps (FF)
+clk_core insertion delay, SS             286.5 ps (flow report)
+Register skew, SS                        clk_core 66.2 ps, clk_emu 59.3 ps,
+                                         pclk 8.8 ps, scan_clk 69.0 ps
+Idle over full-load standard-cell power  5.2% (1.61 against 31.30 mW)
+Static IR drop                           1.48% (estimate)
+=======================================  =====================================
+
+5.2 Sign-off
+------------
+
+Run 018 ran ``make signoff`` in a fresh clone of commit 3ffd14e with the
+release bars on releases 1.0 to 1.3 and the grade writing its first
+record. The grade passed (SIGNOFF PASS, 29 checks, 15 figures written to
+the record). Its frozen check found the ports, pins, pin order and outline
+of release 1.3's final DEF unchanged (4 of 4), its equiv check proved the
+placed and routed netlist against the grade's synthesized netlist and its
+rtl check against the grade's RTL, and its bench ran release 1.3's 18
+tests with clk_core at 1,200 MHz.
+Releases 1.0 to 1.3 passed with the release bars (29, 30, 30 and 30
+checks), each rebuilt byte for byte; release 1.3's level ran with the
+release bars for the first time. The run took 4 hours 41 minutes with at
+most three sign-off runs at once. Of its 112 steps, four failed and passed
+afterwards on the same build: ECO 2's protocol model and its two faults,
+for want of the model checker on the machine, and the grade's floorplan
+and scan check, whose fault twin did not move the grade's fixed pin
+(*Pandanus-RPI runs*, run 018, section 4). The grade's early run in CI is
+made on its placed database and passes, so ``signoff/pending`` holds only
+the three early-run rows of ECO 1, the spare level and ECO 2.
+
+The commits after 3ffd14e change documents, pictures, checks and the
+tools' notes. One of them stops the flow's pin placement step from running
+on the grade (it ran with all 1,370 pins fixed and none to place); the
+grade rebuilt with that change gave the same placed, routed and final DEF
+and final netlist, byte for byte. The project's equivalence tool proved
+the grade's placed netlist against its RTL (EQUIVALENT) on a copy of run
+018's build (``make grade-equivalence``, which ``make signoff`` runs from
+commit beb0ea9 on).
+
+The SHA-256 of the files of each release, as run 018 built them, are
+listed below. Releases 1.0 to 1.3 equal those of runs 013 to 015.
+
+=======  ======================================  ================================================================
+Release  File                                    SHA-256
+=======  ======================================  ================================================================
+1.0      ``build/synth/pandanus_rpi.v``          77798299edc62005adf87ed5816f6e9c912743e9befa45beda31d9e1fadc2d42
+1.0      ``build/layout/final.def``              3ec60f391de66ca4e8b60a1894d9aa7e699be340224a1e8d352a657a30e64e69
+1.1      ``build/eco1/synth/pandanus_rpi.v``     886a814f736d9c1faec73e7dcfab1ea000b4d7d79fe1c606b2a2d9ed6032c706
+1.1      ``build/eco1/layout/final.def``         1d741c42c5f86b57eccd278372cf25f48121f234e1d711f91c19caa28569fb4b
+1.2      ``build/spares/layout/final.v``         97e3cb5dd32be6a9a8b4a96086c4d63da6edef39a5d42477bae4c2af8d32d31a
+1.2      ``build/spares/layout/final.def``       202ebdef67a8680b44f480ef17bbb4008587086cd827fce3177377d8d25ef75a
+1.3      ``build/eco2/synth/pandanus_rpi.v``     6fa66e520995feca69a7de989636e1ee95fa5f22750fd6ba0ba855464133d600
+1.3      ``build/eco2/layout/final.v``           e8705f48efc8a398432ade7d206bbd3a8aa40a280c20314766d2dcd8e77ce716
+1.3      ``build/eco2/layout/final.def``         8abb53dcf10cf6e64256caf10f083c6b65ae0d95f6ecd2f70a972d31a006f808
+2.0      ``build/grade/synth/pandanus_rpi.v``    f5ec025f5cb9e03df7cce127f25515399ce96980bbf44799925d5ea50f071e0c
+2.0      ``build/grade/spares/final.v``          0f2043412093fedb3ba9a47e5c63138a2585bac49414ac0312765772d3d6063c
+2.0      ``build/grade/spares/final.def``        048695d6533ba9e64cae7d1b11526727dc6c1a7c9be97e3609af1b63a99bb0ac
+=======  ======================================  ================================================================
+
+5.3 Release 1.3 against release 2.0
+-----------------------------------
+
+Both columns are from run 018. Slack is the sign-off command's, in ps,
+worst of each mode and corner, with TNS the sum of the negative endpoint
+slacks; the other figures are the flow's reports of the final layouts, the
+generated power reports and the sign-off ir check.
+
+=========================================  ======================  ======================
+Figure                                     Release 1.3             Release 2.0
+=========================================  ======================  ======================
+clk_core period                            0.9375 ns               0.8333 ns
+Setup WNS / TNS, function, SS              +33.8 / 0               +48.1 / 0
+Setup WNS / TNS, function, TT              +175.8 / 0              +242.6 / 0
+Setup WNS / TNS, function, FF              +242.5 / 0              +283.9 / 0
+Setup WNS / TNS, shift, SS                 +4,330.9 / 0            +4,798.1 / 0
+Setup WNS / TNS, shift, TT                 +4,757.7 / 0            +5,065.3 / 0
+Setup WNS / TNS, shift, FF                 +4,986.0 / 0            +5,210.7 / 0
+Hold WNS / TNS, function, SS / TT / FF     +23.9 / +14.2 / +5.4,   +26.6 / +14.8 / +8.1,
+                                           TNS 0                   TNS 0
+Hold WNS / TNS, shift, SS / TT / FF        +13.9 / +12.1 / +5.4,   +26.6 / +14.8 / +8.1,
+                                           TNS 0                   TNS 0
+clk_core insertion, SS                     305.1 ps                286.5 ps
+Skew at SS: clk_core, clk_emu, pclk,       68.3, 57.1, 8.2,        66.2, 59.3, 8.8,
+scan_clk (ps)                              68.3                    69.0
+Worst macro offset error, SS / FF          3.9 / 4.4 ps            6.5 / 4.2 ps
+SLVT share of cells                        3.1%                    8.2%
+Hold-buffer share of cell area             4.4%                    3.3%
+Cell area without macros and taps          8,897.8 um2             9,108.6 um2
+Placed utilization, flow report            56.3%                   56.7%
+Full-load power, standard cells / total    27.82 / 139.38 mW       31.30 / 149.48 mW
+Idle standard-cell power, share            1.52 mW, 5.5%           1.61 mW, 5.2%
+Static IR drop, worst rail                 1.38%                   1.48%
+Router violations                          0                       0
+Global-route congestion total (a)          113                     77
+=========================================  ======================  ======================
+
+(a) The total of the router's final congestion report after global
+routing. Release 1.3's global route is release 1.0's.
+
+
+5.4 Open items and known weaknesses
+-----------------------------------
+
+The weaknesses of release 1.3 (section 4.3) hold for release 2.0 where
+they concern its function, bench, macro models and sign-off, except the
+equivalence tool's missing answer (the tool proves the grade's placed
+netlist against its RTL) and the pclk spare flops (the grade has 11 unused
+pclk spare flops, the farthest 21.5 um from a pclk flop). The items below
+are added.
+
+- **Area margin.** The grade fills 56.7% of the core against the
+  floorplan check's 57% bound, about 124 um2 below it. A later change in
+  the base layers has little room in the fixed outline.
+- **Spare reach at the grade's period.** The 25 um reach leaves about 1 ps
+  of the 83.3 ps budget for detours and vias, and 243 of the grade's
+  22,905 clk_core flops end paths with less than 84 ps of setup slack
+  (``runs/grade_spare_reach.txt``). The grade's spare step allows
+  legalization moves of 6 um, against 5 um in release 1.2.
+- **Latency.** An R beat is used one clk_core cycle later, an index probe
+  takes one cycle more, and ERROR.LOG for a stale HOST record is set one
+  cycle later than in release 1.3. The locked bench passes; a host or
+  memory model that counts exact cycles from an R beat sees the change.
+- **One set of base layers for each grade.** A metal-only change has to
+  be made on each grade's layout with its own spares (integration notes,
+  section 14).

@@ -2,9 +2,9 @@
 .. 016_pool_signoff.rst : first make signoff with the sign-off pool, no verdict
 .. =============================================================================
 
-==========================================================
+===========================================================
 Run 016: make signoff of four levels with the sign-off pool
-==========================================================
+===========================================================
 
 Run 016 was the first ``make signoff`` with the scheduler of commit
 5b7ae94, which starts at most three sign-off runs at once and each only

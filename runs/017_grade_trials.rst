@@ -2,9 +2,9 @@
 .. 017_grade_trials.rst : first layouts of the 1,200 MHz grade
 .. =============================================================================
 
-==========================================
+=============================================
 Run 017: first layouts of the 1,200 MHz grade
-==========================================
+=============================================
 
 Run 017 laid out the 1,200 MHz grade three times from commit a805090 and
 its successors in the working build, at four threads a step, while run 016

@@ -40,6 +40,14 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 015   ECO 1, release 1.1: PASS   e3d0278      +33.6     0         +5.2      --        0      8,743 um2   015_eco2_signoff.rst
 015   spares, release 1.2 (c)    e3d0278      +33.2     0         +5.4      --        0      8,898 um2   015_eco2_signoff.rst
 015   ECO 2, release 1.3: PASS   e3d0278      +33.8     0         +5.4      --        0      8,898 um2   015_eco2_signoff.rst
+016   signoff, 4 levels (d)      5b7ae94      --        --        --        --        --     --          016_pool_signoff.rst
+017   grade trial 1, repaired    a805090      +23.1     0         +5.4      110       0      9,097 um2   017_grade_trials.rst
+017   grade trial 3, repaired    a805090 (e)  +35.1     0         +9.8      --        0      8,951 um2   017_grade_trials.rst
+018   release 1.0: PASS          3ffd14e      +33.9     0         +5.6      86        0      8,661 um2   018_grade_signoff.rst
+018   ECO 1, release 1.1: PASS   3ffd14e      +33.6     0         +5.2      --        0      8,743 um2   018_grade_signoff.rst
+018   spares, release 1.2: PASS  3ffd14e      +33.2     0         +5.4      --        0      8,898 um2   018_grade_signoff.rst
+018   ECO 2, release 1.3: PASS   3ffd14e      +33.8     0         +5.4      --        0      8,898 um2   018_grade_signoff.rst
+018   grade, release 2.0: PASS   3ffd14e      +48.1     0         +8.1      77 (f)    0      9,109 um2   018_grade_signoff.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
@@ -52,23 +60,35 @@ level's sign-off run was ended by the kernel for want of memory and ran
 again alone in the same build (run 015's record, sections 1 and 2):
 SIGNOFF PASS with the release bars.
 
-The slack of runs 005, 007, 008 and 010 to 015 is sign-off's, worst of
-both modes. Run 012 has two rows: release 1.0 rebuilt and signed off with
+(d) Ended with the machine before its verdicts; no figure of it is used.
+
+(e) Trial 3 used the grade's netlist of commit a805090 with the placement
+and clock settings of its successors (run 017's record); the flow's slack
+at 0.8333 ns.
+
+(f) The total of the router's final congestion report after global
+routing, which reads 113 for release 1.0 in the same run.
+
+The slack of runs 005, 007, 008, 010 to 015 and 018 is sign-off's, worst
+of both modes; that of run 017 is the flow's, at the grade's period. Run 012 has two rows: release 1.0 rebuilt and signed off with
 the release bars, and ECO 1 (release 1.1) on that database, which has no
 global route of its own. Run 013 has three: releases 1.0 and 1.1 rebuilt
 and signed off with the release bars, and the spare cells (release 1.2) on
-release 1.1's database. Run 015 has four: releases 1.0 to 1.3, each from
-the same clean checkout. The file runs/signoff.csv beside this table is
+release 1.1's database. Runs 015 and 018 have four and five: releases 1.0
+to 1.3, and in run 018 the 1,200 MHz grade (release 2.0), each from the
+same clean checkout. Run 017 has two of the grade's trial layouts. The file runs/signoff.csv beside this table is
 written by the sign-off command (``signoff run --record``) and holds the
 figures of run 010 for release 1.0, of run 012 for ECO 1, of run 013
-for the spare level and of run 015 for the ECO 2 level, with which later whole runs are compared. The netlist column gives
+for the spare level, of run 015 for the ECO 2 level and of run 018 for the
+grade, with which later whole runs are compared. The netlist column gives
 the time of day of the synthesis that the run placed, and from run 006 on
 the commit that the run was built from (run 010 built commit 04cb474 and
 run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5; run
 012 built commit 8a33b27, whose release RTL is that of 61c6da5 and whose
 ECO RTL is that with the patch of ECO 1; run 013 built commit 8f0a4cc, with
 the same RTL; runs 014 and 015 built commits 77b2268 and e3d0278, with
-the same RTL and ECO 2's patch). The RTL is frozen at
+the same RTL and ECO 2's patch; run 018 built commit 3ffd14e, with the
+same RTL and patches and the grade's patch on top of ECO 2's). The RTL is frozen at
 commit bb07075: later changes to the RTL need a reason from a report, a
 review or a failing test. Commit 61c6da5 changed the expander's queue reads
 for the review of the equivalence setting (run 009).
