@@ -764,7 +764,8 @@ The findings are listed below. None called for a change of the RTL.
        um2 of cells with its 91 spare clusters, 56.7% in the flow's
        report.
      - the floorplan check on the grade's final layout in ``make signoff``
-       (run 018) and on its placed layout in CI
+       (run 018, 56.7%, passed) and on its placed layout in CI (55.9%,
+       passed)
    * - G-2
      - No make target runs the floorplan check on the grade. The CI job of
        the grade stops at its synthesized netlist, while each ECO level is
@@ -778,7 +779,9 @@ The findings are listed below. None called for a change of the RTL.
      - The check follows include lines, and make runs it on the grade's
        placed and final DEFs as on the other levels. Done.
      - ``make grade-check-floorplan`` with its fault twin in ``make
-       signoff`` (run 018, final DEF) and in CI (placed DEF)
+       signoff`` (run 018, final DEF: the check passed, and its twin,
+       which did not move the grade's FIXED pin, passed after its fix on
+       the same build) and in CI (placed DEF, both passed)
    * - G-3
      - In the reach table of release 1.1 an inverter pair at 25 um adds
        82.1 ps, which leaves 1.2 ps of the grade's 83.3 ps for detours and
