@@ -526,6 +526,10 @@ placement, so that either grade fits the chip's slot with the same
 abstract outline, and it has a layout, clock tree and spare clusters of
 its own. Releases 1.0 to 1.3, the 1,066.7 MHz grade, are left as released
 and rebuild byte for byte.
+The release consists of the repository at commit 3ffd14e, as run 018
+built it, and the views that ``make grade-views`` builds from it
+(*Pandanus-RPI integration notes*, section 14); the later commits that
+change the grade's build give the same netlists and DEFs (section 5.2).
 
 The grade's sources are release 1.3's with one patch on the RTL
 (``grade/rtl.patch``) and one on the bench's clk_core generator alone
