@@ -174,8 +174,8 @@ The items below rest on estimates or are known weaknesses.
   lands before a chained read can see them; the status model fails on both
   (`make eco2-model-fault`, `make eco2-model-fault-request`). An abort by
   DISARM or an error is not read at once after BUSY falls (design review
-  E2-4). The ECO 2 level wrote its first record in run 015 and was signed
-  off without the release bars.
+  E2-4). The ECO 2 level wrote its first record in run 015 and passed
+  with the release bars in run 018.
 - **Spares after ECO 2.** In release 1.3, four of the five pclk spare flops are used, so
   the reach of unused pclk spare flops grew from 43.8 um to 121.2 um, and
   the next fix that needs a pclk register moves the clock pin of a spare
