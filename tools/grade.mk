@@ -72,11 +72,11 @@ grade-equivalence: $(GRADE_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory eqcheck-synth -o $(GRADE_SYNTH_NETLIST) \
 	  SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_NETLIST=$(GRADE_SYNTH_NETLIST) \
 	  SYNTH_RTL="$$(ls $(GRADE_RTL)/*.sv | sort | tr "\n" " ")" \
-	  EQCHECK_NETLIST=$(GRADE_LAYOUT_DIR)/placed.v EQCHECK_DIR=$(realpath build)/grade/eqcheck
+	  EQCHECK_NETLIST=$(GRADE_LAYOUT_DIR)/placed.v EQCHECK_DIR=$(realpath build)/$(GRADE_NAME)/eqcheck
 
 # Constraints and taps of the grade on its synthesized netlist
 grade-early: $(GRADE_SYNTH_NETLIST)
-	signoff run $(GRADE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out build/signoff/grade_early
+	signoff run $(GRADE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out build/signoff/$(GRADE_NAME)_early
 
 # ------------------------------------------------------------------------------
 # Spare clusters on the routed layout
