@@ -49,17 +49,22 @@ signoff-early: $(PLACED_DEF)
 ci: test-model
 	mkdir -p build
 	rm -f build/ci-placed.rc
-	$(MAKE) --no-print-directory eco1-sources eco2-sources grade-sources
+	$(MAKE) --no-print-directory eco1-sources eco2-sources grade-sources eco3-sources grade-eco1-sources
 	$(MAKE) --no-print-directory ci-eco1 > build/ci-eco1.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory ci-eco2 > build/ci-eco2.log 2>&1 & eco2=$$!; \
 	  $(MAKE) --no-print-directory ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory ci-eco3 > build/ci-eco3.log 2>&1 & eco3=$$!; \
+	  $(MAKE) --no-print-directory ci-grade-eco1 > build/ci-grade-eco1.log 2>&1 & grade_eco1=$$!; \
 	  $(MAKE) --no-print-directory ci-release; release=$$?; \
 	  test -e build/ci-placed.rc || echo 1 > build/ci-placed.rc; \
 	  wait $$eco; eco_status=$$?; \
 	  wait $$eco2; eco2_status=$$?; \
 	  wait $$grade; grade_status=$$?; \
-	  cat build/ci-eco1.log build/ci-eco2.log build/ci-grade.log; \
-	  test $$release = 0 && test $$eco_status = 0 && test $$eco2_status = 0 && test $$grade_status = 0
+	  wait $$eco3; eco3_status=$$?; \
+	  wait $$grade_eco1; grade_eco1_status=$$?; \
+	  cat build/ci-eco1.log build/ci-eco2.log build/ci-grade.log build/ci-eco3.log build/ci-grade-eco1.log; \
+	  test $$release = 0 && test $$eco_status = 0 && test $$eco2_status = 0 && test $$grade_status = 0 \
+	    && test $$eco3_status = 0 && test $$grade_eco1_status = 0
 
 ci-release: signoff-function
 	$(MAKE) place; status=$$?; echo $$status > build/ci-placed.rc; exit $$status
@@ -526,22 +531,25 @@ eco2-spares-fault:
 # Each grade- target below runs the target of the same name on the grade's
 # final layout, the routed layout with its spare clusters, with the grade's
 # period and settings.
-GRADE_FINAL_DEF     ?= build/grade/spares/final.def
-GRADE_FINAL_NETLIST ?= build/grade/spares/final.v
-GRADE_FINAL_SPEF    ?= build/grade/spares/final.spef
-GRADE_FINAL_CLOCKS  ?= build/grade/spares/final.clocks
-GRADE_FINAL_REPORT  ?= build/grade/spares/final.rpt
-GRADE_FINAL_GDS     ?= build/grade/spares/final.gds
-GRADE_FINAL_ODB     ?= build/grade/spares/orfs/results/asap7/pandanus_rpi/spares/6_final.odb
-GRADE_FINAL_CHAINS  ?= build/grade/layout/orfs/reports/asap7/pandanus_rpi/base/scan_chains.txt
+GRADE_FINAL_DEF     ?= $(GRADE_DIR)/spares/final.def
+GRADE_FINAL_NETLIST ?= $(GRADE_DIR)/spares/final.v
+GRADE_FINAL_SPEF    ?= $(GRADE_DIR)/spares/final.spef
+GRADE_FINAL_CLOCKS  ?= $(GRADE_DIR)/spares/final.clocks
+GRADE_FINAL_REPORT  ?= $(GRADE_DIR)/spares/final.rpt
+GRADE_FINAL_GDS     ?= $(GRADE_DIR)/spares/final.gds
+GRADE_FINAL_ODB     ?= $(GRADE_DIR)/spares/orfs/results/asap7/pandanus_rpi/spares/6_final.odb
+GRADE_FINAL_CHAINS  ?= $(GRADE_DIR)/layout/orfs/reports/asap7/pandanus_rpi/base/scan_chains.txt
 
-GRADE_VIEWS         ?= build/grade/spares/views
-GRADE_OFFSETS       ?= build/grade/spares/offsets
-GRADE_CHECKS        ?= build/grade/checks
-GRADE_POWER_FULL    ?= build/signoff/grade_power_full
-GRADE_POWER_IDLE    ?= build/signoff/grade_power_idle
+GRADE_VIEWS         ?= $(GRADE_DIR)/spares/views
+GRADE_OFFSETS       ?= $(GRADE_DIR)/spares/offsets
+GRADE_CHECKS        ?= $(GRADE_DIR)/checks
+GRADE_POWER_FULL    ?= build/signoff/$(GRADE_NAME)_power_full
+GRADE_POWER_IDLE    ?= build/signoff/$(GRADE_NAME)_power_idle
+GRADE_OFFSET_DOC    ?= doc/clock_offsets_1200.rst
+GRADE_MAKE_PREFIX   ?= grade-
+GRADE_TITLE         ?= the 1,200 MHz grade
 GRADE_TARGETS_POWER ?= $(GRADE_POWER_FULL)/report.json
-GRADE_REPORT_LAYOUT ?= the 1,200 MHz grade at commit $(shell git rev-parse --short HEAD)
+GRADE_REPORT_LAYOUT ?= $(GRADE_TITLE) at commit $(shell git rev-parse --short HEAD)
 
 GRADE_SETTINGS = CHECK_DIR=$(GRADE_CHECKS) REPORT_LAYOUT='$(GRADE_REPORT_LAYOUT)' \
   CLK_CORE_PERIOD=$(GRADE_PERIOD) LAYOUT_CONFIG=flow/config_1200.mk \
@@ -549,13 +557,13 @@ GRADE_SETTINGS = CHECK_DIR=$(GRADE_CHECKS) REPORT_LAYOUT='$(GRADE_REPORT_LAYOUT)
   FLOORPLAN_OPTIONS="--config flow/config_1200.mk --spare-flops '$(SPARE_FLOPS)'" SCAN_OPTIONS="--spare-flops '$(SPARE_FLOPS)'" \
   VIEW_DIR=$(abspath $(GRADE_VIEWS)) VIEW_DEF=$(abspath $(GRADE_FINAL_DEF)) VIEW_SPEF=$(abspath $(GRADE_FINAL_SPEF)) \
   VIEW_NETLIST=$(abspath $(GRADE_FINAL_NETLIST)) VIEW_GDS=$(abspath $(GRADE_FINAL_GDS)) \
-  POWER_CONFIG=$(GRADE_CONFIG) POWER_LIMITS=signoff/pandanus_rpi_1200.limits.toml \
+  POWER_CONFIG=$(GRADE_CONFIG) POWER_LIMITS=$(GRADE_LIMITS) \
   POWER_FULL_RUN=$(GRADE_POWER_FULL) POWER_IDLE_RUN=$(GRADE_POWER_IDLE) \
-  POWER_FULL_REPORT=runs/grade_power_full.txt POWER_IDLE_REPORT=runs/grade_power_idle.txt \
+  POWER_FULL_REPORT=runs/$(GRADE_NAME)_power_full.txt POWER_IDLE_REPORT=runs/$(GRADE_NAME)_power_idle.txt \
   TARGETS_REPORT=$(GRADE_FINAL_REPORT) TARGETS_CLOCKS=$(GRADE_FINAL_CLOCKS) \
   TARGETS_POWER_FULL=$(GRADE_TARGETS_POWER) TARGETS_POWER_IDLE=$(GRADE_POWER_IDLE)/report.json \
   OFFSET_DIR=$(abspath $(GRADE_OFFSETS)) OFFSET_ODB=$(abspath $(GRADE_FINAL_ODB)) OFFSET_SPEF=$(abspath $(GRADE_FINAL_SPEF)) \
-  OFFSET_DOC=doc/clock_offsets_1200.rst OFFSET_COMMAND='make grade-offset-table' \
+  OFFSET_DOC=$(GRADE_OFFSET_DOC) OFFSET_COMMAND='make $(GRADE_MAKE_PREFIX)offset-table' \
   CHECK_NETLIST=$(GRADE_FINAL_NETLIST) SCAN_CHAIN_REPORT=$(GRADE_FINAL_CHAINS) RESET_RTL=$(GRADE_RTL)
 
 GRADE_CHECK_TARGETS := views check-views-sdc check-views-sdc-fault \

@@ -9,6 +9,11 @@ GRADE_SRC     := $(GRADE_DIR)/src
 GRADE_PATCHES := grade/rtl.patch grade/bench.patch
 GRADE_RTL     := $(GRADE_SRC)/rtl
 GRADE_CONFIG  := signoff/pandanus_rpi_1200.toml
+GRADE_LIMITS  := signoff/pandanus_rpi_1200.limits.toml
+
+# The repair levels run these targets with a folder of their own, whose name
+# also names their runs and reports.
+GRADE_NAME     = $(notdir $(GRADE_DIR))
 
 # Every SDC and flow step of the grade reads this period.
 GRADE_PERIOD  := 833.3
@@ -35,18 +40,18 @@ $(GRADE_SRC)/.stamp: $(GRADE_PATCHES) $(ECO2_SRC)/.stamp grade/grade.mk
 # ------------------------------------------------------------------------------
 
 grade-lock:
-	signoff run $(GRADE_CONFIG) --only lock --out build/signoff/grade_lock
+	signoff run $(GRADE_CONFIG) --only lock --out build/signoff/$(GRADE_NAME)_lock
 
 grade-function: grade-sources
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
-	  --out build/signoff/grade_function
+	  --out build/signoff/$(GRADE_NAME)_function
 
 # The early run on the grade's placed database, which CI builds with release
 # 1.0's pins
 .PHONY: grade-early-placed
 
 grade-early-placed:
-	signoff run $(GRADE_CONFIG) --early build/grade/layout/placed.def --out build/signoff/grade_early
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/layout/placed.def --out build/signoff/$(GRADE_NAME)_early
 
 # ------------------------------------------------------------------------------
 # Stage budgets
