@@ -82,17 +82,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=seek",
+      "+test=idle +then=apb_reset_access",
+      "+test=seek +then=quiet_log",
       "+test=host +then=count_read",
       "+test=diverge",
       "+test=errors",
       "+test=disarm +then=count_reset",
       "+test=backpressure",
       "+test=reset_alone",
-      "+test=reset_all",
+      "+test=reset_all +then=pclk_reset_event",
       "+test=reset_sweep",
-      "+test=registers"
+      "+test=registers +then=core_reset_idle"
     ]
   },
   "spec": "doc/specification.rst",
