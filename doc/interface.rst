@@ -68,7 +68,7 @@ inj_ready        in    1      beat ready
 inj_data         out   256    beat 0: vector 255:0; beat 1: vector 511:256
 inj_last         out   1      1 on beat 1
 inj_sb_valid     out   1      host transaction present, beat 0 only
-inj_sb_data      out   128    host transaction payload, beat 0 only, else 0
+inj_sb_data      out   128    host transaction payload on beat 0, 0 on a beat without one
 inj_irq_n        out   8      interrupt line outputs of the vector, both beats
 ret_valid        in    1      return beat valid
 ret_ready        out   1      return beat ready
@@ -139,12 +139,16 @@ Offset   Name              Access  Reset         Fields
 
 - An access to an offset not in the map completes with ``apb_pslverr`` high,
   reads 0 and has no effect.
+- A read of CONTROL returns 0 with ``apb_pslverr`` low, unless the next
+  rule refuses it.
 - An access to CONTROL, CHECK_COUNT, CYCLE_LO or CYCLE_HI while
   STATUS.CORE_IN_RESET is 1 completes with ``apb_pslverr`` high and has no
   effect. CHECK_COUNT is in this rule from release 1.1.
-- A write to a configuration register (0x020 to 0x03C) between the ARM write
-  and the copy into clk_core completes with ``apb_pslverr`` high and has no
-  effect. The copy ends within 10 pclk cycles of the ARM write.
+- A write to a configuration register (0x020 to 0x03C) after an ARM write
+  that is taken, and before the copy into clk_core, completes with
+  ``apb_pslverr`` high and has no effect. The copy ends within 10 pclk cycles
+  of the ARM write. An ARM written while STATUS.BUSY is 1 is refused and
+  does not hold the registers, so writes after it are taken.
 - ARM and DISARM written together in one access: DISARM wins, and ARM is
   ignored.
 - ERROR bits set by the block in the same cycle as a write of 1 to them stay
@@ -153,8 +157,10 @@ Offset   Name              Access  Reset         Fields
   when STATUS.DONE rises, from release 1.3 in the pclk cycle after the rise.
   DIV_* are copied from clk_core when INT_STATUS.DIVERGENCE is set and hold
   until the next divergence.
-- STATUS.DONE is cleared by the next arm. CYCLE follows C with a delay of at
-  most 20 pclk cycles.
+- STATUS.DONE is cleared by the next arm. Outside a core reset, CYCLE
+  follows C with a delay of at most 20 pclk cycles. After rst_core_n, CYCLE
+  keeps its value from before the reset until the first copy after it, which
+  shows the C of 0 that the reset leaves.
 - From release 1.1, CHECK_COUNT follows the window counts of the
   specification (section 3.7) with a delay of at most 20 pclk cycles. Both
   halves are taken in one clk_core cycle and copied to pclk as one word, so a

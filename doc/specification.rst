@@ -89,7 +89,10 @@ Type    Name             Fields beyond the stamp
 ======  ===============  ==================================================================
 0x00    PAD              none; the record is skipped, its stamp is not read
 0x01    CHECKPOINT       79:72 line level, 87:80 previous sample, 95:88 latch;
-                         the next record is the full vector (bits 511:0), with no header
+                         the next record is the full vector (bits 511:0), with no header.
+                         The line fields and the vector hold the state entering the
+                         stamp's cycle, and every other record of that stamp follows
+                         the CHECKPOINT in the log
 0x02    DELTA            71:56 word mask; 96+32k+31:96+32k packed word k, k = 0 to 12
 0x03    DELTA_CONT       packed words 13 to 15 of the preceding DELTA at 96+32j, j = 0 to 2
 0x04    HOST             79:72 line values, 87:80 line change mask, 95:88 acknowledge
@@ -112,8 +115,16 @@ Each of the following is a log error (section 7):
 - a DELTA whose mask has more than 13 bits set that is not followed directly
   by a DELTA_CONT of the same stamp, or a DELTA_CONT anywhere else;
 - a CHECKSUM whose stamp is not a multiple of 1,024;
-- a record after END, or a first record at a seek offset that is not a
-  CHECKPOINT.
+- a record other than PAD after END in the 1 KB block that holds END;
+- a first record at a seek offset that is not a CHECKPOINT.
+
+A log is therefore followed by PAD records up to the end of the 1 KB block
+that holds END. The blocks after it are not parsed, even where the reader
+has fetched them (section 2.5).
+
+Records stamped at the END stamp and placed before END are legal and have
+no effect. None of them is released or checked, and none reaches the next
+replay.
 
 All host events of one design cycle are in one HOST record, so one cycle
 carries at most one host transaction.
@@ -143,8 +154,15 @@ Reads use ARID 0, ARSIZE 6 (64 bytes), ARBURST INCR, ARLOCK 0, ARCACHE 0b0011,
 ARPROT 0b000 and ARQOS 0. A burst has 16 beats and starts on a 1 KB boundary,
 except the first burst of a stream, which runs from its start to the next
 1 KB boundary. No burst crosses a 4 KB boundary. At most 16 bursts are
-outstanding. An error response (SLVERR or DECERR) on any beat is an AXI error
-(section 7); its burst is still taken to RLAST.
+outstanding.
+
+The reader fetches beyond the records that it needs. The index stream is
+read to the 1 KB boundary after its last entry. Requests on the log stream
+stop only once END is parsed, so the log can be read up to 16 KB past the
+end of the 1 KB block that holds END. An error response (SLVERR or DECERR)
+on any of these beats, as on every beat that is not drained (section 5), is
+an AXI error (section 7), so the memory must answer OKAY over that whole
+reach. The burst of an error response is still taken to RLAST.
 
 
 3 Replay
@@ -170,6 +188,10 @@ are held there until the replay ends. The block then:
    dropped;
 5. writes slot R with the running vector and the line state after all records
    stamped at most R, whether or not a record is stamped R.
+
+An R at or above the END stamp is legal. No slot is written and no vector
+is released, the replay ends with STATUS.DONE once END is parsed, and CYCLE
+then reads R.
 
 3.2 Frontier and vector ring
 ----------------------------
@@ -242,7 +264,7 @@ A vector goes out as two 256-bit beats on clk_emu: beat 0 holds vector bits
 255:0 and beat 1 bits 511:256, with ``inj_last`` high. ``inj_irq_n`` holds the
 vector's line outputs on both beats. ``inj_sb_valid`` and ``inj_sb_data`` are
 the host transaction and are valid on beat 0 only. ``inj_sb_valid`` is 0 on
-beat 1, and ``inj_sb_data`` is then 0.
+beat 1, and ``inj_sb_data`` is 0 on every beat on which ``inj_sb_valid`` is 0.
 
 The emulator returns two 256-bit beats per design cycle, in design-cycle order,
 with ``ret_last`` on the second. The return port stores them in the return
@@ -350,7 +372,9 @@ given cycle.
 CONTROL.DISARM stops a replay. The block then:
 
 1. stops the reader issuing requests and takes every outstanding burst to
-   RLAST with ``axi_rready`` high, discarding the data;
+   RLAST with ``axi_rready`` high, discarding the data. The responses of
+   these drained beats are ignored, so an error response there is no AXI
+   error;
 2. stops the release at a vector boundary and lets the injection port deliver
    the vectors already in the injection crossing;
 3. discards the returns of every vector delivered, counting them on clk_emu;
@@ -393,6 +417,9 @@ rst_pclk_n      Clears the registers. A running replay goes on, since its
                 From release 1.1 the window counts in clk_core are kept.
 ==============  ==================================================================
 
+When rst_pclk_n overlaps rst_core_n or rst_emu_n, whether ERROR.CORE_RESET or
+ERROR.EMU_RESET is set once the resets have ended is not defined.
+
 No port accepts a transfer while the logic behind it is in reset or waits for
 the other side of its crossing: ``axi_arvalid``, ``inj_valid`` and
 ``ret_ready`` are low, ``axi_rready`` is low, and ``apb_pready`` is low in
@@ -402,6 +429,21 @@ clk_emu periods after rst_core_n falls. It stays valid until the emulator
 takes it, as described below. Outside reset ``axi_rready`` is low only while the
 reader's input buffer is full, because a unit cannot take the next record,
 and it is high while bursts are drained.
+
+The ports of a domain accept no transfer from the edge of its clock listed
+below, counting the first edge after the reset port falls as edge 1. The
+synchronizer asserts on edge 3. ``apb_pready`` follows it directly, and the
+other ports are registers that clear on the next edge. The reader's
+registers are behind the replay root gate, which opens one edge later when
+it was closed, so ``axi_rready`` can still be 1 at edge 5 of clk_core.
+
+==========  ===============================  ==================
+Reset       Ports held low                   Low from
+==========  ===============================  ==================
+rst_core_n  ``axi_arvalid``, ``axi_rready``  edge 6 of clk_core
+rst_emu_n   ``inj_valid``, ``ret_ready``     edge 5 of clk_emu
+rst_pclk_n  ``apb_pready``                   edge 4 of pclk
+==========  ===============================  ==================
 
 A vector never goes out in part. The clk_emu side starts a vector only when
 both of its beats are in the injection crossing, and takes both into its own
@@ -422,7 +464,7 @@ Reset       Own domain    Receiver     Synchronizer  Clear        Total
 ==========  ============  ===========  ============  ===========  =========
 rst_core_n  3 x 0.94 ns   pclk         3 x 10 ns     2 x 10 ns    52.8 ns
 rst_emu_n   3 x 2.0 ns    pclk         3 x 10 ns     2 x 10 ns    56.0 ns
-rst_pclk_n  3 x 10 ns     clk_emu      3 x 2.0 ns    2 x 2.0 ns   40.0 ns
+rst_pclk_n  3 x 10 ns     clk_core     3 x 0.94 ns   2 x 0.94 ns  34.7 ns
 ==========  ============  ===========  ============  ===========  =========
 
 The longest chain is 56 ns, for rst_emu_n, and the 60 ns minimum leaves
@@ -439,10 +481,12 @@ ARM_REFUSED end the replay, and the block runs the drain of section 5.
 Bit               Condition
 ================  ===============================================================
 LOG               a record breaks section 2.2, or a head stamp is below C
-AXI               an error response on a read beat
+AXI               an error response on a read beat (section 2.5)
 SEEK              R below the first index entry, or INDEX_COUNT outside 1 to 256
 CORE_RESET        rst_core_n seen while a replay was busy
-EMU_RESET         rst_emu_n seen while a replay was busy
+EMU_RESET         rst_emu_n seen while a replay was busy, or an ARM that reaches
+                  clk_core while clk_emu is in reset, whose replay then ends at
+                  once with no vector
 ARM_REFUSED       ARM written while busy (the replay goes on)
 ================  ===============================================================
 
@@ -902,7 +946,12 @@ The following hold as a consequence:
 1. A read of CHECK_COUNT, CYCLE_LO or CYCLE_HI in the first pclk cycle after
    a read of STATUS that returned DONE returns the replay's final values.
    The same holds after STATUS.BUSY falls at the end of a replay that was
-   aborted, and after the DONE interrupt.
+   aborted, and after the DONE interrupt. ERROR then already holds the
+   cause of an abort by error or reset, unless rst_pclk_n cleared BUSY
+   before it fell. An error event can wait one round trip of the event
+   handshake behind an event in flight, but it is raised at least four
+   clk_core cycles before the core's busy falls, and it is set in ERROR no
+   later than the pclk edge on which STATUS.BUSY falls.
 2. STATUS.DONE and STATUS.BUSY never read 1 together. In a replay that ends
    with DONE, BUSY falls in the same pclk cycle as DONE rises.
 3. Every rule of release 1.2 that tests STATUS.BUSY tests it with the count
@@ -1233,7 +1282,8 @@ spare flop left, 121.2 um away).
 
 The crossings keep their synchronizers and bounds. At the new ratios the
 injection loop of section 9.3 takes 15.0 ns and the return loop 13.3 ns, so
-both keep their margins. The reset chain of rst_core_n in section 6 takes
-3 x 0.83 + 30 + 20 = 52.5 ns, and the other two do not involve clk_core, so
-the 60 ns minimum holds. Scan shift runs at 100 MHz on scan_clk and is
-unchanged by the period.
+both keep their margins. Of the reset chains in section 6, that of
+rst_core_n takes 3 x 0.83 + 30 + 20 = 52.5 ns and that of rst_pclk_n takes
+30 + 3 x 0.83 + 2 x 0.83 = 34.2 ns. The chain of rst_emu_n does not involve
+clk_core, so the 60 ns minimum holds. Scan shift runs at 100 MHz on scan_clk
+and is unchanged by the period.
