@@ -92,7 +92,7 @@ apb_pwrite       in    1      write
 apb_paddr        in    12     byte address; bits 1:0 are not read
 apb_pwdata       in    32     write data
 apb_prdata       out   32     read data, valid when pready is high
-apb_pready       out   1      1 outside pclk reset; every access has no wait state
+apb_pready       out   1      0 in pclk reset and, from releases 1.4 and 2.1, in the first cycle after it (specification, section 6); no other wait state
 apb_pslverr      out   1      access refused, valid when pready is high
 irq              out   1      level interrupt, OR of the bits set in both INT_STATUS and INT_ENABLE
 ===============  ====  =====  ==================================================

@@ -282,7 +282,12 @@ polynomial 0x82F63B78, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) runs over
 the returned bytes of the window, in order: for each cycle, beat 0 then beat 1,
 and within a beat byte 0 (bits 7:0) first. A CHECKSUM record stamped 1024w sets
 the logged value of window w in the checksum bank at row w mod 256, with a tag
-of w. The first window checked is the first whole window at or after R. A
+of w. From releases 1.4 and 2.1 the record waits in the log reader, as a
+record that waits for room, while that row still owes window w - 256, that
+is until window w - 256 has been compared or lies below the window of R. F
+stays at the record's stamp while it waits, so the release goes on up to
+it, and the reader is never more than 256 windows ahead of the compare.
+The first window checked is the first whole window at or after R. A
 window with no CHECKSUM record is not checked. A window cut off by the END
 stamp is not checked.
 
@@ -415,15 +420,28 @@ rst_pclk_n      Clears the registers. A running replay goes on, since its
                 configuration was copied into clk_core at the arm. For two
                 pclk cycles after the reset ends, STATUS.CORE_IN_RESET reads 1.
                 From release 1.1 the window counts in clk_core are kept.
+                From releases 1.4 and 2.1 an error or divergence raised in
+                clk_core during the reset, or not yet acknowledged when it
+                starts, is kept in clk_core and sets its ERROR and
+                INT_STATUS bits, with DIV_* for a divergence, no later than
+                the eighth pclk edge after rst_pclk_n rises. Only an event
+                whose bits were set in pclk before the reset is cleared by it.
 ==============  ==================================================================
 
-When rst_pclk_n overlaps rst_core_n or rst_emu_n, whether ERROR.CORE_RESET or
+From releases 1.4 and 2.1, rst_core_n or rst_emu_n alone sets no ERROR or
+INT_STATUS bit other than its own ERROR bit, and that only while a replay
+is busy, so an error of an earlier replay is never set again. When
+rst_pclk_n overlaps rst_core_n or rst_emu_n, whether ERROR.CORE_RESET or
 ERROR.EMU_RESET is set once the resets have ended is not defined.
 
 No port accepts a transfer while the logic behind it is in reset or waits for
 the other side of its crossing: ``axi_arvalid``, ``inj_valid`` and
 ``ret_ready`` are low, ``axi_rready`` is low, and ``apb_pready`` is low in
-pclk reset. The exception is a vector that ``inj_valid`` presents when the
+pclk reset and, from releases 1.4 and 2.1, in the first pclk cycle after it.
+An APB access whose setup phase falls in the pclk reset then completes at
+the fifth pclk edge after rst_pclk_n rises, with its read data and its
+refusal taken in the cycle before, in which STATUS.CORE_IN_RESET is 1. The
+exception is a vector that ``inj_valid`` presents when the
 core reset reaches the clk_emu side, at most three clk_core and three
 clk_emu periods after rst_core_n falls. It stays valid until the emulator
 takes it, as described below. Outside reset ``axi_rready`` is low only while the
@@ -528,7 +546,8 @@ Longest round trip at 750 M beats/s             341 ns
 
 The 16 outstanding bursts supply one third more than the worst case needs.
 That margin covers the CHECKSUM record of each window (one beat in 1,024
-design cycles) and occasional PAD records. A log with a PAD record in most
+design cycles, which the reader takes in two clk_core cycles from releases
+1.4 and 2.1) and occasional PAD records. A log with a PAD record in most
 design cycles is outside the budget.
 
 9.2 Vector ring and fill level
