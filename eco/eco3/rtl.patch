@@ -88,22 +88,24 @@
    input  logic         chk_write,
    input  logic [37:0]  chk_window,
    input  logic [31:0]  chk_crc,
-+  output logic [37:0]  chk_limit,
++  output logic [38:0]  chk_limit,
  
    output logic         idle,
    output logic         diverged,
-@@ -234,6 +235,15 @@
+@@ -234,6 +235,17 @@
      if (compare_pending)
        logged_valid <= row_valid[compare_window[7:0]];
  
 +  // Row w mod 256 can take window w once window w - 256 has been read for
 +  // its compare, or lies below the window of R and is never compared. The
-+  // log reader holds every CHECKSUM record of window chk_limit or above.
++  // log reader holds every CHECKSUM record of window chk_limit or above. The
++  // limit is one bit wider than a window number, so that it does not wrap
++  // for the last windows of the stamp range.
 +  always_ff @(posedge clk)
 +    if (arm)
-+      chk_limit <= restore_cycle[47:10] + 38'd256;
++      chk_limit <= {1'b0, restore_cycle[47:10]} + 39'd256;
 +    else if (compare_read)
-+      chk_limit <= compare_window + 38'd257;
++      chk_limit <= {1'b0, compare_window} + 39'd257;
 +
    // ---------------------------------------------------------------------------
    // First mismatch
@@ -114,7 +116,7 @@
    output logic         chk_write,
    output logic [37:0]  chk_window,
    output logic [31:0]  chk_crc,
-+  input  logic [37:0]  chk_limit,
++  input  logic [38:0]  chk_limit,
  
    // frontier and end
    output logic [47:0]  frontier,
@@ -135,7 +137,7 @@
 +  // earlier window. The compare is registered, so a record always waits
 +  // its first cycle in the parse register.
 +  always_ff @(posedge clk)
-+    checksum_room <= ~head_free & (record_stamp[47:10] < chk_limit);
++    checksum_room <= ~head_free & ({1'b0, record_stamp[47:10]} < chk_limit);
 +
 +  assign checksum_wait = (parse_state == PARSE_BODY) & is_checksum & ~checksum_room;
 +
@@ -151,7 +153,7 @@
    logic         chk_write;
    logic [37:0]  chk_window;
    logic [31:0]  chk_crc;
-+  logic [37:0]  chk_limit;
++  logic [38:0]  chk_limit;
  
    replay_core u_replay_core (
      .clk           (replay_clock),
@@ -181,7 +183,7 @@
    output logic [37:0]  chk_window,
 -  output logic [31:0]  chk_crc
 +  output logic [31:0]  chk_crc,
-+  input  logic [37:0]  chk_limit
++  input  logic [38:0]  chk_limit
  );
  
    // ---------------------------------------------------------------------------
