@@ -10,15 +10,15 @@
 # name with the level's folder, patches, period and files.
 ECO3_PATCHES := eco/eco3/rtl.patch eco/eco3/bench.patch
 
-# In this layout the APB and injection logic lie farther from the cluster
-# sites than in the grade's: with a mixing distance of 20 um the unused pclk
-# and clk_emu spare flops reach 34.7 and 52.5 um, with 30 um 18.4 and 30.3 um.
-# One spare flop moves 7.2 um in legalization, where 6 um are allowed in the
-# grade; the spare finder holds every cluster to the 25 um reach afterwards.
+# In ECO 3's layout the APB and injection logic lie farther from the
+# cluster sites than in the grade's, so a cluster's second flop takes
+# another clock's leaf within 30 um rather than 20 um. With 20 um, the
+# unused clk_emu and pclk spare flops of a trial of ECO 3 reached 52.5 and
+# 34.7 um of their logic.
 ECO3_LEVEL = GRADE_DIR=build/eco3 GRADE_PATCHES="$(ECO3_PATCHES)" GRADE_PERIOD=937.5 \
   GRADE_CONFIG=signoff/pandanus_rpi_eco3.toml GRADE_LIMITS=signoff/pandanus_rpi_eco3.limits.toml \
   GRADE_OFFSET_DOC=doc/clock_offsets_eco3.rst GRADE_MAKE_PREFIX=eco3- \
-  GRADE_TITLE="ECO 3 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30 GRADE_SPARE_MOVE_UM=8
+  GRADE_TITLE="ECO 3 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30
 
 GRADE_ECO1_LEVEL = GRADE_DIR=build/grade_eco1 GRADE_PATCHES="$(GRADE_PATCHES) $(ECO3_PATCHES)" GRADE_PERIOD=833.3 \
   GRADE_CONFIG=signoff/pandanus_rpi_1200_eco1.toml GRADE_LIMITS=signoff/pandanus_rpi_1200_eco1.limits.toml \
