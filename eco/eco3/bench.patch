@@ -12,7 +12,7 @@
      ok      = 1'b1;
      settled = 1'b0;
      while ($realtime - released_at < 30.0 + FOLLOW_NS) begin
-@@ -2294,6 +2295,438 @@
+@@ -2294,6 +2295,588 @@
      wait_returns(4000.0);
    endtask
  
@@ -27,6 +27,32 @@
 +  bit event_reached = 1'b0;
 +
 +  always @(negedge pclk) if (event_watch && irq === 1'b1) event_reached = 1'b1;
++
++  // pclk edges since rst_pclk_n rose, counting the first edge after it as 1
++  int register_edges = 0;
++
++  always @(posedge pclk) register_edges = rst_pclk_n === 1'b1 ? register_edges + 1 : 0;
++
++  // The pclk reset of a trial runs in its own process, so that the test can
++  // set up an INT_ENABLE write inside it. irq is watched again from the rise
++  // of rst_pclk_n.
++  bit      trial_pulse = 1'b0;
++  bit      kept_watch  = 1'b0;
++  int      kept_edge   = -1;
++  realtime kept_at     = -1.0;
++
++  always begin
++    wait (trial_pulse);
++    pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
++    event_watch = 1'b0;
++    trial_pulse = 1'b0;
++  end
++
++  always @(negedge pclk)
++    if (kept_watch && kept_edge < 0 && rst_pclk_n === 1'b1 && irq === 1'b1) begin
++      kept_edge = register_edges;
++      kept_at   = $realtime;
++    end
 +
 +  // The clk_core and clk_emu patterns repeat every 30 ns in either grade, so
 +  // an arm started on a falling pclk edge at a multiple of 30 ns sees the same
@@ -77,20 +103,31 @@
 +  // reset time, rst_pclk_n falls that long after the arm and is held for
 +  // RESET_NS. Without one, the time of the first falling pclk edge with irq
 +  // high is returned.
++  // With a reset, the interrupt is enabled again by a write whose setup phase
++  // falls in the reset, and the time of its first irq after the reset is
++  // returned instead.
 +  task automatic event_trial(input logic [31:0] enable, input bit with_reset, input realtime reset_at,
 +                             output realtime raised);
-+    realtime start;
-+    bit      idle;
++    realtime     start;
++    bit          idle;
++    logic [31:0] unused;
++    logic        error;
 +
 +    reg_write(INT_ENABLE, enable);
 +    program_case();
 +    aligned_arm(start);
 +    event_reached = 1'b0;
 +    event_watch   = 1'b1;
++    kept_edge     = -1;
++    kept_at       = -1.0;
 +    raised        = -1.0;
 +    if (with_reset) begin
 +      #(start + reset_at - $realtime);
-+      pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
++      trial_pulse = 1'b1;
++      #15.0;
++      kept_watch = 1'b1;
++      u_apb.access(1'b1, INT_ENABLE, enable, 1'b0, unused, error);
++      check(error === 1'b0, "INT_ENABLE written through the pclk reset");
 +    end else begin
 +      while (irq !== 1'b1 && $realtime - start < case_limit()) @(negedge pclk);
 +      if (irq === 1'b1) raised = $realtime - start;
@@ -99,7 +136,19 @@
 +    repeat (20) @(negedge pclk);
 +    wait_idle(case_limit(), idle);
 +    wait_returns(4000.0);
++    kept_watch = 1'b0;
++    if (with_reset && kept_at >= 0.0) raised = kept_at - start;
 +  endtask
++
++  // A kept event is set no later than the eighth pclk edge after the reset,
++  // or as without a reset when the reset ended before the event was raised.
++  // The INT_ENABLE write completes at the fifth edge, so irq cannot show the
++  // event earlier than that.
++  function automatic void check_kept_edge(input int edge_index, input realtime raised, input realtime unreset);
++    check(kept_edge >= 5 && (kept_edge <= 8 || raised <= unreset + 10.0),
++          $sformatf("pclk reset at edge %0d: irq rises at pclk edge %0d after the reset, %0.1f ns after the arm (%0.1f ns without a reset)",
++                    edge_index, kept_edge, raised, unreset));
++  endfunction
 +
 +  // rst_pclk_n falls 1 ns after each rising pclk edge from 16 before to 2
 +  // after the edge that sets the INT_STATUS bit in a replay without reset.
@@ -108,7 +157,7 @@
 +
 +  task automatic test_pclk_reset_event();
 +    realtime     raised;
-+    realtime     unused;
++    realtime     kept;
 +    realtime     reset_at;
 +    logic [31:0] error_bits;
 +    logic [31:0] int_bits;
@@ -131,13 +180,20 @@
 +    early = 0;
 +    for (int edge_index = EDGE_FIRST; edge_index <= EDGE_LAST; edge_index++) begin
 +      reset_at = raised - pclk_half + 10.0 * real'(edge_index) + 1.0;
-+      event_trial(INT_ERROR, 1'b1, reset_at, unused);
++      event_trial(INT_ERROR, 1'b1, reset_at, kept);
 +      reg_read(ERROR, error_bits);
 +      reg_read(INT_STATUS, int_bits);
 +      read_status(status);
-+      ok = error_bits[5:0] === ERROR_LOG[5:0] && int_bits[2:0] === INT_ERROR[2:0];
-+      if (event_reached) ok |= error_bits[5:0] === 6'd0 && int_bits[2:0] === 3'd0;
-+      else               early++;
++
++      // An event set in pclk before the reset is cleared by it and never
++      // sent again. Any other is kept.
++      if (event_reached) begin
++        ok = error_bits[5:0] === 6'd0 && int_bits[2:0] === 3'd0 && kept_edge < 0;
++      end else begin
++        ok = error_bits[5:0] === ERROR_LOG[5:0] && int_bits[2:0] === INT_ERROR[2:0];
++        check_kept_edge(edge_index, kept, raised);
++        early++;
++      end
 +      reached = event_reached ? ", event in pclk before the reset" : "";
 +      check(ok && status[1:0] === 2'b00,
 +            $sformatf("pclk reset at edge %0d: ERROR %h, INT_STATUS %h, STATUS %h%s", edge_index, error_bits,
@@ -155,17 +211,21 @@
 +    early = 0;
 +    for (int edge_index = EDGE_FIRST; edge_index <= EDGE_LAST; edge_index++) begin
 +      reset_at = raised - pclk_half + 10.0 * real'(edge_index) + 1.0;
-+      event_trial(INT_DIVERGENCE, 1'b1, reset_at, unused);
++      event_trial(INT_DIVERGENCE, 1'b1, reset_at, kept);
 +      reg_read(INT_STATUS, int_bits);
 +      reg_read(DIV_WINDOW, window);
 +      reg_read(DIV_EXPECTED, expected);
 +      reg_read(DIV_ACTUAL, actual);
 +      reg_read(CHECK_COUNT, count);
 +      reg_read(ERROR, error_bits);
-+      ok = int_bits[0] === 1'b1 && window === config_word[8][31:0] && expected === config_word[9][31:0]
-+           && actual === config_word[10][31:0];
-+      if (event_reached) ok |= int_bits[0] === 1'b0 && window === 32'h0 && expected === 32'h0 && actual === 32'h0;
-+      else               early++;
++      if (event_reached) begin
++        ok = int_bits[0] === 1'b0 && window === 32'h0 && expected === 32'h0 && actual === 32'h0 && kept_edge < 0;
++      end else begin
++        ok = int_bits[0] === 1'b1 && window === config_word[8][31:0] && expected === config_word[9][31:0]
++             && actual === config_word[10][31:0];
++        check_kept_edge(edge_index, kept, raised);
++        early++;
++      end
 +      reached = event_reached ? ", event in pclk before the reset" : "";
 +      check(ok && count === 32'h00010001 && error_bits[5:0] === 6'd0,
 +            $sformatf("pclk reset at edge %0d: INT_STATUS %h, DIV_WINDOW %0d, DIV_EXPECTED %h, DIV_ACTUAL %h, CHECK_COUNT %h%s",
@@ -267,6 +327,23 @@
 +
 +  // The setup phase falls 20 ns into a pclk reset of RESET_NS, and the access
 +  // phase waits for apb_pready.
++  // apb_pready as sampled at pclk edges 1 to 8 after rst_pclk_n rises (bit
++  // 0 for edge 1), and the edge at which the held access completes. Both are
++  // taken 1 ns after the falling edge, once the master and the design have
++  // settled.
++  bit         ready_watch    = 1'b0;
++  logic [7:0] ready_edges    = '0;
++  int         completed_edge = -1;
++
++  always @(negedge pclk) begin
++    #1.0;
++    if (ready_watch && rst_pclk_n === 1'b1 && register_edges < 8) begin
++      ready_edges[register_edges] = apb_pready;
++      if (completed_edge < 0 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
++        completed_edge = register_edges + 1;
++    end
++  end
++
 +  task automatic held_access(input logic write, input logic [11:0] address, input logic [31:0] data,
 +                             output logic [31:0] value, output logic error);
 +    pulse_core     = 1'b0;
@@ -274,9 +351,19 @@
 +    pulse_register = 1'b1;
 +    pulse_request  = 1'b1;
 +    wait (rst_pclk_n === 1'b0);
++    ready_edges    = 'x;
++    completed_edge = -1;
++    ready_watch    = 1'b1;
 +    #15.0;
 +    u_apb.access(write, address, data, 1'b0, value, error);
 +    wait (!pulse_request);
++    repeat (8) @(negedge pclk);
++    ready_watch = 1'b0;
++
++    // one wait state after the reset and none later
++    check(completed_edge == 5 && ready_edges === 8'b1111_0000,
++          $sformatf("access to 0x%03h held through a pclk reset completes at edge %0d, apb_pready %b at edges 8 to 1",
++                    address, completed_edge, ready_edges));
 +  endtask
 +
 +  task automatic test_apb_reset_access();
@@ -448,25 +535,88 @@
 +    quiet_replay(300, 2, 4);
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // Top of the stamp range
++  // ---------------------------------------------------------------------------
++
++  // A CHECKPOINT and a CHECKSUM at the given stamp, END one window later and R
++  // one window above END, so the replay ends at once with no vector and no
++  // compare. The CHECKSUM record must still be taken.
++  task automatic top_replay(input logic [47:0] first);
++    logic [511:0] record;
++    logic [47:0]  restore;
++    logic [31:0]  status;
++    logic [31:0]  low;
++    logic [31:0]  high;
++    bit           ended;
++    bit           idle;
++
++    for (int i = 0; i < 256; i++) u_memory.memory[i] = '0;
++    u_memory.base_address = '0;
++    set_entry(0, 0, first, 40'd0);
++    record       = '0;
++    record[95:0] = {8'h00, 8'hFF, 8'hFF, 16'd0, first, 8'h01};
++    u_memory.memory[64] = record;
++    record       = '0;
++    record[87:0] = {32'h1234_5678, first, 8'h05};
++    u_memory.memory[66] = record;
++    record       = '0;
++    record[55:0] = {first + 48'd1024, 8'h0F};
++    u_memory.memory[67] = record;
++
++    restore         = first + 48'd2048;
++    config_word[0]  = 64'(restore);
++    config_word[1]  = 64'd64 * 64;
++    config_word[2]  = 64'd0;
++    config_word[3]  = 64'd1;
++    config_word[4]  = 64'd0;
++    config_word[5]  = 64'd0;
++    config_word[12] = '1;
++    case_name       = $sformatf("log at %h", first);
++    program_case();
++    arm();
++    wait_end(5000.0, ended);
++
++    read_status(status);
++    reg_read(CYCLE_LO, low);
++    reg_read(CYCLE_HI, high);
++    check(status[1:0] === 2'b10 && {high[15:0], low} === restore,
++          $sformatf("%s: DONE with CYCLE at R %h (seen STATUS %h, CYCLE %h%h)", case_name, restore, status,
++                    high[15:0], low));
++    expect_reg(ERROR, 32'h0, "ERROR");
++    if (!ended) begin
++      reg_write(CONTROL, 32'h2);
++      wait_idle(8000.0, idle);
++    end
++    clear_flags();
++  endtask
++
++  task automatic test_top_window();
++    top_replay(48'hFFFF_FFB0_0000);
++
++    // the checksum limit of this window is above 2^38
++    top_replay(48'hFFFF_FFFF_E000);
++  endtask
++
    // ===========================================================================
    // Run
    // ===========================================================================
-@@ -2322,10 +2755,12 @@
+@@ -2322,10 +2905,12 @@
  
    // Each test runs in a process of its own, which keeps every compiled
    // process small.
 -  localparam int TEST_COUNT = 14;
-+  localparam int TEST_COUNT = 18;
++  localparam int TEST_COUNT = 19;
    localparam string TEST_NAMES [TEST_COUNT] = '{"workload", "idle", "seek", "host", "diverge", "errors",
                                                  "disarm", "backpressure", "reset_alone", "reset_all",
 -                                                "reset_sweep", "registers", "count_read", "count_reset"};
 +                                                "reset_sweep", "registers", "count_read", "count_reset",
 +                                                "pclk_reset_event", "core_reset_idle", "apb_reset_access",
-+                                                "quiet_log"};
++                                                "quiet_log", "top_window"};
  
    int    selected    = -1;
    int    second      = -1;
-@@ -2346,6 +2781,10 @@
+@@ -2346,6 +2931,11 @@
    initial begin wait (selected == 11); test_registers();    finished = 1'b1; end
    initial begin wait (selected == 12); test_count_read();   finished = 1'b1; end
    initial begin wait (selected == 13); test_count_reset();  finished = 1'b1; end
@@ -474,6 +624,7 @@
 +  initial begin wait (selected == 15); test_core_reset_idle();  finished = 1'b1; end
 +  initial begin wait (selected == 16); test_apb_reset_access(); finished = 1'b1; end
 +  initial begin wait (selected == 17); test_quiet_log();        finished = 1'b1; end
++  initial begin wait (selected == 18); test_top_window();       finished = 1'b1; end
  
    initial begin
      $timeformat(-9, 3, " ns", 14);

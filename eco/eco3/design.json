@@ -86,7 +86,7 @@
       "+test=seek +then=quiet_log",
       "+test=host +then=count_read",
       "+test=diverge",
-      "+test=errors",
+      "+test=errors +then=top_window",
       "+test=disarm +then=count_reset",
       "+test=backpressure",
       "+test=reset_alone",
