@@ -829,3 +829,80 @@ The findings are listed below. None called for a change of the RTL.
      - the specification text, and the stage report of run 018's layouts
        (``runs/grade_budget.txt``): the index and host stages keep 174.2
        and 132.1 ps on the grade
+
+
+9 Review of the repair of both grades
+=====================================
+
+The repair of releases 1.3 and 2.0 (S 3.6, S 6, I 1.4 and I 2.2, made as
+ECO 3 and as ECO 1 of the 1,200 MHz grade) was reviewed by a reviewer who
+had no part in it. The review read the RTL and bench patches on both
+grades' sources against the specification and the register rules, and
+worked the cases below in the testbench under the sign-off command, with
+monitors and mutants of its own on copies of the repaired sources.
+
+The following cases gave no finding. A quiet log with R in the middle of a
+window checked windows 1 and 2 and left the partial window 0 unchecked, and
+a DISARM while a CHECKSUM record waited went idle. With the unreset state
+of the new registers randomized, the results were those with zeros, since
+no record is taken before the first arm. The bank row of a waiting record
+is written three cycles after the compare read that frees it, so the write
+never meets the read. A flush by error, DISARM or arm drops a waiting
+record. A record at the END stamp, CHECKSUM records below R, a window
+without a CHECKSUM record and a full host queue were worked through the RTL
+with no deadlock. Across the pclk reset, the sweeps of the reset over the
+event passed on both grades, and an acknowledge in the first cycle of the
+reset in clk_core is not sent again. The acknowledge receiver of the
+registers and the abort receiver of the return port act on a toggle change
+only outside the reset that clears it, so they were left unchanged. A held
+APB access is taken at the fourth pclk edge after rst_pclk_n rises, while
+STATUS.CORE_IN_RESET is 1, and completes at the fifth, and a held write is
+acted on once.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The checksum limit was a window number of 38 bits, set to R's
+       window + 256 at the arm and to the compared window + 257 after each
+       compare. For windows within 256 of 2^38 it wrapped: a CHECKPOINT and
+       CHECKSUM at 0xFFFF_FFFF_E000, END one window later and R =
+       0xFFFF_FFFF_E800 left the CHECKSUM waiting for ever and the replay
+       busy, where release 1.3 ends with DONE and CYCLE = R.
+     - low
+     - The limit has 39 bits, and the record's window is compared with a
+       leading 0. Done in the RTL patch.
+     - bench ``top_window`` (after ``errors``), which fails on the 38-bit
+       limit and passes on the released RTL and the repair of both grades
+   * - R-2
+     - In ``pclk_reset_event`` a second delivery of an event that had
+       reached pclk before the reset passed, since the check took either
+       outcome.
+     - low
+     - The check requires ERROR, INT_STATUS and DIV_* to stay 0, with no
+       second irq, after such an event.
+     - bench ``pclk_reset_event``, which fails on the mutant that sends
+       an acknowledged event again
+   * - R-3
+     - Nothing checked that a kept event is set by the eighth pclk edge
+       after rst_pclk_n rises (S 6). A send delayed by 150 clk_core cycles
+       passed.
+     - low
+     - The test records the pclk edge of the first irq after the reset and
+       holds it to the bound.
+     - bench ``pclk_reset_event``, which fails on the delayed send
+   * - R-4
+     - Nothing checked the timing of a held APB access (I 1.4). apb_pready
+       held low for a second cycle after the reset passed.
+     - low
+     - The test samples apb_pready on pclk edges 1 to 8 after rst_pclk_n
+       rises and requires completion at edge 5.
+     - bench ``apb_reset_access``, which fails on the longer wait
