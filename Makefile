@@ -79,10 +79,17 @@ VIEW_SESSION  = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(VIEW_DIR) \
   VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_SPEF)
 VIEW_OPENROAD = openroad -exit -no_init -threads $(VIEW_THREADS)
 
+# Corners of the stand-alone SDC. Empty gives one file a mode at SS, as in the
+# released views, and a list such as "SS FF" gives pandanus_rpi.MODE.CORNER.sdc.
+VIEW_SDC_CORNERS ?=
+VIEW_SDC_FILES    = $(foreach mode,$(VIEW_MODES),$(if $(VIEW_SDC_CORNERS), \
+  $(foreach corner,$(VIEW_SDC_CORNERS),$(VIEW_DIR)/pandanus_rpi.$(mode).$(corner).sdc), \
+  $(VIEW_DIR)/pandanus_rpi.$(mode).sdc))
+VIEW_SDC_FUNC     = $(firstword $(filter %/pandanus_rpi.func.sdc %/pandanus_rpi.func.SS.sdc,$(VIEW_SDC_FILES)))
+
 .PHONY: views check-views-sdc check-views-sdc-fault
 
-views: $(foreach corner,SS FF,$(VIEW_DIR)/pandanus_rpi_$(corner).lib) \
-       $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/pandanus_rpi.$(mode).sdc) \
+views: $(foreach corner,SS FF,$(VIEW_DIR)/pandanus_rpi_$(corner).lib) $(VIEW_SDC_FILES) \
        $(VIEW_DIR)/readback.txt $(VIEW_DIR)/final.gds $(VIEW_DIR)/final.v $(VIEW_DIR)/final.spef
 
 $(VIEW_DIR)/final.gds: $(VIEW_GDS)
@@ -119,23 +126,55 @@ $(VIEW_DIR)/pandanus_rpi.%.sdc: constraints/pandanus_rpi.%.sdc $(VIEW_DEF) $(VIE
 	  $(VIEW_OPENROAD) flow/views_sdc.tcl > $(VIEW_DIR)/views_sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/views_sdc_$*.log; rm -f $@; exit 1; }
 
-$(VIEW_DIR)/readback.txt: $(VIEW_DIR)/pandanus_rpi_SS.lib $(VIEW_DIR)/pandanus_rpi_FF.lib \
-                          $(VIEW_DIR)/pandanus_rpi.func.sdc checks/views_readback.py flow/views_readback.tcl
-	python3 checks/views_readback.py $(VIEW_DIR) --out $@
+# The same at each corner of VIEW_SDC_CORNERS, with that corner's arrivals
+define VIEW_SDC_AT_CORNER
+$$(VIEW_DIR)/pandanus_rpi.%.$(1).sdc: constraints/pandanus_rpi.%.sdc $$(VIEW_DEF) $$(VIEW_SPEF) \
+                                      flow/views_sdc.tcl flow/view_libraries.tcl
+	mkdir -p $$(@D)
+	$$(VIEW_SESSION) VIEW_CORNER=$(1) MODE_SDC=$$< MODE_OUT=$$@ \
+	  $$(VIEW_OPENROAD) flow/views_sdc.tcl > $$(VIEW_DIR)/views_sdc_$$*_$(1).log 2>&1 \
+	  || { tail -n 20 $$(VIEW_DIR)/views_sdc_$$*_$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(VIEW_SDC_CORNERS),$(eval $(call VIEW_SDC_AT_CORNER,$(corner))))
 
-# Each written SDC against its source on the block's netlist and extraction
+# The readback takes its derates from pandanus_rpi.func.sdc, so a per-corner
+# set lends it the SS file under that name for the readback only.
+$(VIEW_DIR)/readback.txt: $(VIEW_DIR)/pandanus_rpi_SS.lib $(VIEW_DIR)/pandanus_rpi_FF.lib \
+                          $(VIEW_SDC_FUNC) checks/views_readback.py flow/views_readback.tcl
+ifeq ($(VIEW_SDC_CORNERS),)
+	python3 checks/views_readback.py $(VIEW_DIR) --out $@
+else
+	cp $(VIEW_SDC_FUNC) $(VIEW_DIR)/pandanus_rpi.func.sdc
+	python3 checks/views_readback.py $(VIEW_DIR) --out $@; status=$$?; \
+	  rm -f $(VIEW_DIR)/pandanus_rpi.func.sdc; exit $$status
+endif
+
+# Each written SDC against its source on the block's netlist and extraction.
+# A per-corner file is timed at its own corner, where setup, hold and the
+# slack through every port must agree.
 check-views-sdc: views
+ifeq ($(VIEW_SDC_CORNERS),)
 	for mode in $(VIEW_MODES); do \
 	  python3 checks/views_sdc_check.py $(VIEW_DIR)/pandanus_rpi.$$mode.sdc constraints/pandanus_rpi.$$mode.sdc \
 	    --netlist $(VIEW_DIR)/final.v --spef $(VIEW_DIR)/final.spef --out $(VIEW_CHECKS) \
 	    --threads $(VIEW_THREADS) || exit 1; \
 	done
+else
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_SDC_CORNERS); do \
+	  python3 checks/views_sdc_check.py $(VIEW_DIR)/pandanus_rpi.$$mode.$$corner.sdc constraints/pandanus_rpi.$$mode.sdc \
+	    --corner $$corner --judge setup hold --ports \
+	    --netlist $(VIEW_DIR)/final.v --spef $(VIEW_DIR)/final.spef --out $(VIEW_CHECKS) \
+	    --threads $(VIEW_THREADS) || exit 1; \
+	done; done
+endif
 
 # A copy of the function-mode SDC with the clk_core period at 1000 ps must fail.
+# With per-corner files, so must an FF file whose -min input delays are the SS
+# figures, on hold at the input ports alone.
 check-views-sdc-fault: views
 	mkdir -p $(VIEW_CHECKS)
 	sed -e 's/^\(create_clock -name clk_core -period \)[0-9.]*/\11000.0000/' \
-	  $(VIEW_DIR)/pandanus_rpi.func.sdc > $(VIEW_CHECKS)/damaged.func.sdc
+	  $(VIEW_SDC_FUNC) > $(VIEW_CHECKS)/damaged.func.sdc
 	! grep -q "^create_clock -name clk_core -period 937" $(VIEW_CHECKS)/damaged.func.sdc
 	! python3 checks/views_sdc_check.py $(VIEW_CHECKS)/damaged.func.sdc constraints/pandanus_rpi.func.sdc \
 	  --netlist $(VIEW_DIR)/final.v --spef $(VIEW_DIR)/final.spef --out $(VIEW_CHECKS) --reuse-original \
@@ -144,3 +183,20 @@ check-views-sdc-fault: views
 	grep -q "FAIL views SDC: clock clk_core differs" $(VIEW_CHECKS)/damaged.func.log
 	grep -q "FAIL views SDC: worst setup slack of clk_core moved" $(VIEW_CHECKS)/damaged.func.log
 	@echo "views SDC check fails on the damaged clk_core period, as it must"
+ifneq ($(VIEW_SDC_CORNERS),)
+	awk '$$1 == "set_input_delay" && / -min / { key = $$0; sub(/^set_input_delay [^ ]+ /, "", key) } \
+	     NR == FNR { if (key != "") slow[key] = $$2; key = ""; next } \
+	     key in slow { $$2 = slow[key] } { key = ""; print }' \
+	  $(VIEW_DIR)/pandanus_rpi.func.SS.sdc $(VIEW_DIR)/pandanus_rpi.func.FF.sdc > $(VIEW_CHECKS)/damaged.func.FF.sdc
+	diff $(VIEW_DIR)/pandanus_rpi.func.FF.sdc $(VIEW_CHECKS)/damaged.func.FF.sdc | grep "^>" > $(VIEW_CHECKS)/damaged.func.FF.diff
+	test -s $(VIEW_CHECKS)/damaged.func.FF.diff
+	! grep -v "^> set_input_delay [0-9.]* .*-min " $(VIEW_CHECKS)/damaged.func.FF.diff
+	! python3 checks/views_sdc_check.py $(VIEW_CHECKS)/damaged.func.FF.sdc constraints/pandanus_rpi.func.sdc \
+	  --corner FF --judge setup hold --ports \
+	  --netlist $(VIEW_DIR)/final.v --spef $(VIEW_DIR)/final.spef --out $(VIEW_CHECKS) --reuse-original \
+	  --threads $(VIEW_THREADS) \
+	  > $(VIEW_CHECKS)/damaged.func.FF.log
+	grep -q "FAIL views SDC: hold slack of [0-9]* input ports moved" $(VIEW_CHECKS)/damaged.func.FF.log
+	! grep -q "FAIL views SDC: .*setup" $(VIEW_CHECKS)/damaged.func.FF.log
+	@echo "views SDC check fails on SS hold figures in the FF file, as it must"
+endif

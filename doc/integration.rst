@@ -260,9 +260,9 @@ Ports                  Edge   Clock      Budget  Driver               Load
 scan ports             east   scan_clk   4.0 ns  BUFx4_ASAP7_75t_L    10 fF
 =====================  =====  =========  ======  ===================  =====
 
-At the chip level the top times the following, with the delivered SDC of
-each mode, in which the budgets are written out as delays from the clock
-ports at SS:
+At the chip level the top times the following with the delivered SDC files
+(section 10), in which each budget is written out as a delay from the
+block's clock port:
 
 1. every port path of an instance against its budget, from the clock at the
    chip's clock pin of the instance to the partner's register;
@@ -276,6 +276,23 @@ ports at SS:
 5. test_mode and scan_en as static: both 0 in function mode and both 1 in
    shift mode, with the scan ports and every other input timed on scan_clk
    in shift mode.
+
+A delay written out from a budget holds the clock arrival at one register
+near the mean, at the corner that the file was written at. A -max delay
+holds the late arrival and a -min delay the early one, so a file gives the
+budgets at its own corner only. At FF the registers are clocked earlier than
+at SS, and an SS file used for hold at FF gives every input more hold margin
+than its budget and every output as much less. The early arrivals that the
+two corners give on the layout of release 1.0 are listed below.
+
+=====================  ===============  ===============  ==========
+Clock                  Early, SS file   Early, FF file   Difference
+=====================  ===============  ===============  ==========
+clk_core               245.4 ps         163.2 ps         82.1 ps
+clk_emu                206.6 ps         134.1 ps         72.5 ps
+pclk                   119.8 ps         78.6 ps          41.2 ps
+scan_clk (shift mode)  448.0 ps         255.4 ps         192.7 ps
+=====================  ===============  ===============  ==========
 
 The timing views were written at SS and FF from the function-mode SDC, one
 corner a session and without the input driving cell, which the timing model
@@ -337,7 +354,7 @@ eco1-views`` writes those of release 1.1 into ``build/eco1/layout/views/``,
 from the database of the ECO (``make eco1-layout``), and ``make
 spares-views`` those of release 1.2 into ``build/spares/layout/views/``,
 from the database with the spare cells (``make spares-layout``). Every set
-holds the same files, which are listed below with their use.
+holds the files listed below.
 
 ===============================  ===============================================
 File                             Use
@@ -348,15 +365,38 @@ File                             Use
 ``pandanus_rpi_FF.lib``          timing model at FF (0.77 V, 0 C)
 ``final.v``                      netlist, for flat timing and LVS at the top
 ``final.spef``                   extraction of the final layout
-``pandanus_rpi.func.sdc``        function-mode constraints, budgets as numbers
-``pandanus_rpi.shift.sdc``       shift-mode constraints, budgets as numbers
+``pandanus_rpi.func.sdc``        function mode at SS, budgets as numbers
+``pandanus_rpi.shift.sdc``       shift mode at SS, budgets as numbers
 ``readback.txt``                 what a fresh timing session read of the views
 ===============================  ===============================================
 
-The SDC files stand alone. They were written from the final timing session
-of each mode at SS, and a check in the project times the block with each of
-them and with the project's own constraints and finds the same clocks and
-worst setup slack within 1 ps.
+The sets of releases 1.0 to 1.3 and of release 2.0 hold these two SDC files
+only. They give the budgets at SS, so hold at FF timed with them is off by
+the differences listed in section 8. The sets of releases 1.4 and 2.1
+(``make eco3-views`` into ``build/eco3/spares/views/`` and ``make
+grade-eco1-views`` into ``build/grade_eco1/spares/views/``) hold one SDC
+file of each mode at each corner in their place, listed below. The top times each corner with that corner's
+files only, setup at SS with the SS files and hold at FF with the FF files.
+
+===============================  =========  ======
+File                             Mode       Corner
+===============================  =========  ======
+``pandanus_rpi.func.SS.sdc``     function   SS
+``pandanus_rpi.func.FF.sdc``     function   FF
+``pandanus_rpi.shift.SS.sdc``    shift      SS
+``pandanus_rpi.shift.FF.sdc``    shift      FF
+===============================  =========  ======
+
+The SDC files stand alone. Each is written from a timing session of its mode
+at its corner, and ``make check-views-sdc`` times the block with it and with
+the project's own constraints at that corner, on the same netlist and
+extraction. The clocks must be the same and the worst setup slack of each
+clock group must agree within 1 ps. For a per-corner file the worst hold
+slack of each group must also agree, and so must the setup and hold slack
+through every port that reaches a cell and is not held constant by the mode.
+The check fails a function-mode file with the clk_core period at 1000 ps
+and, for a per-corner set, an FF file whose -min input delays hold the SS
+figures (``make check-views-sdc-fault``).
 
 
 11 Changes in release 1.1

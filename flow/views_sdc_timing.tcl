@@ -50,4 +50,33 @@ foreach check {max min} {
     puts $report [format "%-5s %-10s %12.4f" $check outputs $slack]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Slack at each port
+# ------------------------------------------------------------------------------
+
+# The worst slack through a port is read from the timing graph, so a port
+# whose budget is wrong shows even where a register path is worse. Ports held
+# constant by the mode and ports that reach no cell are left out, since the
+# graph gives them no slack of their own.
+if {[info exists ::env(CHECK_PORTS)] && $::env(CHECK_PORTS)} {
+  foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    foreach port $ports {
+      set pin [sta::get_port_pin $port]
+      if {[sta::pin_sim_logic_value $pin] ne "X"} continue
+      set cells 0
+      set connected [$pin connected_pin_iterator]
+      while {[$connected has_next]} {
+        if {![[$connected next] is_top_level_port]} { incr cells }
+      }
+      $connected finish
+      if {!$cells} continue
+
+      foreach check {max min} {
+        puts $report [format "port  %-5s %-6s %-28s %s" $check $direction [get_full_name $port] \
+          [get_property $port slack_$check]]
+      }
+    }
+  }
+}
 close $report

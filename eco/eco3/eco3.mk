@@ -4,10 +4,12 @@
 
 # ECO 3 of the 1,066.7 MHz grade and ECO 1 of the 1,200 MHz grade carry the
 # same repair patches, on release 1.3's sources and on release 2.0's. The
-# repair adds registers to five units, so each level is laid out afresh in
-# release 1.3's outline and pins by the grade's flow at its own period, with
-# its spare clusters. Each target below runs the grade's target of the same
-# name with the level's folder, patches, period and files.
+# repair changes four units and adds a 39-bit path from the divergence check
+# to the log reader, so each level is laid out afresh in release 1.3's
+# outline and pins by the grade's flow at its own period, with its spare
+# clusters. Each target below runs the grade's target of the same name with
+# the level's folder, patches, period and files. Their hand-off SDC comes
+# for each mode and corner.
 ECO3_PATCHES := eco/eco3/rtl.patch eco/eco3/bench.patch
 
 # In ECO 3's layout the APB and injection logic lie farther from the
@@ -18,12 +20,12 @@ ECO3_PATCHES := eco/eco3/rtl.patch eco/eco3/bench.patch
 ECO3_LEVEL = GRADE_DIR=build/eco3 GRADE_PATCHES="$(ECO3_PATCHES)" GRADE_PERIOD=937.5 \
   GRADE_CONFIG=signoff/pandanus_rpi_eco3.toml GRADE_LIMITS=signoff/pandanus_rpi_eco3.limits.toml \
   GRADE_OFFSET_DOC=doc/clock_offsets_eco3.rst GRADE_MAKE_PREFIX=eco3- \
-  GRADE_TITLE="ECO 3 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30
+  GRADE_TITLE="ECO 3 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30 GRADE_SDC_CORNERS="SS FF"
 
 GRADE_ECO1_LEVEL = GRADE_DIR=build/grade_eco1 GRADE_PATCHES="$(GRADE_PATCHES) $(ECO3_PATCHES)" GRADE_PERIOD=833.3 \
   GRADE_CONFIG=signoff/pandanus_rpi_1200_eco1.toml GRADE_LIMITS=signoff/pandanus_rpi_1200_eco1.limits.toml \
   GRADE_OFFSET_DOC=doc/clock_offsets_1200_eco1.rst GRADE_MAKE_PREFIX=grade-eco1- \
-  GRADE_TITLE="ECO 1 of the 1,200 MHz grade"
+  GRADE_TITLE="ECO 1 of the 1,200 MHz grade" GRADE_SDC_CORNERS="SS FF"
 
 REPAIR_TARGETS := sources lock function synth floorplan place cts route gds eco layout spares \
   equivalence early early-placed $(GRADE_CHECK_TARGETS) \
