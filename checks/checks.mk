@@ -108,11 +108,15 @@ POWER_IDLE_RUN    := build/signoff/power_idle
 POWER_FULL_REPORT := runs/power_full.txt
 POWER_IDLE_REPORT := runs/power_idle.txt
 
+# The idle workload: a run of the bench, or plusargs where the bench chains a
+# second test onto its idle run.
+POWER_IDLE_WORKLOAD ?= test=idle
+
 power-full:
 	signoff run $(POWER_CONFIG) --only power -j $(POWER_CORES) --out $(POWER_FULL_RUN)
 
 power-idle:
-	signoff run $(POWER_CONFIG) -D workload=test=idle --only power -j $(POWER_CORES) --out $(POWER_IDLE_RUN)
+	signoff run $(POWER_CONFIG) -D workload=$(POWER_IDLE_WORKLOAD) --only power -j $(POWER_CORES) --out $(POWER_IDLE_RUN)
 
 # REPORT_LAYOUT names the run and commit that built build/layout, for the
 # generated reports.
@@ -549,6 +553,7 @@ GRADE_OFFSET_DOC    ?= doc/clock_offsets_1200.rst
 GRADE_MAKE_PREFIX   ?= grade-
 GRADE_TITLE         ?= the 1,200 MHz grade
 GRADE_SDC_CORNERS   ?=
+GRADE_IDLE_WORKLOAD ?= test=idle
 GRADE_TARGETS_POWER ?= $(GRADE_POWER_FULL)/report.json
 GRADE_REPORT_LAYOUT ?= $(GRADE_TITLE) at commit $(shell git rev-parse --short HEAD)
 
@@ -558,7 +563,7 @@ GRADE_SETTINGS = CHECK_DIR=$(GRADE_CHECKS) REPORT_LAYOUT='$(GRADE_REPORT_LAYOUT)
   FLOORPLAN_OPTIONS="--config flow/config_1200.mk --spare-flops '$(SPARE_FLOPS)'" SCAN_OPTIONS="--spare-flops '$(SPARE_FLOPS)'" \
   VIEW_DIR=$(abspath $(GRADE_VIEWS)) VIEW_DEF=$(abspath $(GRADE_FINAL_DEF)) VIEW_SPEF=$(abspath $(GRADE_FINAL_SPEF)) \
   VIEW_NETLIST=$(abspath $(GRADE_FINAL_NETLIST)) VIEW_GDS=$(abspath $(GRADE_FINAL_GDS)) \
-  VIEW_SDC_CORNERS='$(GRADE_SDC_CORNERS)' \
+  VIEW_SDC_CORNERS='$(GRADE_SDC_CORNERS)' POWER_IDLE_WORKLOAD=$(GRADE_IDLE_WORKLOAD) \
   POWER_CONFIG=$(GRADE_CONFIG) POWER_LIMITS=$(GRADE_LIMITS) \
   POWER_FULL_RUN=$(GRADE_POWER_FULL) POWER_IDLE_RUN=$(GRADE_POWER_IDLE) \
   POWER_FULL_REPORT=runs/$(GRADE_NAME)_power_full.txt POWER_IDLE_REPORT=runs/$(GRADE_NAME)_power_idle.txt \

@@ -9,7 +9,8 @@
 # outline and pins by the grade's flow at its own period, with its spare
 # clusters. Each target below runs the grade's target of the same name with
 # the level's folder, patches, period and files. Their hand-off SDC comes
-# for each mode and corner.
+# for each mode and corner. The bench chains a test onto its idle run, so
+# the idle power is taken from the idle test alone, given as plusargs.
 ECO3_PATCHES := eco/eco3/rtl.patch eco/eco3/bench.patch
 
 # In ECO 3's layout the APB and injection logic lie farther from the
@@ -20,12 +21,14 @@ ECO3_PATCHES := eco/eco3/rtl.patch eco/eco3/bench.patch
 ECO3_LEVEL = GRADE_DIR=build/eco3 GRADE_PATCHES="$(ECO3_PATCHES)" GRADE_PERIOD=937.5 \
   GRADE_CONFIG=signoff/pandanus_rpi_eco3.toml GRADE_LIMITS=signoff/pandanus_rpi_eco3.limits.toml \
   GRADE_OFFSET_DOC=doc/clock_offsets_eco3.rst GRADE_MAKE_PREFIX=eco3- \
-  GRADE_TITLE="ECO 3 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30 GRADE_SDC_CORNERS="SS FF"
+  GRADE_TITLE="ECO 3 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30 GRADE_SDC_CORNERS="SS FF" \
+  GRADE_IDLE_WORKLOAD=+test=idle
 
 GRADE_ECO1_LEVEL = GRADE_DIR=build/grade_eco1 GRADE_PATCHES="$(GRADE_PATCHES) $(ECO3_PATCHES)" GRADE_PERIOD=833.3 \
   GRADE_CONFIG=signoff/pandanus_rpi_1200_eco1.toml GRADE_LIMITS=signoff/pandanus_rpi_1200_eco1.limits.toml \
   GRADE_OFFSET_DOC=doc/clock_offsets_1200_eco1.rst GRADE_MAKE_PREFIX=grade-eco1- \
-  GRADE_TITLE="ECO 1 of the 1,200 MHz grade" GRADE_SDC_CORNERS="SS FF"
+  GRADE_TITLE="ECO 1 of the 1,200 MHz grade" GRADE_SDC_CORNERS="SS FF" \
+  GRADE_IDLE_WORKLOAD=+test=idle
 
 REPAIR_TARGETS := sources lock function synth floorplan place cts route gds eco layout spares \
   equivalence early early-placed $(GRADE_CHECK_TARGETS) \
