@@ -1306,3 +1306,42 @@ rst_core_n takes 3 x 0.83 + 30 + 20 = 52.5 ns and that of rst_pclk_n takes
 30 + 3 x 0.83 + 2 x 0.83 = 34.2 ns. The chain of rst_emu_n does not involve
 clk_core, so the 60 ns minimum holds. Scan shift runs at 100 MHz on scan_clk
 and is unchanged by the period.
+
+
+16 Repair of both grades
+========================
+
+Releases 1.4 and 2.1 are releases 1.3 and 2.0 with the rules of sections
+3.6 and 6 and of *Pandanus-RPI ports and registers*, sections 1.4 and 2.2,
+that are stated from those releases on. They are the sign-off levels
+``pandanus_rpi_eco3`` and ``pandanus_rpi_1200_eco1``, with the limits of
+their grades. One RTL patch applies to the sources of both, and changes
+the units listed below.
+
+================  ============================================================
+Unit              Change
+================  ============================================================
+divergence_check  The checksum limit, one bit wider than a window number, is
+                  set to R's window + 256 at the arm and to the compared
+                  window + 257 after each compare read of the checksum bank.
+log_reader        A CHECKSUM record at or above the limit is refused and
+                  waits in the parse register. The compare with the limit is
+                  registered, so every CHECKSUM record waits one cycle.
+core_control      The pclk reset clears the event request and the event in
+                  flight but keeps the pending events, and an event in
+                  flight that is not yet acknowledged goes back to pending.
+apb_registers     The event and cycle receivers ignore a toggle change in
+                  the cycles of their handshake reset. apb_pready is low for
+                  one cycle after the pclk reset, in which an access whose
+                  setup phase fell in the reset is evaluated.
+================  ============================================================
+
+The limit crosses the die from the divergence check to the log reader, and
+the change adds about 40 registers, so each level is laid out afresh in
+release 1.3's outline, ports, pin shapes and pin order by the flow of the
+1,200 MHz grade at its own period (section 15), with spare clusters of its
+own. In the layout of release 1.4 a cluster's second spare flop takes the
+leaf of another clock whose flops lie within 30 um rather than 20 um,
+since the APB and injection logic lie farther from the cluster sites. The
+hand-off SDC of both releases comes for each mode and corner
+(*Pandanus-RPI integration notes*, section 10).
