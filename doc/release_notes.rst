@@ -687,3 +687,160 @@ are added.
 - **One set of base layers for each grade.** A metal-only change has to
   be made on each grade's layout with its own spares (integration notes,
   section 14).
+
+
+6 Releases 1.4 and 2.1, the repair of both grades
+=================================================
+
+6.1 Contents
+------------
+
+Releases 1.4 and 2.1 are releases 1.3 (1,066.7 MHz) and 2.0 (1,200 MHz)
+with four defects of the RTL mended and their hand-off SDC given for each
+corner (*Pandanus-RPI replay input injector*, section 16). They are the
+sign-off levels ``pandanus_rpi_eco3`` and ``pandanus_rpi_1200_eco1``.
+Releases 1.0 to 1.3 and 2.0 are left as released and rebuild byte for
+byte; they keep the defects listed below, which the repair's bench finds
+on their RTL.
+
+==================================================  =========================================
+Defect of releases 1.0 to 1.3 and 2.0               Repair, from releases 1.4 and 2.1
+==================================================  =========================================
+On a log with few DELTA and HOST records, a         A CHECKSUM record waits while its row
+CHECKSUM record more than 256 windows ahead of the  owes an earlier window, so every window
+compare overwrote a logged value still owed, and    with a CHECKSUM record is checked
+that window was neither checked nor counted
+An error or divergence raised in clk_core around    Kept in clk_core and set after the
+rst_pclk_n was lost, and the replay could end with  reset, by the eighth pclk edge after
+neither DONE nor an error                           rst_pclk_n rises
+rst_core_n alone set the last error of an earlier   A reset of one domain alone sets only its
+replay in ERROR and INT_STATUS again                own ERROR bit of a busy replay
+An APB access whose setup phase fell in the pclk    apb_pready stays low one cycle more and
+reset completed with read data 0 and no refusal,    the access is evaluated in it
+and a held write acted on that
+The hand-off SDC gave the port budgets with SS      One SDC file of each mode at each corner
+arrivals only, so hold at FF was 72 to 82 ps off    (integration notes, section 10)
+at the inputs and as much the other way at the
+outputs
+==================================================  =========================================
+
+Each level is laid out afresh in release 1.3's outline, ports, pin shapes
+and pin order by the flow of the 1,200 MHz grade at its own period, with
+its own spare clusters. The release consists of the repository at the
+commit of run 019's record, whose RTL, layout settings and bench run 019
+built and signed off, and the views that ``make eco3-views``
+and ``make grade-eco1-views`` build from it (*Pandanus-RPI integration
+notes*, section 10).
+
+The main figures of the two layouts are listed below, from run 019.
+
+=======================================  ====================================  ====================================
+Figure                                   Release 1.4                           Release 2.1
+=======================================  ====================================  ====================================
+Die                                      306.72 x 155.52 um, as release 1.3    the same
+Standard cells                           57,406 placed with 19 macros, 1,232   60,739 placed with 19 macros, 1,260
+                                         of them spare cells in 88 clusters    of them spare cells in 90 clusters
+Setup slack, function mode, SS           +27.3 ps at 0.9375 ns                 +27.5 ps at 0.8333 ns
+Hold slack, both modes, worst corner     +6.5 ps (FF, shift)                   +9.7 ps (FF)
+clk_core insertion delay, SS             331.4 ps (flow report)                305.7 ps (flow report)
+Register skew, SS                        clk_core 60.4 ps, clk_emu 54.8 ps,    clk_core 65.5 ps, clk_emu 59.4 ps,
+                                         pclk 10.3 ps, scan_clk 61.0 ps        pclk 8.7 ps, scan_clk 67.8 ps
+Idle over full-load standard-cell power  5.4% (1.49 against 27.57 mW)          5.2% (1.65 against 32.05 mW)
+Static IR drop                           1.38% (estimate)                      1.50% (estimate)
+=======================================  ====================================  ====================================
+
+6.2 Sign-off
+------------
+
+Run 019 built both levels in one working build, from the RTL and layout
+settings of commit 6bdb4c5 and the bench of commit 13f0b77, and ran one
+sign-off run of each with ``--record``. Release 1.4 passed (SIGNOFF PASS,
+29 checks, 15 figures written to the record), and release 2.1 passed as well (SIGNOFF PASS, 29 checks, 15 figures).
+Their frozen checks found release 1.3's ports, pins, pin order and outline
+unchanged (4 of 4), their equiv checks proved the routed netlists against
+their synthesized netlists and their rtl checks against their RTL, and
+their benches ran the 18 tests with the repair's tests chained on. Their
+own checks, run one target at a time by the targets that ``make signoff``
+runs, passed: views with the per-corner SDC and its two faults, power
+reports with their fault, offset tables with their faults, floorplan and
+scan, scan shift and reset X with their faults, spare reach and spare flop
+reach with their faults, the equivalence tool's proof of the placed
+netlist (EQUIVALENT), and the layout targets with their fault. The spare
+flop reach of release 2.1 reports one pclk flop 27.2 um from the nearest
+unused pclk spare flop, against the 25 um of the specification, section
+15.8, which stands in ``signoff/pending``. ``make signoff`` of all seven
+levels was not run in one piece; releases 1.0 to 1.3 and 2.0 were rebuilt
+byte for byte in the same build (the SHA-256 of section 5.2).
+
+The SHA-256 of the files of each repair level, as run 019 built them, are
+listed below.
+
+=======  ============================================  ================================================================
+Release  File                                          SHA-256
+=======  ============================================  ================================================================
+1.4      ``build/eco3/synth/pandanus_rpi.v``           72970312315a751de99d71c4b65d59156cd7c0a1a25d77d892a34461dbd9e460
+1.4      ``build/eco3/spares/final.v``                 1ef9c6e2209c517511ab8912fae997649220ab4b1ef001cc98a4975a0004e661
+1.4      ``build/eco3/spares/final.def``               762bf9777676f3271e43afa2cd3329eaf31085a35fb3197f39f3c50fbeabc4c7
+2.1      ``build/grade_eco1/synth/pandanus_rpi.v``     4182593f7dd91505addc06f871ba069f2593c4448a7bb1e2c54f4d2ef6370ded
+2.1      ``build/grade_eco1/spares/final.v``           645c036b88e47273f8d6afa475ee9d81a014194190eda00d9fe4625d8d315143
+2.1      ``build/grade_eco1/spares/final.def``         064fcbdd942f45f832745c4cc79a8bd71a6aeeb64955e84af3a8c74cc211c214
+=======  ============================================  ================================================================
+
+6.3 Releases 1.3 and 2.0 against 1.4 and 2.1
+--------------------------------------------
+
+Releases 1.3 and 2.0 are from run 018 and releases 1.4 and 2.1 from run
+019. Slack is the sign-off command's, in ps, worst of each mode and corner;
+the other figures are the flow's reports of the final layouts, the
+generated power reports and the sign-off ir check.
+
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     Release 1.3     Release 1.4     Release 2.0     Release 2.1
+=========================================  ==============  ==============  ==============  ==============
+clk_core period                            0.9375 ns       0.9375 ns       0.8333 ns       0.8333 ns
+Setup WNS, function, SS                    +33.8           +27.3           +48.1           +27.5
+Setup WNS, function, TT                    +175.8          +173.2          +242.6          +224.0
+Setup WNS, function, FF                    +242.5          +239.0          +283.9          +269.7
+Setup WNS, shift, SS                       +4,330.9        +4,720.0        +4,798.1        +4,798.2
+Hold WNS, function, SS / TT / FF           +23.9 / +14.2   +29.5 / +16.2   +26.6 / +14.8   +27.6 / +15.8
+                                           / +5.4          / +9.2          / +8.1          / +9.7
+Hold WNS, shift, SS / TT / FF              +13.9 / +12.1   +11.4 / +10.2   +26.6 / +14.8   +20.6 / +15.8
+                                           / +5.4          / +6.5          / +8.1          / +9.7
+clk_core insertion, SS                     305.1 ps        331.4 ps        286.5 ps        305.7 ps
+Worst macro offset error, SS / FF          3.9 / 4.4 ps    7.4 / 7.3 ps    6.5 / 4.2 ps    7.7 / 8.5 ps
+SLVT share of cells                        3.1%            5.3%            8.2%            12.0%
+Hold-buffer share of cell area             4.4%            3.9%            3.3%            3.5%
+Cell area without macros and taps          8,897.8 um2     8,812.4 um2     9,108.6 um2     9,155.2 um2
+Placed utilization, flow report            56.3%           56.1%           56.7%           56.8%
+Full-load power, std. cells / total        27.82 /         27.57 /         31.30 /         32.05 /
+                                           139.38 mW       139.12 mW       149.48 mW       150.24 mW
+Idle standard-cell power, share            1.52 mW, 5.5%   1.49 mW, 5.4%   1.61 mW, 5.2%   1.65 mW, 5.2%
+Static IR drop, worst rail                 1.38%           1.38%           1.48%           1.50%
+Router violations                          0               0               0               0
+Global-route congestion total (a)          113             60              77              131
+=========================================  ==============  ==============  ==============  ==============
+
+(a) The total of the router's final congestion report after global
+routing. Release 1.3's global route is release 1.0's.
+
+6.4 Open items and known weaknesses
+-----------------------------------
+
+The weaknesses of releases 1.3 and 2.0 hold for releases 1.4 and 2.1,
+except that their hand-off SDC is given at each corner. The items below
+are added.
+
+- **Spare flop reach of release 2.1.** Its pclk flop
+  ``u_pclk_reset.stage[0]`` lies 27.2 um from the nearest unused pclk spare
+  flop (99th percentile of pclk flops 24.9 um); a fix there needs a longer
+  wire or a spare flop of another clock. The item stands in
+  ``signoff/pending``.
+- **Area of release 2.1.** It fills 56.8% of the core against the
+  floorplan check's 57% bound. A first layout of the same logic with a
+  38-bit checksum limit came out at 57.008% (run 019, section 3).
+- **Kept events.** An event kept over a pclk reset sets its bits at the
+  eighth pclk edge after rst_pclk_n rises in every trial of the bench,
+  which is the bound of the specification, section 6.
+- **Surviving mutants.** Mutants 13, 21, 22, 28, 90 and 94 (95 in release
+  2.1's draw) survive the sign-off mutant check of both releases, as on
+  releases 1.1 to 1.3 (sections 1.3 and 2.3).

@@ -48,6 +48,10 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 018   spares, release 1.2: PASS  3ffd14e      +33.2     0         +5.4      --        0      8,898 um2   018_grade_signoff.rst
 018   ECO 2, release 1.3: PASS   3ffd14e      +33.8     0         +5.4      --        0      8,898 um2   018_grade_signoff.rst
 018   grade, release 2.0: PASS   3ffd14e      +48.1     0         +8.1      77 (f)    0      9,109 um2   018_grade_signoff.rst
+019   ECO 3 trial, 38-bit (g)    1d6f471      +22.9     0         +5.2      --        0      8,920 um2   019_repair_layouts.rst
+019   grade ECO 1 trial (g)      1d6f471      +4.2      0         +7.0      --        0      9,236 um2   019_repair_layouts.rst
+019   ECO 3, release 1.4: PASS   6bdb4c5      +27.3     0         +6.5      60 (f)    0      8,812 um2   019_repair_layouts.rst
+019   grade ECO 1, 2.1: PASS     6bdb4c5      +27.5     0         +9.7      131 (f)   0      9,155 um2   019_repair_layouts.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
@@ -69,18 +73,27 @@ at 0.8333 ns.
 (f) The total of the router's final congestion report after global
 routing, which reads 113 for release 1.0 in the same run.
 
-The slack of runs 005, 007, 008, 010 to 015 and 018 is sign-off's, worst
-of both modes; that of run 017 is the flow's, at the grade's period. Run 012 has two rows: release 1.0 rebuilt and signed off with
+(g) First layouts of the repair with a 38-bit checksum limit, the flow's
+slack after the spare step at each level's period; the grade's repair
+filled 57.008% of the core, over the floorplan check's bound, and was not
+signed off.
+
+The slack of runs 005, 007, 008, 010 to 015, 018 and the passing rows of
+019 is sign-off's, worst of both modes; that of run 017 and of run 019's
+trials is the flow's, at the level's period. Run 012 has two rows: release 1.0 rebuilt and signed off with
 the release bars, and ECO 1 (release 1.1) on that database, which has no
 global route of its own. Run 013 has three: releases 1.0 and 1.1 rebuilt
 and signed off with the release bars, and the spare cells (release 1.2) on
 release 1.1's database. Runs 015 and 018 have four and five: releases 1.0
 to 1.3, and in run 018 the 1,200 MHz grade (release 2.0), each from the
-same clean checkout. Run 017 has two of the grade's trial layouts. The file runs/signoff.csv beside this table is
+same clean checkout. Run 019 has four: the first layouts of both repair levels and
+the two that were signed off, with releases 1.0 to 1.3 and 2.0 rebuilt
+byte for byte in the same build. Run 017 has two of the grade's trial layouts. The file runs/signoff.csv beside this table is
 written by the sign-off command (``signoff run --record``) and holds the
 figures of run 010 for release 1.0, of run 012 for ECO 1, of run 013
-for the spare level, of run 015 for the ECO 2 level and of run 018 for the
-grade, with which later whole runs are compared. The netlist column gives
+for the spare level, of run 015 for the ECO 2 level, of run 018 for the
+grade and of run 019 for the two repair levels, with which later whole
+runs are compared. The netlist column gives
 the time of day of the synthesis that the run placed, and from run 006 on
 the commit that the run was built from (run 010 built commit 04cb474 and
 run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5; run

@@ -29,6 +29,21 @@ pandanus_rpi_1200,setup_slack_ns,0.048149
 pandanus_rpi_1200,synth_cells,46034
 pandanus_rpi_1200,timed_endpoints,54473
 pandanus_rpi_1200,wire_length_um,708816
+pandanus_rpi_1200_eco1,bench_cycles,7800
+pandanus_rpi_1200_eco1,bench_replay_mcps,250
+pandanus_rpi_1200_eco1,cell_area_um2,9155.16
+pandanus_rpi_1200_eco1,core_area_um2,45722.9
+pandanus_rpi_1200_eco1,die_area_um2,47701.1
+pandanus_rpi_1200_eco1,excepted_endpoints,1070
+pandanus_rpi_1200_eco1,exceptions,22
+pandanus_rpi_1200_eco1,hold_slack_ns,0.009744
+pandanus_rpi_1200_eco1,max_delays_ns,12.8333
+pandanus_rpi_1200_eco1,period_ns,0.8333
+pandanus_rpi_1200_eco1,power_mw,150.239
+pandanus_rpi_1200_eco1,setup_slack_ns,0.02752
+pandanus_rpi_1200_eco1,synth_cells,47190
+pandanus_rpi_1200_eco1,timed_endpoints,54641
+pandanus_rpi_1200_eco1,wire_length_um,698122
 pandanus_rpi_eco1,bench_cycles,6933
 pandanus_rpi_eco1,bench_replay_mcps,250
 pandanus_rpi_eco1,cell_area_um2,8743.35
@@ -59,6 +74,21 @@ pandanus_rpi_eco2,setup_slack_ns,0.033807
 pandanus_rpi_eco2,synth_cells,43210
 pandanus_rpi_eco2,timed_endpoints,52373
 pandanus_rpi_eco2,wire_length_um,683096
+pandanus_rpi_eco3,bench_cycles,7051
+pandanus_rpi_eco3,bench_replay_mcps,250
+pandanus_rpi_eco3,cell_area_um2,8812.44
+pandanus_rpi_eco3,core_area_um2,45722.9
+pandanus_rpi_eco3,die_area_um2,47701.1
+pandanus_rpi_eco3,excepted_endpoints,1070
+pandanus_rpi_eco3,exceptions,22
+pandanus_rpi_eco3,hold_slack_ns,0.006464
+pandanus_rpi_eco3,max_delays_ns,12.9375
+pandanus_rpi_eco3,period_ns,0.9375
+pandanus_rpi_eco3,power_mw,139.12
+pandanus_rpi_eco3,setup_slack_ns,0.027292
+pandanus_rpi_eco3,synth_cells,44218
+pandanus_rpi_eco3,timed_endpoints,52537
+pandanus_rpi_eco3,wire_length_um,674955
 pandanus_rpi_spares,bench_cycles,6933
 pandanus_rpi_spares,bench_replay_mcps,250
 pandanus_rpi_spares,cell_area_um2,8897.77

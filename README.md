@@ -9,90 +9,94 @@ host transaction and interrupt-line states, on its exact design cycle. The
 outputs that the emulator returns are checked with CRC-32C over windows of
 1,024 cycles. The block is laid out flat in ASAP7 with clk_emu (500 MHz),
 pclk (100 MHz) and scan_clk (100 MHz) as asynchronous clocks beside the core
-clock clk_core, 19 SRAM macros and about 58,700 placed cells, in two speed
-grades of the same outline, pins and function:
+clock clk_core, 19 SRAM macros and about 58,000 to 61,000 placed cells, in
+two speed grades of the same outline, pins and function:
 
-- the 1,066.7 MHz grade (clk_core 0.9375 ns), releases 1.0 to 1.3, sign-off
+- the 1,066.7 MHz grade (clk_core 0.9375 ns): releases 1.0 to 1.3, sign-off
   levels `pandanus_rpi`, `pandanus_rpi_eco1`, `pandanus_rpi_spares` and
-  `pandanus_rpi_eco2`;
-- the 1,200 MHz grade (clk_core 0.8333 ns), release 2.0, sign-off level
-  `pandanus_rpi_1200`, for log memory of 9,600 MT/s: release 1.3's function
-  laid out again in release 1.3's outline and pins (specification,
-  section 15).
+  `pandanus_rpi_eco2`, and release 1.4, the repair, `pandanus_rpi_eco3`;
+- the 1,200 MHz grade (clk_core 0.8333 ns), for log memory of 9,600 MT/s:
+  release 2.0, `pandanus_rpi_1200`, release 1.3's function laid out again
+  in release 1.3's outline and pins (specification, section 15), and
+  release 2.1, the repair, `pandanus_rpi_1200_eco1`.
 
-![Placed cells by unit, macros and pin edges of release 2.0](doc/images/grade_layout.png)
+![Placed cells by unit, macros and pin edges of release 2.1](doc/images/grade_eco1_layout.png)
 
-**Status: releases 1.0 to 1.3 (1,066.7 MHz) and release 2.0 (1,200 MHz)
-are signed off (SIGNOFF PASS) in run 018, one `make signoff` of all five
-levels from a clean checkout of commit 3ffd14e: releases 1.0 to 1.3 with
-the release bars, release 2.0 writing its first record.** Run 018
-([runs/018_grade_signoff.rst](runs/018_grade_signoff.rst)) took 4 hours 41 minutes (01:32 to 06:13),
-with at most three sign-off runs at once and no process ended for want of
-memory; it rebuilt releases 1.0 to 1.3 byte for byte. Four of its 112
-project steps failed and were run again on the same build, where they
-passed: ECO 2's protocol model and its two faults, because the model
-checker was not installed on the machine, and the grade's floorplan and
-scan check, whose fault twin moved no pin on the grade's FIXED pins (the
-twin is fixed in commit 1af4831). The grade's equivalence step was added
-after the run and proved the grade's placed netlist on a copy of its
-build. So no single `make signoff` has yet passed every project step of
-the five levels; see the open items. Release 2.0 is release 1.3's function
-with a port register on the AXI R channel and two magnitude compares split
-over two cycles (specification, section 15), laid out again for clk_core
-at 0.8333 ns in release 1.3's outline and pins; release 1.3 is release 1.2
-with ECO 2 made in metal alone, release 1.2 is release 1.1 with spare
-cells, and release 1.1 is release 1.0 with ECO 1. Release notes:
-[doc/release_notes.rst](doc/release_notes.rst).
+**Status: releases 1.4 and 2.1, the repair of both grades, are signed off
+(SIGNOFF PASS) in run 019, each writing its first record, and all their
+own checks pass; release 2.1 misses one target, the reach of its unused
+pclk spare flops (27.2 um against 25 um at one flop), which stands in
+`signoff/pending`.** Both runs passed 29 checks (sign-off slack +27.3 and +27.5 ps at SS, hold +6.5 and +9.7 ps at FF), from one working build in which both levels were laid out from commit 6bdb4c5 and signed off with the bench of commit 13f0b77. Run 019
+([runs/019_repair_layouts.rst](runs/019_repair_layouts.rst)) rebuilt
+releases 1.0 to 1.3 and 2.0 byte for byte in one working build and laid
+out and signed off the two repair levels there; `make signoff` of all
+seven levels was not run in one piece (open items). Releases 1.0 to 1.3
+and 2.0 were signed off in run 018 and are left as released.
+
+Release 1.4 is release 1.3 and release 2.1 is release 2.0 with four
+defects of the RTL mended (specification, section 16): a CHECKSUM record
+now waits while its row of the checksum bank still owes an earlier window,
+an error or divergence raised around rst_pclk_n is kept and reported after
+the reset, a reset of one domain alone no longer sets the last error again,
+and an APB access held through rst_pclk_n is evaluated before it
+completes. Their hand-off SDC comes for each mode and corner (integration
+notes, section 10). Each repair level is laid out afresh in release 1.3's
+outline and pins by the 1,200 MHz grade's flow at its own period. Release
+2.0 is release 1.3's function with a port register on the AXI R channel
+and two magnitude compares split over two cycles (specification, section
+15); release 1.3 is release 1.2 with ECO 2 made in metal alone, release 1.2
+is release 1.1 with spare cells, and release 1.1 is release 1.0 with ECO 1.
+Release notes: [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-The table below gives each target of the specification against release 1.3
-(the 1,066.7 MHz grade) and release 2.0 (the 1,200 MHz grade), both from
-run 018, `make signoff` from a clean checkout of commit 3ffd14e (records in
-[runs/index.rst](runs/index.rst); releases 1.0 to 1.2 are in the run
-record). Releases 1.0 to 1.3 rebuilt byte for byte, so their figures are
-those of run 015. The grade's limits are the block's with clk_core at
-0.8333 ns. The design is flat, so its timing is flat timing. Figures that
-rest on the macros' typical-only timing views or on the estimated macro
-power are estimates.
+The table below gives each target of the specification against release 1.4
+(the 1,066.7 MHz grade) and release 2.1 (the 1,200 MHz grade), both from
+run 019, built from commit 6bdb4c5's RTL, flow and settings with the bench
+of commit 13f0b77 (records in [runs/index.rst](runs/index.rst)). Releases
+1.0 to 1.3 and 2.0 are in runs 015 and 018 and in the release notes. Each
+grade's limits are the block's with its clk_core period. The design is
+flat, so its timing is flat timing. Figures that rest on the macros'
+typical-only timing views or on the estimated macro power are estimates.
 
-| Target | Limit | Release 1.3, 1,066.7 MHz | Release 2.0, 1,200 MHz | Source |
+| Target | Limit | Release 1.4, 1,066.7 MHz | Release 2.1, 1,200 MHz | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at the grade's period (0.9375 / 0.8333 ns) | +33.8 ps function; +4.33 ns shift | +48.1 ps function, TNS 0; +4.80 ns shift | sign-off slack |
-| Hold at SS, TT and FF | slack >= 0 | +5.4 ps function and shift, FF | +8.1 ps function and shift, FF (+14.8 TT, +26.6 SS) | sign-off slack |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at the grade's period (0.9375 / 0.8333 ns) | +27.3 ps function, TNS 0; +4.72 ns shift | +27.5 ps function, TNS 0; +4.80 ns shift | sign-off slack |
+| Hold at SS, TT and FF | slack >= 0 | +9.2 ps function and +6.5 ps shift at FF; +10.2 ps at TT and +11.4 ps at SS (shift) | +9.7 ps function and shift at FF; +15.8 ps at TT and +20.6 ps at SS (shift) | sign-off slack |
 | Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | sign-off sdc, constrained, exceptions |
-| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | 8.3 ps, clk_core at SS; clock slew 46.8 ps at TT (limit 60 ps) | 7.7 ps, clk_core at SS; clock slew 37.9 ps at TT (limit 60 ps) | sign-off clocks |
-| clk_core insertion delay, root gates included | <= 350 ps | 305.1 ps, flow report at SS | 286.5 ps | `checks/targets_check.py` |
-| Skew per domain, SS / FF | <= 80 ps | clk_core 68.3 / 50.3 ps, clk_emu 57.1 / 39.0 ps, pclk 8.2 / 5.3 ps, scan_clk over the three trees 68.3 / 50.3 ps | clk_core 66.2 / 48.2 ps, clk_emu 59.3 / 38.9 ps, pclk 8.8 / 4.1 ps, scan_clk over the three trees 69.0 / 50.8 ps | flow clock report, `checks/targets_check.py` |
-| Scheduled macro clock offsets, intended against achieved | within 15 ps of 50 ps (SS) and 33 ps (FF) | worst 3.9 ps (SS), 4.4 ps (FF), 27 pins | worst 6.5 ps (SS), 4.2 ps (FF), 27 pins | [doc/clock_offsets_eco2.rst](doc/clock_offsets_eco2.rst), [doc/clock_offsets_1200.rst](doc/clock_offsets_1200.rst) |
-| Hold buffers | < 10% of cell area | 4.4% | 3.3% | flow report, `checks/targets_check.py` |
-| Idle standard-cell power against full load | <= 15% | 1.52 mW against 27.82 mW, 5.5% | 1.61 mW against 31.30 mW, 5.2% | [runs/eco2_power_idle.txt](runs/eco2_power_idle.txt), [runs/grade_power_idle.txt](runs/grade_power_idle.txt) and the full-load reports beside them |
-| SLVT cells | <= 28% | 3.1% | 8.2% | flow report |
-| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2, floorplan check's bound 57% | core 302.4 x 151.2 um, die 47,701.1 um2; 56.3% routed | the same outline, ports, pins and pin order (frozen 4 of 4); 56.7% routed with spares | `checks/floorplan_check.py`, sign-off goals and frozen |
+| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | 5.4 ps, clk_core at SS; clock slew 30.9 ps at TT (limit 60 ps) | 6.3 ps, clk_core at SS; clock slew 31.1 ps at TT (limit 60 ps) | sign-off clocks |
+| clk_core insertion delay, root gates included | <= 350 ps | 331.4 ps, flow report at SS | 305.7 ps | `checks/targets_check.py` |
+| Skew per domain, SS / FF | <= 80 ps | clk_core 60.4 / 44.3 ps, clk_emu 54.8 / 37.7 ps, pclk 10.3 / 6.5 ps, scan_clk over the three trees 61.0 / 45.6 ps | clk_core 65.5 / 45.4 ps, clk_emu 59.4 / 41.8 ps, pclk 8.7 / 9.6 ps, scan_clk over the three trees 67.8 / 54.5 ps | flow clock report, `checks/targets_check.py` |
+| Scheduled macro clock offsets, intended against achieved | within 15 ps of 50 ps (SS) and 33 ps (FF) | worst 7.4 ps (SS), 7.3 ps (FF), 27 pins | worst 7.7 ps (SS), 8.5 ps (FF), 27 pins | [doc/clock_offsets_eco3.rst](doc/clock_offsets_eco3.rst), [doc/clock_offsets_1200_eco1.rst](doc/clock_offsets_1200_eco1.rst) |
+| Hold buffers | < 10% of cell area | 3.9% | 3.5% | flow report, `checks/targets_check.py` |
+| Idle standard-cell power against full load | <= 15% | 1.49 mW against 27.57 mW, 5.4% | 1.65 mW against 32.05 mW, 5.2% | [runs/eco3_power_idle.txt](runs/eco3_power_idle.txt), [runs/grade_eco1_power_idle.txt](runs/grade_eco1_power_idle.txt) and the full-load reports beside them |
+| SLVT cells | <= 28% | 5.3% | 12.0% | flow report |
+| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2, floorplan check's bound 57% | release 1.3's outline, ports, pins and pin order (frozen 4 of 4), core 302.4 x 151.2 um, die 47,701.1 um2; 56.1% routed with spares | the same (frozen 4 of 4); 56.8% routed with spares | `checks/floorplan_check.py`, sign-off goals and frozen |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | sign-off routing |
-| Static IR drop per rail | <= 2.5% (block's share 1.5%) | 1.38% at 180 bump points (estimate) | 1.48% (VSS), 1.37% (VDD) (estimate) | sign-off ir |
+| Static IR drop per rail | <= 2.5% (block's share 1.5%) | 1.38% (VSS), 1.18% (VDD) (estimate) | 1.50% (VSS), 1.37% (VDD) (estimate) | sign-off ir |
 | DRC and LVS | no error beyond a stock block's | passed (drc 3 of 3, 100 of 496 windows); LVS passed | passed (drc 3 of 3, 100 of 496 windows); LVS passed | sign-off drc, lvs |
 | Sustained replay | >= 250 M design cycles/s | 250 (bench 18 of 18) | 250 (bench 18 of 18 at 1,200 MHz) | bench run workload |
-| Placed instances | about 48,000 (ceiling 96,000) | 58,669, 18 spare cells in use; 43,210 synthesized | 58,907 with 1,274 spare cells; 46,034 synthesized | sign-off placement, size |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.64% and 99.26%, 26 of 30 and 18 of 20 | 99.64% and 99.28%, 26 of 30 and 19 of 20 | sign-off coverage, mutants |
-| Equivalence | netlist against RTL | sign-off equiv and rtl; the equivalence tool gave no answer (open items) | sign-off equiv and rtl; the equivalence tool proves the placed netlist against the RTL (EQUIVALENT) | sign-off equiv, rtl; `make grade-equivalence` |
-| Spare reach | every standard cell within 25 um of a cluster; every clock's unused spare flops within 25 um | 20.73 um, 89 clusters; unused spare flops per clock, worst: clk_core 20.20 um, clk_emu 18.85 um, pclk 121.18 um | 20.50 um, 91 clusters; clk_core 20.03 um, clk_emu 18.58 um, pclk 21.49 um (11 pclk spare flops) | `checks/spare_finder.py` |
-| ECO 2: frozen release 1.2 layout | base layers, ports, pins, pin order, outline, placement, clock tree | unchanged, 7 of 7 | (not applicable) | sign-off frozen |
-| ECO 2: own goals | added, removed, moved and resized 0, nets <= 130 | 0 added, 0 removed, 0 moved, 0 resized, 49 nets rerouted; goals 7 of 7 | (not applicable) | sign-off goals |
+| Placed instances | about 48,000 (ceiling 96,000) | 57,406 with 1,232 spare cells; 44,218 synthesized | 60,739 with 1,260 spare cells; 47,190 synthesized | sign-off placement, size |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.64% and 99.27%, 26 of 30 and 18 of 20 | 99.65% and 99.28%, 26 of 30 and 18 of 20 | sign-off coverage, mutants |
+| Equivalence | netlist against RTL | sign-off equiv and rtl; the equivalence tool proves the placed netlist against the RTL (EQUIVALENT) | the same (EQUIVALENT) | sign-off equiv, rtl; `make eco3-equivalence`, `make grade-eco1-equivalence` |
+| Spare reach | every standard cell within 25 um of a cluster; every clock's unused spare flops within 25 um | 20.38 um, 88 clusters; unused spare flops per clock, worst: clk_core 20.79 um, clk_emu 18.36 um, pclk 19.87 um | 20.71 um, 90 clusters; clk_core 20.52 um, clk_emu 18.41 um, pclk 27.22 um at one flop (pending) | `checks/spare_finder.py` |
+| Frozen outline and pins of release 1.3 | ports, pins, pin order, outline | unchanged, 4 of 4 | unchanged, 4 of 4 | sign-off frozen |
+| Hand-off SDC at each corner | the delivered constraints give the budgets at the corner they time | one file per mode and corner; the check agrees with the project's constraints on setup at SS and hold at FF, at every port, and fails on SS hold figures in the FF file | the same | `make eco3-check-views-sdc`, `make grade-eco1-check-views-sdc` and their faults |
 
-The grade's stage budgets at 0.8333 ns on both layouts are in
-[runs/grade_budget.txt](runs/grade_budget.txt) (specification, section
-15.2): the three stages that miss by 62.8 to 70.2 ps on release 1.3 keep
-132.1 to 174.2 ps on the grade. The before-and-after table of release 1.3
-against 2.0 is in the release notes, section 5.3.
+The before-and-after table of releases 1.3 and 2.0 against 1.4 and 2.1 is
+in the release notes, section 6.3.
 
 Each level's views are built from its own final database: `make views`
 from release 1.0's (`build/layout/`), `make eco1-views` from ECO 1's
 (`build/eco1/layout/`), `make spares-views` from release 1.2's
 (`build/spares/layout/`), `make eco2-views` from release 1.3's
-(`build/eco2/layout/`) and `make grade-views` from release 2.0's
-(`build/grade/spares/`). The first picture above is release 2.0's; release
-1.0's is [doc/images/layout.png](doc/images/layout.png), the grade's spare
+(`build/eco2/layout/`), `make grade-views` from release 2.0's
+(`build/grade/spares/`), and `make eco3-views` and `make grade-eco1-views`
+from releases 1.4 and 2.1 (`build/eco3/spares/`, `build/grade_eco1/spares/`).
+The picture above is release 2.1's; release 1.4's is
+[doc/images/eco3_layout.png](doc/images/eco3_layout.png), release 2.0's
+[doc/images/grade_layout.png](doc/images/grade_layout.png) and release
+1.0's [doc/images/layout.png](doc/images/layout.png). The grade's spare
 clusters are in [doc/images/grade_spares.png](doc/images/grade_spares.png),
 ECO 2's used spares and rerouted nets in
 [doc/images/eco2_changes.png](doc/images/eco2_changes.png), ECO 1's new and
@@ -102,37 +106,52 @@ and release 1.2's spare clusters in
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds three rows, one for each of CI's early runs on the
-synthesized netlist of a patched RTL (ECO 1, the spare level and ECO 2).
-Each fails the four scan port exceptions as matching no path, although the
+`signoff/pending` holds four rows. Three are CI's early runs on the
+synthesized netlist of a patched RTL (ECO 1, the spare level and ECO 2):
+each fails the four scan port exceptions as matching no path, although the
 command's help says that it does not judge this before the chains are
 stitched; the same exceptions match on the stitched layout in CI's release
 run and in the whole sign-off runs. All three rows were tried again in CI
-at commit 1af4831 and fail the same way. The grade's early run in CI is
-made on its placed database, where the exceptions match, so it has no row.
-The items below rest on estimates or are known weaknesses.
+at commit 1af4831 and fail the same way. The grade and the repair levels
+run their early runs in CI on their placed databases, where the exceptions
+match. The fourth row is a project target that release 2.1 misses: its pclk
+flop `u_pclk_reset.stage[0]` lies 27.2 um from the nearest unused pclk
+spare flop, against the 25 um of specification section 15.8 (99th
+percentile 24.9 um). The items below rest on estimates or are known
+weaknesses.
 
-- **make signoff in one run.** Run 018 signed off all five levels in one
-  `make signoff` within the machine's memory, but four of its 112 project
-  steps failed: ECO 2's protocol model and its two faults, because the
-  model checker Rumur was not installed on the replaced machine (installed
-  after; the three passed on the same build), and the grade's floorplan and
-  scan check, whose fault twin did not move the grade's FIXED pin (fixed in
-  commit 1af4831; the check and its twin passed on the same build). The
-  grade's equivalence step was added after the run started. A `make
-  signoff` with every step passing has not been run since; it takes about
-  4.7 hours. The scheduler reserves 13 GB a run, while the runs reached
-  15 to 19 GB at their peaks; their peaks did not meet in run 018, and the
-  memory available fell to 2.9 GB at its lowest in the samples from 02:05
-  on, and read 1.0 GB once at 02:04, before the sampling began.
-- **The grade's margins.** Release 2.0 fills 56.7% of the core against
-  the floorplan check's 57% bound, which leaves about 124 um2 for a later
-  change in the base layers. At the grade's period the 25 um spare reach
-  leaves about 1 ps of the 83.3 ps budget for detours, and 243 of its
-  22,905 clk_core flops end paths with less than 84 ps of setup slack, so a
-  fix on them needs a nearer spare (`runs/grade_spare_reach.txt`). The
-  grade's spare step allows legalization moves of 6 um, against release
-  1.2's 5 um. Hold at FF is +8.1 ps.
+- **make signoff of seven levels.** `make signoff` now builds and signs off
+  seven levels. It has not been run in one piece since the repair levels
+  were added; at about two and a half hours a sign-off run and three runs
+  at once it would take about seven hours. Run 018 ran it for the five
+  released levels, with four of 112 steps failing and passing afterwards on
+  the same build (ECO 2's models without the model checker, and the grade's
+  floorplan fault twin on FIXED pins, fixed in commit 1af4831). Run 019
+  rebuilt those five levels byte for byte and ran the repair levels' builds,
+  sign-off runs and every own check of theirs that `make signoff` runs,
+  one target at a time, on one working build. The scheduler reserves 13 GB
+  a run, while runs reached 15 to 19 GB at their peaks in run 018.
+- **Defects of releases 1.0 to 1.3 and 2.0.** The released levels keep the
+  four RTL defects that releases 1.4 and 2.1 mend (release notes, section
+  6.1), and their hand-off SDC gives the port budgets with SS arrivals only,
+  so hold at FF timed with it is off by 72 to 82 ps at the inputs and the
+  outputs (integration notes, section 8).
+- **Margins of the repair levels.** Release 2.1 fills 56.8% of the core
+  against the floorplan check's 57% bound, about 78 um2 below it. A first
+  layout of its repair with a 38-bit checksum limit came out at 57.008%,
+  over the bound, from a placement with 97 ps more setup miss in the
+  expander (run 019, section 3), so its area rests on how the placement
+  falls. Hold at FF is +9.7 ps (release 2.1) and +6.5 ps in shift mode (release 1.4). At release 2.1's period the 25 um spare
+  reach leaves about 1 ps of the 83.3 ps budget for detours. Release 1.4's
+  spare step mixes spare flop clocks within 30 um, against the grade's 20.
+- **Kept event at the edge of its bound.** An event kept over a pclk reset
+  raises irq at the eighth pclk edge after rst_pclk_n rises in every trial
+  of the bench, which is the bound that the specification states (section
+  6), with no margin.
+- **Surviving mutant of the repair bench.** In one run of the sign-off
+  mutant check on release 1.4's sources, mutant 94 (release control,
+  `beat0` held at 1) survived, as it does on releases 1.1 to 1.3; it is
+  argued not to show at the ports (release notes, section 2.3).
 - **Latency of the grade.** An R beat is used one clk_core cycle later, an
   index probe takes one cycle more and ERROR.LOG for a stale HOST record is
   set one cycle later than in release 1.3 (ports and registers, section 3);
@@ -213,12 +232,16 @@ grade's synthesis and, once release 1.0 is placed, the grade's placement
 with its pins from release 1.0's placed DEF (the same PINS section as
 release 1.3's final DEF, byte for byte in run 018), the floorplan and scan
 check with its fault twin, the equivalence of the grade's placed netlist
-with its RTL and `--early` on its placed database. No level after release
-1.0 but the grade is placed in CI. It took 20 minutes 0 seconds on commit
-1af4831, in a clean clone with an empty HOME, beside run 018's sign-off
-runs; 13 minutes 28 seconds on commit 1fccffb, in a clean clone with an empty
-HOME, beside the last two of run 018's sign-off runs.
-Other targets:Other targets:
+with its RTL and `--early` on its placed database. ECO 3 and ECO 1 of the
+grade (releases 1.4 and 2.1) get the same steps as the grade, each with its
+own period and bench. No level after release 1.0 but these three is placed
+in CI. It took 27 minutes 42 seconds on commit a368362, in a clean clone with an
+empty HOME, beside the last four constraint audits of run 019's sign-off
+runs, over the 20 minutes that CI aims at. The mutant checks of its six
+function runs, 11 to 18 minutes each under that load, are its longest
+steps.
+
+Other targets:
 
 | Target | What it builds or checks |
 |---|---|
@@ -234,9 +257,11 @@ Other targets:Other targets:
 | `make eco2-model`, `make eco2-spares`, `make eco2-views` and the other `eco2-` checks | the three protocol models on the patched copy with the status model's two faults, the spare finder on release 1.3 with its fault, the views of release 1.3, and each project check on the ECO 2 level |
 | `make m112-proof`, `make m112-proof-fault` | the proof that release 1.0's mutant 112 changes no port, and its planted faults |
 | `make spares-tables`, `make doc/images/eco2_changes.png` | the reach and tie tables of the spare plan in `runs/`, and the picture of ECO 2's change |
-| `make signoff` | the five levels from a clean checkout: release 1.0, ECO 1, the spares, ECO 2 and the 1,200 MHz grade, with their layouts, views and the project's own checks; the sign-off runs are queued as their layouts are built and started by a scheduler in the background, at most three at once and each only with 13 GB of headroom after the running runs' reserve, the grade's in the first group; each run's time and peak memory go to `build/signoff/pool_usage.txt`; 4 hours 41 minutes in run 018, most of it the sign-off command's constraint audits (2.0 to 3.0 hours a run); `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS`, `SPARES_SIGNOFF_FLAGS`, `ECO2_SIGNOFF_FLAGS` and `GRADE_SIGNOFF_FLAGS` to one |
+| `make signoff` | the seven levels from a clean checkout: release 1.0, ECO 1, the spares, ECO 2, the 1,200 MHz grade and the two repair levels, with their layouts, views and the project's own checks; the sign-off runs are queued as their layouts are built and started by a scheduler in the background, at most three at once and each only with 13 GB of headroom after the running runs' reserve; each run's time and peak memory go to `build/signoff/pool_usage.txt`; 4 hours 41 minutes for the first five levels in run 018, most of it the sign-off command's constraint audits (2.0 to 3.0 hours a run); `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS`, `SPARES_SIGNOFF_FLAGS`, `ECO2_SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS`, `ECO3_SIGNOFF_FLAGS` and `GRADE_ECO1_SIGNOFF_FLAGS` to one |
 | `make grade-synth`, `make grade-layout`, `make grade-equivalence` | the 1,200 MHz grade: synthesis of its patched copy (`build/grade/src`) at 0.8333 ns, its layout with release 1.3's pins and its spare clusters into `build/grade/layout/` and `build/grade/spares/`, and its placed netlist against its RTL |
 | `make grade-views`, `make grade-budget`, `make grade-tables`, `make grade-pictures` and the other `grade-` checks | the views of release 2.0, the stage budgets of release 1.3 and the grade at 0.8333 ns, the grade's spare reach table, its pictures, and each project check on the grade |
+| `make eco3-synth`, `make eco3-layout`, `make grade-eco1-synth`, `make grade-eco1-layout` | the repair levels: synthesis of the patched copy (`build/eco3/src`, `build/grade_eco1/src`) at the grade's period and the layout with release 1.3's pins and spare clusters into `build/eco3/` and `build/grade_eco1/` |
+| `make eco3-views`, `make grade-eco1-views`, `make repair-pictures` and the other `eco3-` and `grade-eco1-` checks | the views of releases 1.4 and 2.1 with one SDC a mode and corner, their pictures, and each project check of the grade on them |
 | `make model` | the two Murphi protocol models of the release (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
@@ -262,10 +287,11 @@ not. The ASAP7 kit and OpenROAD-flow-scripts are read from
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset tables of the five releases, release notes |
+| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset tables of the seven releases, release notes |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `eco/` | ECO 1: RTL, bench and model patches, its make include, design file and count proof; `eco/eco2/`: ECO 2's patches on top of ECO 1's, make include and design file; `eco/formal/`: the count proof and the proof of mutant 112 |
 | `grade/` | the 1,200 MHz grade: RTL patch on ECO 2's copy, bench patch of the clk_core generator, design file and make include |
+| `eco/eco3/`, `grade/eco1/` | the repair of both grades: RTL and bench patches and the make include of both levels, and each level's design file |
 | `tb/` | self-checking testbench and the project's own macro models |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | bench cases written by the case generator |
