@@ -717,3 +717,44 @@ Hold at FF, flow report       +8.2 ps              +5.7 ps
 The top balances its clock tree to the grade's own clock table, and judges
 the grade's hold again in flat timing at the top, as for release 1.0
 (section 8).
+
+
+15 Changes in releases 1.4 and 2.1
+==================================
+
+Releases 1.4 and 2.1 are the repair of releases 1.3 and 2.0, each laid out
+afresh in the same outline, pins and pin order, so one abstract outline
+still serves every level. What the top sees differently is listed below.
+
+============================  ===========================================================
+Item                          Releases 1.4 and 2.1 against 1.3 and 2.0
+============================  ===========================================================
+APB                           apb_pready is low for one more pclk cycle after
+                              rst_pclk_n, and an access held through the reset
+                              completes then with valid read data or a refusal
+AXI read port                 on a log with few DELTA and HOST records, axi_rready
+                              can stay low with bursts outstanding while a CHECKSUM
+                              record waits for its row
+Interrupt and ERROR           an error or divergence raised around rst_pclk_n is set
+                              after the reset; a reset of one domain alone sets no
+                              bit of an earlier replay
+Constraints                   one SDC file for each mode and corner (section 10)
+Timing views, power, clocks   each release's own; the base layers, clock tree and
+                              spare clusters differ from those of releases 1.3 and 2.0
+============================  ===========================================================
+
+The figures below come from the flow's clock report of each final layout,
+at SS (run 019).
+
+============================  ===================  ===================
+Figure                        Release 1.4          Release 2.1
+============================  ===================  ===================
+clk_core insertion            331.4 ps             305.7 ps
+clk_core register arrivals    246.6 to 307.1 ps    217.5 to 283.0 ps
+clk_emu insertion             231.9 ps             244.7 ps
+pclk insertion                176.9 ps             141.6 ps
+scan_clk insertion            406.6 ps             385.1 ps
+============================  ===================  ===================
+
+A metal-only change is made on each release's own final layout with the
+spare finder run on it (release 1.4 has 88 clusters and release 2.1 90).
