@@ -152,8 +152,8 @@ weaknesses.
   of releases 1.4 and 2.1, mutants 13, 21, 22, 28 and 90 and the release
   control's `beat0` held at 1 (94, drawn as 95 for release 2.1) survive, as
   on releases 1.1 to 1.3 (below and release notes, section 2.3). In their
-  rtl checks 53 compare points of the divergence checker's CRC state rest
-  on random cycles rather than a proof.
+  rtl checks 53 and 51 compare points of the divergence checker's CRC state
+  rest on 20,000 random cycles rather than a proof.
 - **Latency of the grade.** An R beat is used one clk_core cycle later, an
   index probe takes one cycle more and ERROR.LOG for a stale HOST record is
   set one cycle later than in release 1.3 (ports and registers, section 3);
