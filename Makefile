@@ -10,7 +10,7 @@ include checks/checks.mk
 include eco/eco1.mk
 include eco/eco2/eco2.mk
 include grade/grade.mk
-include eco/eco3/eco3.mk
+include eco/eco4/eco4.mk
 include tools/eco1.mk
 include tools/spares.mk
 include tools/eco2.mk

@@ -49,22 +49,22 @@ signoff-early: $(PLACED_DEF)
 ci: test-model
 	mkdir -p build
 	rm -f build/ci-placed.rc
-	$(MAKE) --no-print-directory eco1-sources eco2-sources grade-sources eco3-sources grade-eco1-sources
+	$(MAKE) --no-print-directory eco1-sources eco2-sources grade-sources eco4-sources grade-eco2-sources
 	$(MAKE) --no-print-directory ci-eco1 > build/ci-eco1.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory ci-eco2 > build/ci-eco2.log 2>&1 & eco2=$$!; \
 	  $(MAKE) --no-print-directory ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
-	  $(MAKE) --no-print-directory ci-eco3 > build/ci-eco3.log 2>&1 & eco3=$$!; \
-	  $(MAKE) --no-print-directory ci-grade-eco1 > build/ci-grade-eco1.log 2>&1 & grade_eco1=$$!; \
+	  $(MAKE) --no-print-directory ci-eco4 > build/ci-eco4.log 2>&1 & eco4=$$!; \
+	  $(MAKE) --no-print-directory ci-grade-eco2 > build/ci-grade-eco2.log 2>&1 & grade_eco2=$$!; \
 	  $(MAKE) --no-print-directory ci-release; release=$$?; \
 	  test -e build/ci-placed.rc || echo 1 > build/ci-placed.rc; \
 	  wait $$eco; eco_status=$$?; \
 	  wait $$eco2; eco2_status=$$?; \
 	  wait $$grade; grade_status=$$?; \
-	  wait $$eco3; eco3_status=$$?; \
-	  wait $$grade_eco1; grade_eco1_status=$$?; \
-	  cat build/ci-eco1.log build/ci-eco2.log build/ci-grade.log build/ci-eco3.log build/ci-grade-eco1.log; \
+	  wait $$eco4; eco4_status=$$?; \
+	  wait $$grade_eco2; grade_eco2_status=$$?; \
+	  cat build/ci-eco1.log build/ci-eco2.log build/ci-grade.log build/ci-eco4.log build/ci-grade-eco2.log; \
 	  test $$release = 0 && test $$eco_status = 0 && test $$eco2_status = 0 && test $$grade_status = 0 \
-	    && test $$eco3_status = 0 && test $$grade_eco1_status = 0
+	    && test $$eco4_status = 0 && test $$grade_eco2_status = 0
 
 ci-release: signoff-function
 	$(MAKE) place; status=$$?; echo $$status > build/ci-placed.rc; exit $$status

@@ -152,8 +152,8 @@ finished() {
 # SIGNOFF_FLAGS applies to every run (--record makes them the project's
 # record, --release applies the release bars, which compare with the
 # record); RELEASE_SIGNOFF_FLAGS, ECO1_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS,
-# ECO2_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, ECO3_SIGNOFF_FLAGS and
-# GRADE_ECO1_SIGNOFF_FLAGS add flags to one level's run.
+# ECO2_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, ECO4_SIGNOFF_FLAGS and
+# GRADE_ECO2_SIGNOFF_FLAGS add flags to one level's run.
 
 # Release 1.0
 step "synthesis"                make synth
@@ -190,23 +190,23 @@ queue pandanus_rpi_eco2 signoff run signoff/pandanus_rpi_eco2.toml -j "$jobs" ${
   --out build/signoff/pandanus_rpi_eco2
 
 # The repair levels of both grades
-step "ECO 3 sources"            make eco3-sources
-step "ECO 3 synthesis"          make eco3-synth
-step "ECO 3 layout"             make eco3-layout
-queue pandanus_rpi_eco3 signoff run signoff/pandanus_rpi_eco3.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO3_SIGNOFF_FLAGS:-} \
-  --out build/signoff/pandanus_rpi_eco3
-step "grade ECO 1 sources"      make grade-eco1-sources
-step "grade ECO 1 synthesis"    make grade-eco1-synth
-step "grade ECO 1 layout"       make grade-eco1-layout
-queue pandanus_rpi_1200_eco1 signoff run signoff/pandanus_rpi_1200_eco1.toml -j "$jobs" ${SIGNOFF_FLAGS:-} \
-  ${GRADE_ECO1_SIGNOFF_FLAGS:-} --out build/signoff/pandanus_rpi_1200_eco1
+step "ECO 4 sources"            make eco4-sources
+step "ECO 4 synthesis"          make eco4-synth
+step "ECO 4 layout"             make eco4-layout
+queue pandanus_rpi_eco4 signoff run signoff/pandanus_rpi_eco4.toml -j "$jobs" ${SIGNOFF_FLAGS:-} ${ECO4_SIGNOFF_FLAGS:-} \
+  --out build/signoff/pandanus_rpi_eco4
+step "grade ECO 2 sources"      make grade-eco2-sources
+step "grade ECO 2 synthesis"    make grade-eco2-synth
+step "grade ECO 2 layout"       make grade-eco2-layout
+queue pandanus_rpi_1200_eco2 signoff run signoff/pandanus_rpi_1200_eco2.toml -j "$jobs" ${SIGNOFF_FLAGS:-} \
+  ${GRADE_ECO2_SIGNOFF_FLAGS:-} --out build/signoff/pandanus_rpi_1200_eco2
 touch "$pool/closed"
 
 # The placed netlists of the grade and the repair levels against their RTL,
 # while the runs go
 step "grade equivalence"        make grade-equivalence
-step "ECO 3 equivalence"        make eco3-equivalence
-step "grade ECO 1 equivalence"  make grade-eco1-equivalence
+step "ECO 4 equivalence"        make eco4-equivalence
+step "grade ECO 2 equivalence"  make grade-eco2-equivalence
 
 # Views of the five levels
 step "hand-off views"           make views
@@ -224,12 +224,12 @@ step "ECO 2 views SDC fault"    make eco2-check-views-sdc-fault
 step "grade hand-off views"     make grade-views
 step "grade views SDC"          make grade-check-views-sdc
 step "grade views SDC fault"    make grade-check-views-sdc-fault
-step "ECO 3 hand-off views"     make eco3-views
-step "ECO 3 views SDC"          make eco3-check-views-sdc
-step "ECO 3 views SDC fault"    make eco3-check-views-sdc-fault
-step "grade ECO 1 hand-off views" make grade-eco1-views
-step "grade ECO 1 views SDC"    make grade-eco1-check-views-sdc
-step "grade ECO 1 views SDC fault" make grade-eco1-check-views-sdc-fault
+step "ECO 4 hand-off views"     make eco4-views
+step "ECO 4 views SDC"          make eco4-check-views-sdc
+step "ECO 4 views SDC fault"    make eco4-check-views-sdc-fault
+step "grade ECO 2 hand-off views" make grade-eco2-views
+step "grade ECO 2 views SDC"    make grade-eco2-check-views-sdc
+step "grade ECO 2 views SDC fault" make grade-eco2-check-views-sdc-fault
 
 # Own checks of release 1.0
 step "power reports"            make power-reports
@@ -308,37 +308,37 @@ step "grade spare finder fault" make grade-spares-finder-fault
 step "grade spare flop reach"   make grade-spares-flop-reach
 step "grade spare flop reach fault" make grade-spares-flop-reach-fault
 
-# Own checks of ECO 3 of the 1,066.7 MHz grade
-step "ECO 3 power reports"          make eco3-power-reports
-step "ECO 3 power report fault"     make eco3-power-reports-fault
-step "ECO 3 offset table"           make eco3-offset-table
-step "ECO 3 offset table fault"     make eco3-check-offsets-fault
-step "ECO 3 floorplan and scan"     make eco3-check-floorplan
-step "ECO 3 scan shift"             make eco3-check-scan
-step "ECO 3 scan shift fault"       make eco3-check-scan-fault
-step "ECO 3 reset X on RTL"         make eco3-check-reset-x
-step "ECO 3 reset X on netlist"     make eco3-check-reset-x-netlist
-step "ECO 3 reset X fault"          make eco3-check-reset-x-fault
-step "ECO 3 spare reach"            make eco3-spares-reach
-step "ECO 3 spare finder fault"     make eco3-spares-finder-fault
-step "ECO 3 spare flop reach"       make eco3-spares-flop-reach
-step "ECO 3 spare flop reach fault" make eco3-spares-flop-reach-fault
+# Own checks of ECO 4 of the 1,066.7 MHz grade
+step "ECO 4 power reports"          make eco4-power-reports
+step "ECO 4 power report fault"     make eco4-power-reports-fault
+step "ECO 4 offset table"           make eco4-offset-table
+step "ECO 4 offset table fault"     make eco4-check-offsets-fault
+step "ECO 4 floorplan and scan"     make eco4-check-floorplan
+step "ECO 4 scan shift"             make eco4-check-scan
+step "ECO 4 scan shift fault"       make eco4-check-scan-fault
+step "ECO 4 reset X on RTL"         make eco4-check-reset-x
+step "ECO 4 reset X on netlist"     make eco4-check-reset-x-netlist
+step "ECO 4 reset X fault"          make eco4-check-reset-x-fault
+step "ECO 4 spare reach"            make eco4-spares-reach
+step "ECO 4 spare finder fault"     make eco4-spares-finder-fault
+step "ECO 4 spare flop reach"       make eco4-spares-flop-reach
+step "ECO 4 spare flop reach fault" make eco4-spares-flop-reach-fault
 
-# Own checks of ECO 1 of the 1,200 MHz grade
-step "grade ECO 1 power reports"    make grade-eco1-power-reports
-step "grade ECO 1 power report fault" make grade-eco1-power-reports-fault
-step "grade ECO 1 offset table"     make grade-eco1-offset-table
-step "grade ECO 1 offset table fault" make grade-eco1-check-offsets-fault
-step "grade ECO 1 floorplan and scan" make grade-eco1-check-floorplan
-step "grade ECO 1 scan shift"       make grade-eco1-check-scan
-step "grade ECO 1 scan shift fault" make grade-eco1-check-scan-fault
-step "grade ECO 1 reset X on RTL"   make grade-eco1-check-reset-x
-step "grade ECO 1 reset X on netlist" make grade-eco1-check-reset-x-netlist
-step "grade ECO 1 reset X fault"    make grade-eco1-check-reset-x-fault
-step "grade ECO 1 spare reach"      make grade-eco1-spares-reach
-step "grade ECO 1 spare finder fault" make grade-eco1-spares-finder-fault
-step "grade ECO 1 spare flop reach" make grade-eco1-spares-flop-reach
-step "grade ECO 1 spare flop reach fault" make grade-eco1-spares-flop-reach-fault
+# Own checks of ECO 2 of the 1,200 MHz grade
+step "grade ECO 2 power reports"    make grade-eco2-power-reports
+step "grade ECO 2 power report fault" make grade-eco2-power-reports-fault
+step "grade ECO 2 offset table"     make grade-eco2-offset-table
+step "grade ECO 2 offset table fault" make grade-eco2-check-offsets-fault
+step "grade ECO 2 floorplan and scan" make grade-eco2-check-floorplan
+step "grade ECO 2 scan shift"       make grade-eco2-check-scan
+step "grade ECO 2 scan shift fault" make grade-eco2-check-scan-fault
+step "grade ECO 2 reset X on RTL"   make grade-eco2-check-reset-x
+step "grade ECO 2 reset X on netlist" make grade-eco2-check-reset-x-netlist
+step "grade ECO 2 reset X fault"    make grade-eco2-check-reset-x-fault
+step "grade ECO 2 spare reach"      make grade-eco2-spares-reach
+step "grade ECO 2 spare finder fault" make grade-eco2-spares-finder-fault
+step "grade ECO 2 spare flop reach" make grade-eco2-spares-flop-reach
+step "grade ECO 2 spare flop reach fault" make grade-eco2-spares-flop-reach-fault
 
 # Sign-off runs, and the targets that take power from them
 step "sign-off"                 finished pandanus_rpi
@@ -346,8 +346,8 @@ step "ECO sign-off"             finished pandanus_rpi_eco1
 step "spare sign-off"           finished pandanus_rpi_spares
 step "ECO 2 sign-off"           finished pandanus_rpi_eco2
 step "grade sign-off"           finished pandanus_rpi_1200
-step "ECO 3 sign-off"           finished pandanus_rpi_eco3
-step "grade ECO 1 sign-off"     finished pandanus_rpi_1200_eco1
+step "ECO 4 sign-off"           finished pandanus_rpi_eco4
+step "grade ECO 2 sign-off"     finished pandanus_rpi_1200_eco2
 wait "$scheduler_pid"
 trap - INT TERM
 step "layout targets"           python3 checks/targets_check.py --power-full build/signoff/pandanus_rpi/report.json
@@ -360,10 +360,10 @@ step "ECO 2 layout targets"     make eco2-check-targets ECO2_TARGETS_POWER=build
 step "ECO 2 layout targets fault" make eco2-check-targets-fault
 step "grade layout targets"     make grade-check-targets GRADE_TARGETS_POWER=build/signoff/pandanus_rpi_1200/report.json
 step "grade layout targets fault" make grade-check-targets-fault
-step "ECO 3 layout targets"     make eco3-check-targets GRADE_TARGETS_POWER=build/signoff/pandanus_rpi_eco3/report.json
-step "ECO 3 layout targets fault" make eco3-check-targets-fault
-step "grade ECO 1 layout targets" make grade-eco1-check-targets GRADE_TARGETS_POWER=build/signoff/pandanus_rpi_1200_eco1/report.json
-step "grade ECO 1 layout targets fault" make grade-eco1-check-targets-fault
+step "ECO 4 layout targets"     make eco4-check-targets GRADE_TARGETS_POWER=build/signoff/pandanus_rpi_eco4/report.json
+step "ECO 4 layout targets fault" make eco4-check-targets-fault
+step "grade ECO 2 layout targets" make grade-eco2-check-targets GRADE_TARGETS_POWER=build/signoff/pandanus_rpi_1200_eco2/report.json
+step "grade ECO 2 layout targets fault" make grade-eco2-check-targets-fault
 
 printf '%s\n' "${summary[@]}"
 cat "$usage"
