@@ -424,8 +424,15 @@ rst_pclk_n      Clears the registers. A running replay goes on, since its
                 clk_core during the reset, or not yet acknowledged when it
                 starts, is kept in clk_core and sets its ERROR and
                 INT_STATUS bits, with DIV_* for a divergence, no later than
-                the eighth pclk edge after rst_pclk_n rises. Only an event
-                whose bits were set in pclk before the reset is cleared by it.
+                the eighth pclk edge after rst_pclk_n rises. From releases
+                1.5 and 2.2 the same holds for an event whose bits were set
+                in pclk on an edge after rst_pclk_n fell, before the reset
+                took effect. It also holds for one set on the last pclk
+                edge before the fall, unless the synchronizer takes the fall
+                one edge late, since clk_core keeps the bits of each
+                acknowledged event for 40 clk_core cycles after its
+                acknowledge. Any event whose bits were set in pclk earlier
+                is cleared by the reset.
 ==============  ==================================================================
 
 From releases 1.4 and 2.1, rst_core_n or rst_emu_n alone sets no ERROR or
@@ -1311,12 +1318,15 @@ and is unchanged by the period.
 16 Repair of both grades
 ========================
 
-Releases 1.4 and 2.1 are releases 1.3 and 2.0 with the rules of sections
+Releases 1.5 and 2.2 are releases 1.3 and 2.0 with the rules of sections
 3.6 and 6 and of *Pandanus-RPI ports and registers*, sections 1.4 and 2.2,
-that are stated from those releases on. They are the sign-off levels
-``pandanus_rpi_eco3`` and ``pandanus_rpi_1200_eco1``, with the limits of
-their grades. One RTL patch applies to the sources of both, and changes
-the units listed below.
+that are stated from releases 1.4 and 2.1 or from releases 1.5 and 2.2 on.
+They are the sign-off levels ``pandanus_rpi_eco4`` and
+``pandanus_rpi_1200_eco2``, with the limits of their grades. One RTL patch
+applies to the sources of both, and changes the units listed below.
+Releases 1.4 and 2.1 (levels ``pandanus_rpi_eco3`` and
+``pandanus_rpi_1200_eco1``) have the same changes except the 40-cycle
+window of core_control.
 
 ================  ============================================================
 Unit              Change
@@ -1328,20 +1338,34 @@ log_reader        A CHECKSUM record at or above the limit is refused and
                   waits in the parse register. The compare with the limit is
                   registered, so every CHECKSUM record waits one cycle.
 core_control      The pclk reset clears the event request and the event in
-                  flight but keeps the pending events, and an event in
-                  flight that is not yet acknowledged goes back to pending.
+                  flight but keeps the pending events. The event in flight
+                  and each event acknowledged in the 40 clk_core cycles
+                  before go back to pending.
 apb_registers     The event and cycle receivers ignore a toggle change in
                   the cycles of their handshake reset. apb_pready is low for
                   one cycle after the pclk reset, in which an access whose
                   setup phase fell in the reset is evaluated.
 ================  ============================================================
 
+pclk sets an event's bits and acknowledges it on the same edge. The pclk
+reset synchronizer asserts on the third pclk edge after rst_pclk_n falls,
+and the registers clear on the fourth. An event set on the first to third
+edges after the fall is therefore
+acknowledged up to two pclk periods, 20 ns, before the pclk reset reaches
+clk_core, give or take one clk_core cycle of the two synchronizers. The
+window of 40 cycles is 37.5 ns at 1,066.7 MHz and 33.3 ns at 1,200 MHz. It
+also holds an event set on the last edge before the fall (30 ns ahead),
+but not one set on the edge before that (40 ns ahead, at least 41 cycles
+at either grade, one cycle beyond the window at 1,066.7 MHz). The window
+is counted from each event's own acknowledge. Acknowledges come at least
+three pclk periods apart, so clk_core keeps two events with their counts.
+
 The limit crosses the die from the divergence check to the log reader, and
-the change adds about 40 registers, so each level is laid out afresh in
+the change adds about 65 registers, so each level is laid out afresh in
 release 1.3's outline, ports, pin shapes and pin order by the flow of the
 1,200 MHz grade at its own period (section 15), with spare clusters of its
-own. In the layout of release 1.4 a cluster's second spare flop takes the
-leaf of another clock whose flops lie within 30 um rather than 20 um,
-since the APB and injection logic lie farther from the cluster sites. The
-hand-off SDC of both releases comes for each mode and corner
+own. In the layouts of the 1,066.7 MHz grade a cluster's second spare
+flop takes the leaf of another clock whose flops lie within 30 um rather
+than 20 um, since the APB and injection logic lie farther from the cluster
+sites. The hand-off SDC of the repair comes for each mode and corner
 (*Pandanus-RPI integration notes*, section 10).

@@ -12,7 +12,7 @@
      ok      = 1'b1;
      settled = 1'b0;
      while ($realtime - released_at < 30.0 + FOLLOW_NS) begin
-@@ -2294,6 +2295,591 @@
+@@ -2294,6 +2295,644 @@
      wait_returns(4000.0);
    endtask
  
@@ -236,6 +236,59 @@
 +      clear_flags();
 +    end
 +    check(early == -EDGE_FIRST, $sformatf("%0d trials reset before the divergence reached pclk, of %0d", early, -EDGE_FIRST));
++    reg_write(INT_ENABLE, 32'h0);
++  endtask
++
++  // A divergence in the last window is followed by DONE one handshake later,
++  // whose acknowledge falls within the window kept after the divergence's.
++  // rst_pclk_n falls 1 ns after each rising pclk edge from 4 before to 6
++  // after the edge that sets INT_STATUS.DIVERGENCE. The divergence is kept
++  // when its bits were set on the last edge before the fall or later, and
++  // is otherwise cleared for good. The log error of the replay before is
++  // never set again. The trials in which the divergence reached pclk before
++  // the fall run first, so that the first of them would meet the log
++  // error's bits if clk_core still held them.
++  task automatic test_event_chain();
++    realtime     raised;
++    realtime     kept;
++    realtime     reset_at;
++    logic [31:0] error_bits;
++    logic [31:0] int_bits;
++    logic [31:0] window;
++    logic [31:0] expected;
++    logic [31:0] actual;
++    int          edge_index;
++    bit          ok;
++
++    run_case("log_error");
++    clear_flags();
++
++    load_case("diverge");
++    cut_case(2048);
++    event_trial(INT_DIVERGENCE, 1'b0, 0.0, raised);
++    check(raised > 0.0, $sformatf("INT_STATUS.DIVERGENCE raised %0.1f ns after the arm without a reset", raised));
++    clear_flags();
++    for (int trial = 0; trial < 11; trial++) begin
++      edge_index = trial < 6 ? trial + 1 : trial - 10;
++      reset_at   = raised - pclk_half + 10.0 * real'(edge_index) + 1.0;
++      event_trial(INT_DIVERGENCE, 1'b1, reset_at, kept);
++      reg_read(ERROR, error_bits);
++      reg_read(INT_STATUS, int_bits);
++      reg_read(DIV_WINDOW, window);
++      reg_read(DIV_EXPECTED, expected);
++      reg_read(DIV_ACTUAL, actual);
++      if (edge_index >= 1) begin
++        ok = int_bits[0] === 1'b0 && kept_edge < 0;
++      end else begin
++        ok = int_bits[0] === 1'b1 && window === config_word[8][31:0] && expected === config_word[9][31:0]
++             && actual === config_word[10][31:0];
++        check_kept_edge(edge_index, kept, raised);
++      end
++      check(ok && error_bits[5:0] === 6'd0,
++            $sformatf("divergence and DONE, pclk reset at edge %0d: INT_STATUS %h, DIV_WINDOW %0d, ERROR %h",
++                      edge_index, int_bits, window, error_bits));
++      clear_flags();
++    end
 +    reg_write(INT_ENABLE, 32'h0);
 +  endtask
 +
@@ -604,22 +657,22 @@
    // ===========================================================================
    // Run
    // ===========================================================================
-@@ -2322,10 +2908,12 @@
+@@ -2322,10 +2961,12 @@
  
    // Each test runs in a process of its own, which keeps every compiled
    // process small.
 -  localparam int TEST_COUNT = 14;
-+  localparam int TEST_COUNT = 19;
++  localparam int TEST_COUNT = 20;
    localparam string TEST_NAMES [TEST_COUNT] = '{"workload", "idle", "seek", "host", "diverge", "errors",
                                                  "disarm", "backpressure", "reset_alone", "reset_all",
 -                                                "reset_sweep", "registers", "count_read", "count_reset"};
 +                                                "reset_sweep", "registers", "count_read", "count_reset",
 +                                                "pclk_reset_event", "core_reset_idle", "apb_reset_access",
-+                                                "quiet_log", "top_window"};
++                                                "quiet_log", "top_window", "event_chain"};
  
    int    selected    = -1;
    int    second      = -1;
-@@ -2346,6 +2934,11 @@
+@@ -2346,6 +2987,12 @@
    initial begin wait (selected == 11); test_registers();    finished = 1'b1; end
    initial begin wait (selected == 12); test_count_read();   finished = 1'b1; end
    initial begin wait (selected == 13); test_count_reset();  finished = 1'b1; end
@@ -628,6 +681,7 @@
 +  initial begin wait (selected == 16); test_apb_reset_access(); finished = 1'b1; end
 +  initial begin wait (selected == 17); test_quiet_log();        finished = 1'b1; end
 +  initial begin wait (selected == 18); test_top_window();       finished = 1'b1; end
++  initial begin wait (selected == 19); test_event_chain();      finished = 1'b1; end
  
    initial begin
      $timeformat(-9, 3, " ns", 14);

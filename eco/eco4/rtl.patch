@@ -62,53 +62,65 @@
    // Writes
 --- a/rtl/core_control.sv
 +++ b/rtl/core_control.sv
-@@ -288,11 +288,50 @@
+@@ -288,11 +288,62 @@
  
    assign event_send = ~event_in_flight & (event_pending != '0);
  
 +  // pclk acknowledges an event on the edge that sets its bits, and the pclk
-+  // reset takes effect on the third pclk edge after rst_pclk_n falls. An
-+  // event set on one of those edges is acknowledged, and is then cleared in
-+  // pclk, up to two pclk periods and one clk_core cycle before the pclk
-+  // reset reaches clk_core. The bits of each acknowledged event are
-+  // therefore kept for ACK_KEEP cycles after its acknowledge. 40 cycles are
-+  // 37.5 ns at 1,066.7 MHz and 33.3 ns at 1,200 MHz, against the 20 ns and
-+  // one cycle of two periods of the 100 MHz pclk, and an event set on the
-+  // last pclk edge before rst_pclk_n falls, 30 ns and one cycle ahead of the
-+  // reset, is kept as well. An event set on the edge before that is 40 ns
-+  // and one cycle ahead, more than 40 cycles at either grade.
++  // reset synchronizer asserts on the third pclk edge after rst_pclk_n falls.
++  // An event set on one of those edges is acknowledged, and is then cleared in
++  // pclk, up to two pclk periods and one clk_core cycle before the pclk reset
++  // reaches clk_core. The bits of each acknowledged event are therefore kept
++  // for ACK_KEEP cycles after its own acknowledge. 40 cycles are 37.5 ns at
++  // 1,066.7 MHz and 33.3 ns at 1,200 MHz, against the 20 ns and one cycle of
++  // two periods of the 100 MHz pclk, and an event set on the last pclk edge
++  // before rst_pclk_n falls, 30 ns and one cycle ahead of the reset, is kept
++  // as well. One set on the edge before that is 40 ns ahead, at least 41
++  // cycles at either grade. Acknowledges come at least three pclk periods
++  // apart, over 30 cycles, so two slots hold every event still in its window.
 +  localparam int ACK_KEEP = 40;
 +
-+  logic [6:0] acked_bits;
-+  logic [5:0] acked_count;
-+  logic       acked_kept;
++  logic [6:0] recent_bits;
++  logic [5:0] recent_count;
++  logic [6:0] older_bits;
++  logic [5:0] older_count;
++  logic       recent_kept;
++  logic       older_kept;
 +
-+  assign acked_kept = acked_count != 6'd0;
++  assign recent_kept = recent_count != 6'd0;
++  assign older_kept  = older_count != 6'd0;
 +
-   always_ff @(posedge clk)
--    if (handshake_reset) begin
++  always_ff @(posedge clk)
 +    if (reset || pclk_reset_core) begin
-+      acked_bits  <= '0;
-+      acked_count <= '0;
++      recent_bits  <= '0;
++      recent_count <= '0;
++      older_bits   <= '0;
++      older_count  <= '0;
 +    end else if (event_in_flight && ack_event) begin
-+      acked_bits  <= (acked_kept ? acked_bits : 7'd0) | event_bits;
-+      acked_count <= 6'(ACK_KEEP);
-+    end else if (acked_kept) begin
-+      acked_count <= acked_count - 6'd1;
++      older_bits   <= recent_bits;
++      older_count  <= recent_kept ? recent_count - 6'd1 : 6'd0;
++      recent_bits  <= event_bits;
++      recent_count <= 6'(ACK_KEEP);
++    end else begin
++      if (recent_kept)
++        recent_count <= recent_count - 6'd1;
++      if (older_kept)
++        older_count <= older_count - 6'd1;
 +    end
 +
 +  // A pclk reset clears the receiver, so the request is cleared with it, but
 +  // the events are kept. The event in flight, acknowledged or not, and those
 +  // acknowledged in the last ACK_KEEP cycles go back to pending, and all are
 +  // sent once the pclk reset has left clk_core.
-+  always_ff @(posedge clk)
+   always_ff @(posedge clk)
+-    if (handshake_reset) begin
 +    if (reset) begin
        event_pending   <= '0;
        event_in_flight <= 1'b0;
        event_request   <= 1'b0;
 +    end else if (pclk_reset_core) begin
 +      event_pending   <= event_pending | event_new | (event_in_flight ? event_bits : 7'd0)
-+                       | (acked_kept ? acked_bits : 7'd0);
++                       | (recent_kept ? recent_bits : 7'd0) | (older_kept ? older_bits : 7'd0);
 +      event_in_flight <= 1'b0;
 +      event_request   <= 1'b0;
      end else begin

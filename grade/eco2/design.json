@@ -85,7 +85,7 @@
       "+test=idle +then=apb_reset_access",
       "+test=seek +then=quiet_log",
       "+test=host +then=count_read",
-      "+test=diverge",
+      "+test=diverge +then=event_chain",
       "+test=errors +then=top_window",
       "+test=disarm +then=count_reset",
       "+test=backpressure",
