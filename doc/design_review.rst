@@ -906,3 +906,77 @@ The findings are listed below.
      - The test samples apb_pready on pclk edges 1 to 8 after rst_pclk_n
        rises and requires completion at edge 5.
      - bench ``apb_reset_access``, which fails on the longer wait
+
+
+10 Review of the second repair
+==============================
+
+The second repair (S 6 and S 16, made as ECO 4 and as ECO 2 of the
+1,200 MHz grade) keeps in clk_core the bits of each event acknowledged in
+the 40 clk_core cycles before the pclk reset reaches it. Its first form was
+reviewed by a reviewer who had no part in it, on the sources of both
+grades, in the testbench with monitors and mutants of its own. One cycle of
+synchronizer uncertainty was emulated by a third stage in either crossing
+into clk_core.
+
+The following cases gave no finding. The bench passed at both grades, with
+every kept event set at the eighth pclk edge after rst_pclk_n rises. At the
+bench's clock phases the pclk reset reached clk_core 10, 21 and 32 cycles
+after the acknowledge of an event set on edges 2, 1 and 0 (edge 0 being the
+last before the fall), 36 cycles for edge 0 at 1,200 MHz, and 42 to 48
+cycles for edge -1, as the derivation gives. An acknowledge in the same
+cycle as the reset is restored as the event in flight; the mutant that
+restores only an unacknowledged event fails ``pclk_reset_event``, and so do
+windows of 30 and 50 cycles. With either crossing one stage longer nothing
+was lost. A kept event that met a second pclk reset, 48 trials, was set
+once. A DONE event sent again has no effect in pclk, where INT_STATUS.DONE
+follows the count copy (S 14.1). The bound of S 14.1 item 1 holds by a
+cycle argument, a core reset clears the kept bits, and the reset X check
+passed on the repaired RTL of both grades.
+
+The findings are listed below. The two-slot form that mends R-5 was not
+reviewed again. It passes the review's failing case as ``event_chain``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-5
+     - The first form reloaded one count on every acknowledge and kept the
+       older bits while it ran. Acknowledges come 32 cycles apart at
+       1,066.7 MHz and 36 at 1,200 MHz, so a divergence set on edge -1 to
+       -3 and followed by DONE was set again after the reset, at both
+       grades, and so was a log error followed by an emulator-reset abort.
+     - medium
+     - Two slots, each with its own count from its own acknowledge.
+     - bench ``event_chain`` (after ``diverge``), which fails 3 of 61
+       checks on the first form at both grades
+   * - R-6
+     - Two mutants of the first form passed the bench: bits accumulated
+       without the count's mask, which sets an earlier replay's error
+       again, and bits not accumulated, which loses the older event when
+       the reset crosses one cycle after the second acknowledge.
+     - low
+     - ``event_chain`` runs a log error replay first and takes the trials
+       in which the divergence reached pclk before the fall first.
+     - ``event_chain`` fails on the accumulating mutant with ERROR.LOG set
+       again. A zero-delay bench never crosses the reset one cycle late,
+       so the older slot is unchecked (listed in the release notes).
+   * - R-7
+     - The derivation was loose: the window did not count from each
+       acknowledge, the edge before the last one lies at least 41 cycles
+       ahead rather than over 41, and an event set on the last edge is set
+       again only if the synchronizer takes the fall on the next edge.
+     - low
+     - The comment in core_control and S 6 and S 16 say so.
+     - --
+
+Not checked: gate-level simulation, real metastability and the rst_pclk_n
+synchronizer taking the fall one edge late, sweeps of the clock phases, a
+trial of rst_core_n overlapping rst_pclk_n with an event in the window,
+chains of three events, and a host write of ERROR racing a bit set again.
