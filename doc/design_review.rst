@@ -954,7 +954,7 @@ reviewed again. It passes the review's failing case as ``event_chain``.
        grades, and so was a log error followed by an emulator-reset abort.
      - medium
      - Two slots, each with its own count from its own acknowledge.
-     - bench ``event_chain`` (after ``diverge``), which fails 3 of 61
+     - bench ``event_chain`` (after ``backpressure``), which fails 3 of 61
        checks on the first form at both grades
    * - R-6
      - Two mutants of the first form passed the bench: bits accumulated

@@ -85,10 +85,10 @@
       "+test=idle +then=apb_reset_access",
       "+test=seek +then=quiet_log",
       "+test=host +then=count_read",
-      "+test=diverge +then=event_chain",
+      "+test=diverge",
       "+test=errors +then=top_window",
       "+test=disarm +then=count_reset",
-      "+test=backpressure",
+      "+test=backpressure +then=event_chain",
       "+test=reset_alone",
       "+test=reset_all +then=pclk_reset_event",
       "+test=reset_sweep",
