@@ -18,11 +18,14 @@ ECO4_PATCHES := eco/eco4/rtl.patch eco/eco4/bench.patch
 # from the cluster sites than in the grade's, so a cluster's second flop
 # takes another clock's leaf within 30 um rather than 20 um. With 20 um, the
 # unused clk_emu and pclk spare flops of a trial of release 1.4 reached 52.5
-# and 34.7 um of their logic.
+# and 34.7 um of their logic. Legalization of release 1.5's clusters moved
+# one spare cell 6.46 um, so the level allows moves of 7 um; the spare
+# finder still holds every cluster to the 25 um reach.
 ECO4_LEVEL = GRADE_DIR=build/eco4 GRADE_PATCHES="$(ECO4_PATCHES)" GRADE_PERIOD=937.5 \
   GRADE_CONFIG=signoff/pandanus_rpi_eco4.toml GRADE_LIMITS=signoff/pandanus_rpi_eco4.limits.toml \
   GRADE_OFFSET_DOC=doc/clock_offsets_eco4.rst GRADE_MAKE_PREFIX=eco4- \
-  GRADE_TITLE="ECO 4 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30 GRADE_SDC_CORNERS="SS FF" \
+  GRADE_TITLE="ECO 4 of the 1,066.7 MHz grade" GRADE_SPARE_MIX_UM=30 GRADE_SPARE_MOVE_UM=7 \
+  GRADE_SDC_CORNERS="SS FF" \
   GRADE_IDLE_WORKLOAD=+test=idle
 
 GRADE_ECO2_LEVEL = GRADE_DIR=build/grade_eco2 GRADE_PATCHES="$(GRADE_PATCHES) $(ECO4_PATCHES)" GRADE_PERIOD=833.3 \
