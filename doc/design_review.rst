@@ -934,8 +934,20 @@ follows the count copy (S 14.1). The bound of S 14.1 item 1 holds by a
 cycle argument, a core reset clears the kept bits, and the reset X check
 passed on the repaired RTL of both grades.
 
-The findings are listed below. The two-slot form that mends R-5 was not
-reviewed again. It passes the review's failing case as ``event_chain``.
+The two-slot form that mends R-5 was reviewed again by another reviewer
+with no part in it, with a count of sets per event bit against S 6 as the
+oracle. A divergence followed by DONE, with rst_pclk_n falling 1 and 9 ns
+after each of 13 edges around the divergence (216 checks), and a log error
+followed by an emulator-reset abort 30 ns later, over 11 abort times and
+14 fall edges (1,328 checks), matched the oracle at both grades. So did a
+kept event meeting a second pclk reset 5 to 125 ns after the first rise.
+With the crossing of the pclk reset into clk_core held back one cycle,
+the repaired RTL passed every test and probe. A third acknowledge comes at
+least 63 cycles after the first, when the first has expired. The reset X
+check with the slots and the event state sampled passed, 42,197 samples
+known after 5 resets.
+
+The findings of both reviews are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -976,7 +988,28 @@ reviewed again. It passes the review's failing case as ``event_chain``.
      - The comment in core_control and S 6 and S 16 say so.
      - --
 
+   * - R-8
+     - The bench never uses the older slot. The acknowledge of an event set
+       on the third edge after the fall reaches clk_core in the same cycle
+       as the pclk reset in a zero-delay bench, so the slots are cleared
+       before a move. Leaving the older slot out of the restore, or merging
+       old bits into it, passes ``event_chain`` and ``pclk_reset_event``;
+       with the reset's crossing held back one cycle the first fails.
+     - medium
+     - None in the RTL.
+     - -- (listed in the release notes); a bench that delays the reset's
+       crossing into clk_core by one cycle would
+   * - R-9
+     - The bench accepts windows of 36 to 41 cycles over both grades. At
+       41 an event set on the edge before the last one would be restored
+       when the two crossings resolve a cycle apart, which a zero-delay
+       bench does not show.
+     - low
+     - None: 40 cycles leave one cycle at 1,066.7 MHz.
+     - --
+
 Not checked: gate-level simulation, real metastability and the rst_pclk_n
 synchronizer taking the fall one edge late, sweeps of the clock phases, a
 trial of rst_core_n overlapping rst_pclk_n with an event in the window,
-chains of three events, and a host write of ERROR racing a bit set again.
+three events close together in simulation, a pclk reset during an ARM or
+a refused ARM, and a host write of ERROR racing a bit set again.
