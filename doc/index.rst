@@ -18,9 +18,8 @@ Pandanus-RPI ports and registers           ports and register map
 Pandanus-RPI integration notes             what the chip top must provide
 Pandanus-RPI design review                 review findings and their tests
 Pandanus-RPI scheduled macro clock         macro clock arrivals and their paths
-offsets                                    on the final layout of release 1.0
-                                           and, in a second file, of release
-                                           1.1 (generated)
+offsets                                    on the final layout of each release,
+                                           one file a release (generated)
 Pandanus-RPI release notes                 contents, sign-off and open items of
                                            each release
 =========================================  =====================================

@@ -372,10 +372,11 @@ File                             Use
 
 The sets of releases 1.0 to 1.3 and of release 2.0 hold these two SDC files
 only. They give the budgets at SS, so hold at FF timed with them is off by
-the differences listed in section 8. The sets of releases 1.4 and 2.1
-(``make eco3-views`` into ``build/eco3/spares/views/`` and ``make
-grade-eco1-views`` into ``build/grade_eco1/spares/views/``) hold one SDC
-file of each mode at each corner in their place, listed below. The top times each corner with that corner's
+the differences listed in section 8. The sets of releases 1.4, 1.5, 2.1
+and 2.2 hold one SDC file of each mode at each corner in their place,
+listed below. Those of releases 1.5 and 2.2 are built by ``make
+eco4-views`` into ``build/eco4/spares/views/`` and ``make
+grade-eco2-views`` into ``build/grade_eco2/spares/views/``. The top times each corner with that corner's
 files only, setup at SS with the SS files and hold at FF with the FF files.
 
 ===============================  =========  ======
@@ -719,15 +720,18 @@ the grade's hold again in flat timing at the top, as for release 1.0
 (section 8).
 
 
-15 Changes in releases 1.4 and 2.1
-==================================
+15 Changes in the repair releases
+=================================
 
-Releases 1.4 and 2.1 are the repair of releases 1.3 and 2.0, each laid out
-afresh in the same outline, pins and pin order, so one abstract outline
-still serves every level. What the top sees differently is listed below.
+Releases 1.4 and 1.5 are the repair of release 1.3, and releases 2.1 and
+2.2 that of release 2.0, each laid out afresh in the same outline, pins and
+pin order, so one abstract outline still serves every level. Releases 1.5
+and 2.2 differ from 1.4 and 2.1 only in keeping the events acknowledged in
+the pclk edges before a pclk reset takes effect. What the top sees
+differently from releases 1.3 and 2.0 is listed below.
 
 ============================  ===========================================================
-Item                          Releases 1.4 and 2.1 against 1.3 and 2.0
+Item                          Releases 1.5 and 2.2 against 1.3 and 2.0
 ============================  ===========================================================
 APB                           apb_pready is low for one more pclk cycle after
                               rst_pclk_n, and an access held through the reset
@@ -736,25 +740,26 @@ AXI read port                 on a log with few DELTA and HOST records, axi_rrea
                               can stay low with bursts outstanding while a CHECKSUM
                               record waits for its row
 Interrupt and ERROR           an error or divergence raised around rst_pclk_n is set
-                              after the reset; a reset of one domain alone sets no
-                              bit of an earlier replay
+                              after the reset, also one set in pclk on the edges
+                              before the reset took effect; a reset of one domain
+                              alone sets no bit of an earlier replay
 Constraints                   one SDC file for each mode and corner (section 10)
 Timing views, power, clocks   each release's own; the base layers, clock tree and
-                              spare clusters differ from those of releases 1.3 and 2.0
+                              spare clusters differ from those of every other release
 ============================  ===========================================================
 
 The figures below come from the flow's clock report of each final layout,
-at SS (run 019).
+at SS (run 020).
 
 ============================  ===================  ===================
-Figure                        Release 1.4          Release 2.1
+Figure                        Release 1.5          Release 2.2
 ============================  ===================  ===================
-clk_core insertion            331.4 ps             305.7 ps
-clk_core register arrivals    246.6 to 307.1 ps    217.5 to 283.0 ps
-clk_emu insertion             231.9 ps             244.7 ps
-pclk insertion                176.9 ps             141.6 ps
-scan_clk insertion            406.6 ps             385.1 ps
+clk_core insertion            322.4 ps             298.3 ps
+clk_core register arrivals    235.1 to 299.2 ps    212.3 to 277.5 ps
+clk_emu insertion             255.1 ps             241.3 ps
+pclk insertion                131.5 ps             159.6 ps
+scan_clk insertion            393.7 ps             388.9 ps
 ============================  ===================  ===================
 
 A metal-only change is made on each release's own final layout with the
-spare finder run on it (release 1.4 has 88 clusters and release 2.1 90).
+spare finder run on it (release 1.5 has 92 clusters and release 2.2 90).

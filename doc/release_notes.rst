@@ -712,7 +712,10 @@ compare overwrote a logged value still owed, and    with a CHECKSUM record is ch
 that window was neither checked nor counted
 An error or divergence raised in clk_core around    Kept in clk_core and set after the
 rst_pclk_n was lost, and the replay could end with  reset, by the eighth pclk edge after
-neither DONE nor an error                           rst_pclk_n rises
+neither DONE nor an error                           rst_pclk_n rises, except an event whose
+                                                    bits reach pclk on the first three
+                                                    pclk edges after rst_pclk_n falls,
+                                                    which is still lost (section 7)
 rst_core_n alone set the last error of an earlier   A reset of one domain alone sets only its
 replay in ERROR and INT_STATUS again                own ERROR bit of a busy replay
 An APB access whose setup phase fell in the pclk    apb_pready stays low one cycle more and
@@ -730,7 +733,9 @@ its own spare clusters. The release consists of the repository at the
 commit of run 019's record, whose RTL, layout settings and bench run 019
 built and signed off, and the views that ``make eco3-views``
 and ``make grade-eco1-views`` build from it (*Pandanus-RPI integration
-notes*, section 10).
+notes*, section 10). The Makefile holds these targets up to commit
+5ba04a3. Later commits build releases 1.5 and 2.2 in their place, and keep
+``eco/eco3/`` in the tree outside the build (section 7).
 
 The main figures of the two layouts are listed below, from run 019.
 
@@ -838,9 +843,164 @@ are added.
 - **Area of release 2.1.** It fills 56.8% of the core against the
   floorplan check's 57% bound. A first layout of the same logic with a
   38-bit checksum limit came out at 57.008% (run 019, section 3).
+- **Events at the start of a pclk reset.** An error or divergence whose
+  bits reach pclk on the first, second or third pclk edge after rst_pclk_n
+  falls is acknowledged to clk_core and then cleared by the reset, so it is
+  lost. The bench of releases 1.4 and 2.1 took such an event as one set
+  before the reset. Releases 1.5 and 2.2 mend it (section 7).
 - **Kept events.** An event kept over a pclk reset sets its bits at the
   eighth pclk edge after rst_pclk_n rises in every trial of the bench,
   which is the bound of the specification, section 6.
 - **Surviving mutants.** Mutants 13, 21, 22, 28, 90 and 94 (95 in release
   2.1's draw) survive the sign-off mutant check of both releases, as on
   releases 1.1 to 1.3 (sections 1.3 and 2.3).
+
+
+7 Releases 1.5 and 2.2, the second repair
+=========================================
+
+7.1 Contents
+------------
+
+Releases 1.5 and 2.2 are releases 1.4 and 2.1 with the last case of the
+lost-event defect mended (*Pandanus-RPI replay input injector*, sections 6
+and 16). They are the sign-off levels ``pandanus_rpi_eco4`` and
+``pandanus_rpi_1200_eco2``. One RTL patch and one bench patch in
+``eco/eco4/`` hold the whole repair of both grades, on release 1.3's
+sources and, after the grade's patches, on release 2.0's. Releases 1.0 to
+1.3 and 2.0 are left as released and rebuild byte for byte. Releases 1.4
+and 2.1 build at commit 5ba04a3.
+
+==================================================  =========================================
+Defect of releases 1.4 and 2.1                      Repair, from releases 1.5 and 2.2
+==================================================  =========================================
+An error or divergence whose bits reached pclk on   clk_core keeps the bits of each
+the first, second or third pclk edge after          acknowledged event for 40 clk_core cycles
+rst_pclk_n fell was acknowledged and then cleared   after its acknowledge and puts them back
+by the reset, so it was lost, and the replay could  to pending with the pclk reset, so the
+end with neither DONE nor an error                  event is set by the eighth pclk edge
+                                                    after rst_pclk_n rises
+==================================================  =========================================
+
+An event set on the last pclk edge before the fall is set again after the
+reset as well, unless the synchronizer takes the fall one edge late. Each
+level is laid out afresh in release 1.3's outline, ports, pin shapes and
+pin order by the flow of the 1,200 MHz grade at its own period, with its
+own spare clusters. The release consists of the repository at the commit
+of run 020's record and the views that ``make eco4-views`` and ``make
+grade-eco2-views`` build from it (*Pandanus-RPI integration notes*,
+section 10).
+
+The main figures of the two layouts are listed below, from run 020.
+
+=======================================  ====================================  ====================================
+Figure                                   Release 1.5                           Release 2.2
+=======================================  ====================================  ====================================
+Die                                      306.72 x 155.52 um, as release 1.3    the same
+Standard cells                           57,079 placed with 19 macros, 1,288   60,196 placed with 19 macros, 1,260
+                                         of them spare cells in 92 clusters    of them spare cells in 90 clusters
+Setup slack, function mode, SS           +21.8 ps at 0.9375 ns                 +38.8 ps at 0.8333 ns
+Hold slack, both modes, worst corner     +6.8 ps (FF, shift)                   +4.4 ps (FF, shift)
+clk_core insertion delay, SS             322.4 ps (flow report)                298.3 ps (flow report)
+Register skew, SS                        clk_core 64.1 ps, clk_emu 57.5 ps,    clk_core 65.2 ps, clk_emu 54.3 ps,
+                                         pclk 6.1 ps, scan_clk 66.6 ps         pclk 4.9 ps, scan_clk 65.2 ps
+Idle over full-load standard-cell power  5.7% (1.60 against 28.05 mW)          5.3% (1.70 against 31.81 mW)
+Static IR drop                           1.39% (estimate)                      1.49% (estimate)
+Floorplan check                          56.2%                                 57.04%, over the 57% bound
+=======================================  ====================================  ====================================
+
+The slack is that of the sign-off runs' timing reports, whose verdicts are
+still to come (section 7.2).
+
+7.2 Sign-off
+------------
+
+Run 020 built both levels in run 019's working build, from the RTL of
+commit c8aa185 and the settings of commit 72fe774, and started one
+sign-off run of each with ``--record``. Neither run had reached its
+verdict when the work was landed: each had passed 24 checks, among them
+slack, equiv, rtl, bench (18 of 18), drc, lvs, ir and frozen (release 1.3's
+ports, pins, pin order and outline unchanged, 4 of 4), and was in its four
+constraint audits. The releases are therefore not signed off, and the runs
+must be repeated. The own checks passed (run 020, section 4) but the
+floorplan check of release 2.2, whose utilization is 57.04% against the
+57% bound, and the layout targets, which read the sign-off report, were
+not run.
+
+The SHA-256 of the files of each level, as run 020 built them, are listed
+below.
+
+=======  ============================================  ================================================================
+Release  File                                          SHA-256
+=======  ============================================  ================================================================
+1.5      ``build/eco4/synth/pandanus_rpi.v``           bf0f533517b62c54047e281a79b9bbe51cff711f695231fe306ddcddfca29664
+1.5      ``build/eco4/spares/final.v``                 bff3547ad5ab2f3a07c11adf89a8be81dee78fe09f992a49e178d2ec821aa45b
+1.5      ``build/eco4/spares/final.def``               041ec0a3f5bc0e667ab23228c0158f2e1ad2c088bfb969b546824b80f23f597b
+2.2      ``build/grade_eco2/synth/pandanus_rpi.v``     48774bc10dbc96dc42fd46204115e48c7eb887c718dc4f004d103f690069b2bf
+2.2      ``build/grade_eco2/spares/final.v``           cb22517047f3f20d59576c0ffa11342c38234819d783de2f878042fe772b03ab
+2.2      ``build/grade_eco2/spares/final.def``         bae9ed42b258ab0b40ec7cecd71948613465fa6112fa90150fa4e9f895dcf020
+=======  ============================================  ================================================================
+
+7.3 Releases 1.4 and 2.1 against 1.5 and 2.2
+--------------------------------------------
+
+Releases 1.4 and 2.1 are from run 019 (sign-off) and releases 1.5 and 2.2
+from run 020 (the sign-off runs' timing reports and the flow's reports of
+the final layouts). Slack is in ps, worst of each mode and corner.
+
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     Release 1.4     Release 1.5     Release 2.1     Release 2.2
+=========================================  ==============  ==============  ==============  ==============
+clk_core period                            0.9375 ns       0.9375 ns       0.8333 ns       0.8333 ns
+Setup WNS, function, SS                    +27.3           +21.8           +27.5           +38.8
+Setup WNS, function, TT                    +173.2          +176.4          +224.0          +186.0
+Setup WNS, function, FF                    +239.0          +246.3          +269.7          +247.6
+Hold WNS, function, SS / TT / FF           +29.5 / +16.2   +29.6 / +16.2   +27.6 / +15.8   +25.8 / +15.2
+                                           / +9.2          / +8.8          / +9.7          / +9.0
+Hold WNS, shift, SS / TT / FF              +11.4 / +10.2   +24.0 / +16.0   +20.6 / +15.8   +15.2 / +7.6
+                                           / +6.5          / +6.8          / +9.7          / +4.4
+clk_core insertion, SS                     331.4 ps        322.4 ps        305.7 ps        298.3 ps
+Worst macro offset error, SS / FF          7.4 / 7.3 ps    5.6 / 4.5 ps    7.7 / 8.5 ps    7.0 / 6.9 ps
+SLVT share of cells                        5.3%            7.0%            12.0%           12.9%
+Hold-buffer share of cell area             3.9%            3.7%            3.5%            3.7%
+Cell area without macros and taps          8,812.4 um2     8,879.5 um2     9,155.2 um2     9,252.2 um2
+Placed utilization, flow report            56.1%           56.2%           56.8%           57.0%
+Full-load power, std. cells / total        27.57 /         28.05 /         32.05 /         31.81 /
+                                           139.12 mW       139.61 mW       150.24 mW       150.00 mW
+Idle standard-cell power, share            1.49 mW, 5.4%   1.60 mW, 5.7%   1.65 mW, 5.2%   1.70 mW, 5.3%
+Static IR drop, worst rail                 1.38%           1.39%           1.50%           1.49%
+Router violations                          0               0               0               0
+Global-route congestion total (a)          60              67              131             162
+=========================================  ==============  ==============  ==============  ==============
+
+(a) The total of the router's final congestion report after global
+routing.
+
+7.4 Open items and known weaknesses
+-----------------------------------
+
+The weaknesses of releases 1.4 and 2.1 hold for releases 1.5 and 2.2,
+except the lost events at the start of a pclk reset. The items below are
+added or changed.
+
+- **Sign-off not finished.** Neither sign-off run has a verdict (section
+  7.2).
+- **Utilization of release 2.2.** It fills 57.04% of the core, 19.3 um2
+  over the floorplan check's 57% bound; release 2.1 filled 56.8%. The
+  item stands in ``signoff/pending`` (run 020, section 2).
+- **Kept slots.** Of the two kept slots of core_control, the older one is
+  used only when the pclk reset reaches clk_core a cycle after the
+  acknowledge of an event set on the third edge after the fall, which a
+  zero-delay bench never shows; a fault in it passes the bench (design
+  review, R-8). The bench accepts windows of 36 to 41 cycles (R-9).
+- **Set again on the last edge.** An event set on the last pclk edge
+  before rst_pclk_n falls is set again after the reset, unless the
+  synchronizer takes the fall one edge late.
+- **Kept events.** An event kept over a pclk reset sets its bits at the
+  eighth pclk edge after rst_pclk_n rises in every trial of the bench,
+  which is the bound of the specification, section 6.
+- **Hold.** Hold at FF in shift mode is +4.4 ps in release 2.2 and +6.8 ps
+  in release 1.5.
+- **Surviving mutants.** Mutants 14, 21, 22, 28 and 90 survive the mutant
+  checks of both releases, as on releases 1.1 to 1.4; mutant 14 is the
+  fault drawn as 13 before.
