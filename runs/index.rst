@@ -52,6 +52,11 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 019   grade ECO 1 trial (g)      1d6f471      +4.2      0         +7.0      --        0      9,236 um2   019_repair_layouts.rst
 019   ECO 3, release 1.4: PASS   6bdb4c5      +27.3     0         +6.5      60 (f)    0      8,812 um2   019_repair_layouts.rst
 019   grade ECO 1, 2.1: PASS     6bdb4c5      +27.5     0         +9.7      131 (f)   0      9,155 um2   019_repair_layouts.rst
+020   ECO 4, first form (h)      947969a      +12.8     0         +6.0      --        0      8,989 um2   020_event_window.rst
+020   grade ECO 2, first (h)     947969a      +30.2     0         +5.0      --        0      9,252 um2   020_event_window.rst
+020   grade ECO 2 trial (i)      947969a      +10.4     0         +4.9      --        0      9,199 um2   020_event_window.rst
+020   ECO 4, release 1.5 (j)     72fe774      +21.8     0         +6.8      67 (f)    0      8,880 um2   020_event_window.rst
+020   grade ECO 2, 2.2 (j)       72fe774      +38.8     0         +4.4      162 (f)   0      9,252 um2   020_event_window.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
@@ -78,6 +83,17 @@ slack after the spare step at each level's period; the grade's repair
 filled 57.008% of the core, over the floorplan check's bound, and was not
 signed off.
 
+(h) First form of the second repair's mend, the flow's slack after the
+spare step at each level's period; its sign-off runs were stopped when a
+review found the form faulty.
+
+(i) The grade's ECO 2 with timing-driven placement's repair left virtual,
+stopped at the spare step; the flow's slack and area before the spares.
+
+(j) Slack of the sign-off runs' timing reports; neither run had reached a
+verdict when the work was landed (run 020's record, section 0). The
+grade's ECO 2 fills 57.04% of the core, over the floorplan check's bound.
+
 The slack of runs 005, 007, 008, 010 to 015, 018 and the passing rows of
 019 is sign-off's, worst of both modes; that of run 017 and of run 019's
 trials is the flow's, at the level's period. Run 012 has two rows: release 1.0 rebuilt and signed off with
@@ -88,12 +104,14 @@ release 1.1's database. Runs 015 and 018 have four and five: releases 1.0
 to 1.3, and in run 018 the 1,200 MHz grade (release 2.0), each from the
 same clean checkout. Run 019 has four: the first layouts of both repair levels and
 the two that were signed off, with releases 1.0 to 1.3 and 2.0 rebuilt
-byte for byte in the same build. Run 017 has two of the grade's trial layouts. The file runs/signoff.csv beside this table is
+byte for byte in the same build. Run 020 has five: the first form of the
+second repair at both levels, a trial of the grade's ECO 2, and the two
+levels whose sign-off runs were started. Run 017 has two of the grade's trial layouts. The file runs/signoff.csv beside this table is
 written by the sign-off command (``signoff run --record``) and holds the
 figures of run 010 for release 1.0, of run 012 for ECO 1, of run 013
 for the spare level, of run 015 for the ECO 2 level, of run 018 for the
 grade and of run 019 for the two repair levels, with which later whole
-runs are compared. The netlist column gives
+runs are compared; run 020 wrote none. The netlist column gives
 the time of day of the synthesis that the run placed, and from run 006 on
 the commit that the run was built from (run 010 built commit 04cb474 and
 run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5; run
