@@ -9,96 +9,111 @@ host transaction and interrupt-line states, on its exact design cycle. The
 outputs that the emulator returns are checked with CRC-32C over windows of
 1,024 cycles. The block is laid out flat in ASAP7 with clk_emu (500 MHz),
 pclk (100 MHz) and scan_clk (100 MHz) as asynchronous clocks beside the core
-clock clk_core, 19 SRAM macros and about 58,000 to 61,000 placed cells, in
+clock clk_core, 19 SRAM macros and about 57,000 to 61,000 placed cells, in
 two speed grades of the same outline, pins and function:
 
 - the 1,066.7 MHz grade (clk_core 0.9375 ns): releases 1.0 to 1.3, sign-off
   levels `pandanus_rpi`, `pandanus_rpi_eco1`, `pandanus_rpi_spares` and
-  `pandanus_rpi_eco2`, and release 1.4, the repair, `pandanus_rpi_eco3`;
+  `pandanus_rpi_eco2`, release 1.4, the repair, `pandanus_rpi_eco3`, and
+  release 1.5, its second pass, `pandanus_rpi_eco4`;
 - the 1,200 MHz grade (clk_core 0.8333 ns), for log memory of 9,600 MT/s:
   release 2.0, `pandanus_rpi_1200`, release 1.3's function laid out again
-  in release 1.3's outline and pins (specification, section 15), and
-  release 2.1, the repair, `pandanus_rpi_1200_eco1`.
+  in release 1.3's outline and pins (specification, section 15), release
+  2.1, the repair, `pandanus_rpi_1200_eco1`, and release 2.2, its second
+  pass, `pandanus_rpi_1200_eco2`.
 
-![Placed cells by unit, macros and pin edges of release 2.1](doc/images/grade_eco1_layout.png)
+![Placed cells by unit, macros and pin edges of release 2.2](doc/images/grade_eco2_layout.png)
 
-**Status: releases 1.4 and 2.1, the repair of both grades, are signed off
-(SIGNOFF PASS) in run 019, each writing its first record, and all their
-own checks pass; release 2.1 misses one target, the reach of its unused
-pclk spare flops (27.2 um against 25 um at one flop), which stands in
-`signoff/pending`.** Both runs passed 29 checks (sign-off slack +27.3 and +27.5 ps at SS, hold +6.5 and +9.7 ps at FF), from one working build in which both levels were laid out from commit 6bdb4c5 and signed off with the bench of commit 13f0b77. Run 019
-([runs/019_repair_layouts.rst](runs/019_repair_layouts.rst)) rebuilt
-releases 1.0 to 1.3 and 2.0 byte for byte in one working build and laid
-out and signed off the two repair levels there; `make signoff` of all
-seven levels was not run in one piece (open items). Releases 1.0 to 1.3
-and 2.0 were signed off in run 018 and are left as released.
+**Status: releases 1.5 and 2.2, the second repair of both grades, are laid
+out and checked in run 020 but not yet signed off.** Their sign-off runs
+passed 24 checks each (among them slack at every mode and corner, equiv,
+rtl, bench, DRC, LVS, IR and frozen) and were still in the four constraint
+audits (clocks, constrained, exceptions and sdc, which time each port
+alone, about three hours a level) when this work was landed, so both runs
+must be repeated to give a verdict. All own checks of both levels pass but
+one: release 2.2 fills 57.04% of the core against the floorplan check's 57%
+bound, 19.3 um2 over, which stands in `signoff/pending`. Run 020
+([runs/020_event_window.rst](runs/020_event_window.rst)) laid out both
+levels from the RTL of commit c8aa185 and the settings of commit 72fe774 in
+run 019's working build, in which releases 1.0 to 1.3 and 2.0 had been
+rebuilt byte for byte; `make signoff` of all seven levels was not run in
+one piece (open items). Releases 1.0 to 1.4, 2.0 and 2.1 are left as
+released.
 
-Release 1.4 is release 1.3 and release 2.1 is release 2.0 with four
-defects of the RTL mended (specification, section 16): a CHECKSUM record
-now waits while its row of the checksum bank still owes an earlier window,
-an error or divergence raised around rst_pclk_n is kept and reported after
-the reset, a reset of one domain alone no longer sets the last error again,
-and an APB access held through rst_pclk_n is evaluated before it
+Releases 1.5 and 2.2 are releases 1.3 and 2.0 with four defects of the RTL
+mended (specification, section 16): a CHECKSUM record waits while its row
+of the checksum bank still owes an earlier window, an error or divergence
+raised around rst_pclk_n is kept and reported after the reset, also when
+its bits reached pclk in the edges before the reset took effect (the
+second pass), a reset of one domain alone no longer sets the last error
+again, and an APB access held through rst_pclk_n is evaluated before it
 completes. Their hand-off SDC comes for each mode and corner (integration
-notes, section 10). Each repair level is laid out afresh in release 1.3's
-outline and pins by the 1,200 MHz grade's flow at its own period. Release
-2.0 is release 1.3's function with a port register on the AXI R channel
-and two magnitude compares split over two cycles (specification, section
-15); release 1.3 is release 1.2 with ECO 2 made in metal alone, release 1.2
-is release 1.1 with spare cells, and release 1.1 is release 1.0 with ECO 1.
-Release notes: [doc/release_notes.rst](doc/release_notes.rst).
+notes, section 10). Each level is laid out afresh in release 1.3's outline
+and pins by the 1,200 MHz grade's flow at its own period. Releases 1.4 and
+2.1 lack the second pass; their targets (`make eco3-*`, `make
+grade-eco1-*`) are in the Makefile up to commit 5ba04a3, and `eco/eco3/`
+stays in the tree outside the build and CI. Release 2.0 is release 1.3's
+function with a port register on the AXI R channel and two magnitude
+compares split over two cycles (specification, section 15); release 1.3 is
+release 1.2 with ECO 2 made in metal alone, release 1.2 is release 1.1 with
+spare cells, and release 1.1 is release 1.0 with ECO 1. Release notes:
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-The table below gives each target of the specification against release 1.4
-(the 1,066.7 MHz grade) and release 2.1 (the 1,200 MHz grade), both from
-run 019, built from commit 6bdb4c5's RTL, flow and settings with the bench
-of commit 13f0b77 (records in [runs/index.rst](runs/index.rst)). Releases
-1.0 to 1.3 and 2.0 are in runs 015 and 018 and in the release notes. Each
-grade's limits are the block's with its clk_core period. The design is
-flat, so its timing is flat timing. Figures that rest on the macros'
-typical-only timing views or on the estimated macro power are estimates.
+The table below gives each target of the specification against release 1.5
+(the 1,066.7 MHz grade) and release 2.2 (the 1,200 MHz grade), both from
+run 020, built from commit c8aa185's RTL with the flow and settings of
+commit 72fe774 (records in [runs/index.rst](runs/index.rst)). Releases
+1.0 to 1.4, 2.0 and 2.1 are in runs 015, 018 and 019 and in the release
+notes. Each grade's limits are the block's with its clk_core period. The
+design is flat, so its timing is flat timing. Figures that rest on the
+macros' typical-only timing views or on the estimated macro power are
+estimates.
 
-| Target | Limit | Release 1.4, 1,066.7 MHz | Release 2.1, 1,200 MHz | Source |
+| Target | Limit | Release 1.5, 1,066.7 MHz | Release 2.2, 1,200 MHz | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at the grade's period (0.9375 / 0.8333 ns) | +27.3 ps function, TNS 0; +4.72 ns shift | +27.5 ps function, TNS 0; +4.80 ns shift | sign-off slack |
-| Hold at SS, TT and FF | slack >= 0 | +9.2 ps function and +6.5 ps shift at FF; +10.2 ps at TT and +11.4 ps at SS (shift) | +9.7 ps function and shift at FF; +15.8 ps at TT and +20.6 ps at SS (shift) | sign-off slack |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | sign-off sdc, constrained, exceptions |
-| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | 5.4 ps, clk_core at SS; clock slew 30.9 ps at TT (limit 60 ps) | 6.3 ps, clk_core at SS; clock slew 31.1 ps at TT (limit 60 ps) | sign-off clocks |
-| clk_core insertion delay, root gates included | <= 350 ps | 331.4 ps, flow report at SS | 305.7 ps | `checks/targets_check.py` |
-| Skew per domain, SS / FF | <= 80 ps | clk_core 60.4 / 44.3 ps, clk_emu 54.8 / 37.7 ps, pclk 10.3 / 6.5 ps, scan_clk over the three trees 61.0 / 45.6 ps | clk_core 65.5 / 45.4 ps, clk_emu 59.4 / 41.8 ps, pclk 8.7 / 9.6 ps, scan_clk over the three trees 67.8 / 54.5 ps | flow clock report, `checks/targets_check.py` |
-| Scheduled macro clock offsets, intended against achieved | within 15 ps of 50 ps (SS) and 33 ps (FF) | worst 7.4 ps (SS), 7.3 ps (FF), 27 pins | worst 7.7 ps (SS), 8.5 ps (FF), 27 pins | [doc/clock_offsets_eco3.rst](doc/clock_offsets_eco3.rst), [doc/clock_offsets_1200_eco1.rst](doc/clock_offsets_1200_eco1.rst) |
-| Hold buffers | < 10% of cell area | 3.9% | 3.5% | flow report, `checks/targets_check.py` |
-| Idle standard-cell power against full load | <= 15% | 1.49 mW against 27.57 mW, 5.4% | 1.65 mW against 32.05 mW, 5.2% | [runs/eco3_power_idle.txt](runs/eco3_power_idle.txt), [runs/grade_eco1_power_idle.txt](runs/grade_eco1_power_idle.txt) and the full-load reports beside them |
-| SLVT cells | <= 28% | 5.3% | 12.0% | flow report |
-| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2, floorplan check's bound 57% | release 1.3's outline, ports, pins and pin order (frozen 4 of 4), core 302.4 x 151.2 um, die 47,701.1 um2; 56.1% routed with spares | the same (frozen 4 of 4); 56.8% routed with spares | `checks/floorplan_check.py`, sign-off goals and frozen |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at the grade's period (0.9375 / 0.8333 ns) | +21.8 ps function, TNS 0; +4.79 ns shift | +38.8 ps function, TNS 0; +4.82 ns shift | sign-off slack |
+| Hold at SS, TT and FF | slack >= 0 | +8.8 ps function and +6.8 ps shift at FF; +16.0 ps at TT and +24.0 ps at SS (shift) | +9.0 ps function and +4.4 ps shift at FF; +7.6 ps at TT and +15.2 ps at SS (shift) | sign-off slack |
+| Uncertainty, derates, port budgets, drivers, loads | as the limits file | not judged yet: the audits were running | not judged yet | sign-off sdc, constrained, exceptions |
+| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | not judged yet (clocks audit running) | not judged yet | sign-off clocks |
+| clk_core insertion delay, root gates included | <= 350 ps | 322.4 ps, flow report at SS | 298.3 ps | `checks/targets_check.py` |
+| Skew per domain, SS / FF | <= 80 ps | clk_core 64.1 / 43.8 ps, clk_emu 57.5 / 40.9 ps, pclk 6.1 / 7.4 ps, scan_clk over the three trees 66.6 / 48.6 ps | clk_core 65.2 / 50.4 ps, clk_emu 54.3 / 37.3 ps, pclk 4.9 / 3.8 ps, scan_clk over the three trees 65.2 / 53.2 ps | flow clock report, `checks/targets_check.py` |
+| Scheduled macro clock offsets, intended against achieved | within 15 ps of 50 ps (SS) and 33 ps (FF) | worst 5.6 ps (SS), 4.5 ps (FF), 27 pins | worst 7.0 ps (SS), 6.9 ps (FF), 27 pins | [doc/clock_offsets_eco4.rst](doc/clock_offsets_eco4.rst), [doc/clock_offsets_1200_eco2.rst](doc/clock_offsets_1200_eco2.rst) |
+| Hold buffers | < 10% of cell area | 3.7% | 3.7% | flow report, `checks/targets_check.py` |
+| Idle standard-cell power against full load | <= 15% | 1.60 mW against 28.05 mW, 5.7% | 1.70 mW against 31.81 mW, 5.3% | [runs/eco4_power_idle.txt](runs/eco4_power_idle.txt), [runs/grade_eco2_power_idle.txt](runs/grade_eco2_power_idle.txt) and the full-load reports beside them |
+| SLVT cells | <= 28% | 7.0% | 12.9% | flow report |
+| Outline | 2:1 at 53% starting utilization, die <= 47,702 um2, floorplan check's bound 57% | release 1.3's outline, ports, pins and pin order (frozen 4 of 4), core 302.4 x 151.2 um, die 47,701.1 um2; 56.2% routed with spares | the same (frozen 4 of 4); **57.04% routed with spares, 19.3 um2 over the bound** (pending) | `checks/floorplan_check.py`, sign-off goals and frozen |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | sign-off routing |
-| Static IR drop per rail | <= 2.5% (block's share 1.5%) | 1.38% (VSS), 1.18% (VDD) (estimate) | 1.50% (VSS), 1.37% (VDD) (estimate) | sign-off ir |
-| DRC and LVS | no error beyond a stock block's | passed (drc 3 of 3, 100 of 496 windows); LVS passed | passed (drc 3 of 3, 100 of 496 windows); LVS passed | sign-off drc, lvs |
+| Static IR drop per rail | <= 2.5% (block's share 1.5%) | 1.39% (VSS), 1.18% (VDD) (estimate) | 1.49% (VSS), 1.26% (VDD) (estimate) | sign-off ir |
+| DRC and LVS | no error beyond a stock block's | passed (drc 3 of 3, 100 of 496 windows); LVS passed (7 of 7) | the same | sign-off drc, lvs |
 | Sustained replay | >= 250 M design cycles/s | 250 (bench 18 of 18) | 250 (bench 18 of 18 at 1,200 MHz) | bench run workload |
-| Placed instances | about 48,000 (ceiling 96,000) | 57,406 with 1,232 spare cells; 44,218 synthesized | 60,739 with 1,260 spare cells; 47,190 synthesized | sign-off placement, size |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.64% and 99.27%, 26 of 30 and 18 of 20 | 99.65% and 99.28%, 26 of 30 and 18 of 20 | sign-off coverage, mutants |
-| Equivalence | netlist against RTL | sign-off equiv and rtl; the equivalence tool proves the placed netlist against the RTL (EQUIVALENT) | the same (EQUIVALENT) | sign-off equiv, rtl; `make eco3-equivalence`, `make grade-eco1-equivalence` |
-| Spare reach | every standard cell within 25 um of a cluster; every clock's unused spare flops within 25 um | 20.38 um, 88 clusters; unused spare flops per clock, worst: clk_core 20.79 um, clk_emu 18.36 um, pclk 19.87 um | 20.71 um, 90 clusters; clk_core 20.52 um, clk_emu 18.41 um, pclk 27.22 um at one flop (pending) | `checks/spare_finder.py` |
+| Placed instances | about 48,000 (ceiling 96,000) | 57,079 with 1,288 spare cells; 44,125 synthesized | 60,196 with 1,260 spare cells; 45,554 synthesized | flow report and synthesis log; sign-off placement, size passed |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.65% and 99.28%, 26 of 30 and 19 of 20 | 99.65% and 99.29%, 26 of 30 and 19 of 20 | sign-off coverage, mutants |
+| Equivalence | netlist against RTL | sign-off equiv and rtl; the equivalence tool proves the placed netlist against the RTL (EQUIVALENT) | the same (EQUIVALENT) | sign-off equiv, rtl; `make eco4-equivalence`, `make grade-eco2-equivalence` |
+| Spare reach | every standard cell within 25 um of a cluster; every clock's unused spare flops within 25 um | 20.63 um, 92 clusters; unused spare flops per clock, worst: clk_core 20.47 um, clk_emu 18.20 um, pclk 21.06 um | 21.14 um, 90 clusters; clk_core 19.98 um, clk_emu 19.28 um, pclk 18.68 um | `checks/spare_finder.py` |
 | Frozen outline and pins of release 1.3 | ports, pins, pin order, outline | unchanged, 4 of 4 | unchanged, 4 of 4 | sign-off frozen |
-| Hand-off SDC at each corner | the delivered constraints give the budgets at the corner they time | one file per mode and corner; the check agrees with the project's constraints on setup at SS and hold at FF, at every port, and fails on SS hold figures in the FF file | the same | `make eco3-check-views-sdc`, `make grade-eco1-check-views-sdc` and their faults |
+| Hand-off SDC at each corner | the delivered constraints give the budgets at the corner they time | one file per mode and corner; the check agrees with the project's constraints on setup at SS and hold at FF, at every port, and fails on SS hold figures in the FF file | the same | `make eco4-check-views-sdc`, `make grade-eco2-check-views-sdc` and their faults |
 
-The before-and-after table of releases 1.3 and 2.0 against 1.4 and 2.1 is
-in the release notes, section 6.3.
+The before-and-after table of releases 1.4 and 2.1 against 1.5 and 2.2 is
+in the release notes, section 7.3.
 
 Each level's views are built from its own final database: `make views`
 from release 1.0's (`build/layout/`), `make eco1-views` from ECO 1's
 (`build/eco1/layout/`), `make spares-views` from release 1.2's
 (`build/spares/layout/`), `make eco2-views` from release 1.3's
 (`build/eco2/layout/`), `make grade-views` from release 2.0's
-(`build/grade/spares/`), and `make eco3-views` and `make grade-eco1-views`
-from releases 1.4 and 2.1 (`build/eco3/spares/`, `build/grade_eco1/spares/`).
-The picture above is release 2.1's; release 1.4's is
-[doc/images/eco3_layout.png](doc/images/eco3_layout.png), release 2.0's
-[doc/images/grade_layout.png](doc/images/grade_layout.png) and release
-1.0's [doc/images/layout.png](doc/images/layout.png). The grade's spare
-clusters are in [doc/images/grade_spares.png](doc/images/grade_spares.png),
-ECO 2's used spares and rerouted nets in
+(`build/grade/spares/`), and `make eco4-views` and `make grade-eco2-views`
+from releases 1.5 and 2.2 (`build/eco4/spares/`, `build/grade_eco2/spares/`).
+The picture above is release 2.2's; release 1.5's is
+[doc/images/eco4_layout.png](doc/images/eco4_layout.png), release 1.4's
+[doc/images/eco3_layout.png](doc/images/eco3_layout.png), release 2.1's
+[doc/images/grade_eco1_layout.png](doc/images/grade_eco1_layout.png),
+release 2.0's [doc/images/grade_layout.png](doc/images/grade_layout.png)
+and release 1.0's [doc/images/layout.png](doc/images/layout.png). The
+grade's spare clusters are in
+[doc/images/grade_spares.png](doc/images/grade_spares.png), ECO 2's used
+spares and rerouted nets in
 [doc/images/eco2_changes.png](doc/images/eco2_changes.png), ECO 1's new and
 removed cells in [doc/images/eco1_changes.png](doc/images/eco1_changes.png),
 and release 1.2's spare clusters in
@@ -106,7 +121,7 @@ and release 1.2's spare clusters in
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds four rows. Three are CI's early runs on the
+`signoff/pending` holds five rows. Three are CI's early runs on the
 synthesized netlist of a patched RTL (ECO 1, the spare level and ECO 2):
 each fails the four scan port exceptions as matching no path, although the
 command's help says that it does not judge this before the chains are
@@ -114,46 +129,75 @@ stitched; the same exceptions match on the stitched layout in CI's release
 run and in the whole sign-off runs. All three rows were tried again in CI
 at commit 1af4831 and fail the same way. The grade and the repair levels
 run their early runs in CI on their placed databases, where the exceptions
-match. The fourth row is a project target that release 2.1 misses: its pclk
-flop `u_pclk_reset.stage[0]` lies 27.2 um from the nearest unused pclk
-spare flop, against the 25 um of specification section 15.8 (99th
-percentile 24.9 um). The items below rest on estimates or are known
-weaknesses.
+match. The other two are project targets:
 
-- **make signoff of seven levels.** `make signoff` now builds and signs off
-  seven levels. It has not been run in one piece since the repair levels
-  were added; at about two and a half hours a sign-off run and three runs
-  at once it would take about seven hours. Run 018 ran it for the five
-  released levels, with four of 112 steps failing and passing afterwards on
-  the same build (ECO 2's models without the model checker, and the grade's
-  floorplan fault twin on FIXED pins, fixed in commit 1af4831). Run 019
-  rebuilt those five levels byte for byte and ran the repair levels' builds,
-  sign-off runs and every own check of theirs that `make signoff` runs,
-  one target at a time, on one working build. The scheduler reserves 13 GB
-  a run, while runs reached 15 to 19 GB at their peaks in run 018.
-- **Defects of releases 1.0 to 1.3 and 2.0.** The released levels keep the
-  four RTL defects that releases 1.4 and 2.1 mend (release notes, section
-  6.1), and their hand-off SDC gives the port budgets with SS arrivals only,
+- **Utilization of release 2.2.** Release 2.2 fills 57.04% of the core
+  against the floorplan check's 57% bound (specification, section 15.6),
+  9,252.2 um2 of standard cells with its spares, 19.3 um2 more than the
+  bound leaves, so `make grade-eco2-check-floorplan` fails. Release 2.1
+  filled 56.8%. The mend's 26 registers take about 13 um2; the rest comes
+  from a larger synthesized netlist, timing-driven placement's repair and
+  hold repair (run 020, section 2). Both forms of the mend gave the same
+  area, and two placement trials gave none back.
+- **Spare flop reach of release 2.1.** Its pclk flop
+  `u_pclk_reset.stage[0]` lies 27.2 um from the nearest unused pclk spare
+  flop, against 25 um (specification, section 15.8). Release 2.2 reaches
+  every pclk flop within 18.7 um.
+
+The items below are open, rest on estimates or are known weaknesses.
+
+- **Sign-off of releases 1.5 and 2.2 unfinished.** Both sign-off runs of
+  run 020 (`signoff run signoff/pandanus_rpi_eco4.toml` and
+  `signoff/pandanus_rpi_1200_eco2.toml`, six jobs each, with `--record`)
+  started at 21:06 and had passed 24 checks each, with rebuilt, antenna and
+  the level-only checks not applicable, when the session's work was landed
+  about four hours into them. The four constraint audits were about half
+  way through their per-port pass for release 1.5 and a fifth for release
+  2.2, at a rate that would have ended them after 02:30 and 03:00. No verdict and no record exist for either level, so
+  neither is signed off; `make eco4-layout` and `make grade-eco2-layout`
+  rebuild the same layouts, and the runs must be started again.
+- **make signoff of seven levels.** `make signoff` builds and signs off
+  seven levels: releases 1.0 to 1.3, 2.0, 1.5 and 2.2. It has not been run
+  in one piece since the repair levels were added; at about three hours a
+  sign-off run and three runs at once it would take about seven hours. Run
+  018 ran it for the five released levels, with four of 112 steps failing
+  and passing afterwards on the same build (ECO 2's models without the
+  model checker, and the grade's floorplan fault twin on FIXED pins, fixed
+  in commit 1af4831). Run 019 rebuilt those five levels byte for byte in
+  the working build in which run 020 laid out releases 1.5 and 2.2 and ran
+  every own check of theirs that `make signoff` runs, one target at a
+  time. The scheduler reserves 13 GB a run, while runs reached
+  15 to 19 GB at their peaks in run 018.
+- **Defects of the earlier releases.** Releases 1.0 to 1.3 and 2.0 keep
+  the four RTL defects that releases 1.5 and 2.2 mend, and releases 1.4 and
+  2.1 keep the lost event on the pclk edges before the pclk reset takes
+  effect (release notes, sections 6.1 and 7.1). The hand-off SDC of
+  releases 1.0 to 1.3 and 2.0 gives the port budgets with SS arrivals only,
   so hold at FF timed with it is off by 72 to 82 ps at the inputs and the
   outputs (integration notes, section 8).
-- **Margins of the repair levels.** Release 2.1 fills 56.8% of the core
-  against the floorplan check's 57% bound, about 78 um2 below it. A first
-  layout of its repair with a 38-bit checksum limit came out at 57.008%,
-  over the bound, from a placement with 97 ps more setup miss in the
-  expander (run 019, section 3), so its area rests on how the placement
-  falls. Hold at FF is +9.7 ps (release 2.1) and +6.5 ps in shift mode (release 1.4). At release 2.1's period the 25 um spare
-  reach leaves about 1 ps of the 83.3 ps budget for detours. Release 1.4's
-  spare step mixes spare flop clocks within 30 um, against the grade's 20.
+- **Bench of the second repair.** In a zero-delay bench the acknowledge of
+  an event set on the third pclk edge after the fall reaches clk_core in
+  the same cycle as the pclk reset, so the older of core_control's two
+  kept slots is never used: leaving it out of the restore passes the bench
+  (design review, R-8). The bench also accepts windows of 36 to 41 cycles,
+  where 41 would restore an event set on the second-last edge before the
+  fall when the two crossings resolve a cycle apart (R-9). An event set on the last edge
+  before the fall is set again only if the synchronizer takes the fall on
+  the next edge.
 - **Kept event at the edge of its bound.** An event kept over a pclk reset
   raises irq at the eighth pclk edge after rst_pclk_n rises in every trial
   of the bench, which is the bound that the specification states (section
   6), with no margin.
+- **Margins of the repair levels.** Hold at FF is +4.4 ps in shift mode in
+  release 2.2 and +6.8 ps in release 1.5. At release 2.2's period the
+  25 um spare reach leaves about 1 ps of the 83.3 ps budget for detours.
+  Release 1.5's spare step mixes spare flop clocks within 30 um, against
+  the grade's 20, and allows legalization moves of 7 um, against 6.
 - **Surviving mutants of the repair levels.** In the sign-off mutant checks
-  of releases 1.4 and 2.1, mutants 13, 21, 22, 28 and 90 and the release
-  control's `beat0` held at 1 (94, drawn as 95 for release 2.1) survive, as
-  on releases 1.1 to 1.3 (below and release notes, section 2.3). In their
-  rtl checks 53 and 51 compare points of the divergence checker's CRC state
-  rest on 20,000 random cycles rather than a proof.
+  of releases 1.5 and 2.2, mutants 14 (13 in earlier draws, the same fault),
+  21, 22, 28 and 90 survive, as on releases 1.1 to 1.4 (below and release
+  notes, section 2.3). In their rtl checks 44 compare points of the divergence checker's CRC
+  state rest on 20,000 random cycles rather than a proof.
 - **Latency of the grade.** An R beat is used one clk_core cycle later, an
   index probe takes one cycle more and ERROR.LOG for a stale HOST record is
   set one cycle later than in release 1.3 (ports and registers, section 3);
@@ -234,14 +278,15 @@ grade's synthesis and, once release 1.0 is placed, the grade's placement
 with its pins from release 1.0's placed DEF (the same PINS section as
 release 1.3's final DEF, byte for byte in run 018), the floorplan and scan
 check with its fault twin, the equivalence of the grade's placed netlist
-with its RTL and `--early` on its placed database. ECO 3 and ECO 1 of the
-grade (releases 1.4 and 2.1) get the same steps as the grade, each with its
+with its RTL and `--early` on its placed database. ECO 4 and ECO 2 of the
+grade (releases 1.5 and 2.2) get the same steps as the grade, each with its
 own period and bench. No level after release 1.0 but these three is placed
-in CI. It took 27 minutes 42 seconds on commit a368362, in a clean clone with an
-empty HOME, beside the last four constraint audits of run 019's sign-off
-runs, over the 20 minutes that CI aims at. The mutant checks of its six
-function runs, 11 to 18 minutes each under that load, are its longest
-steps.
+in CI. It passed on commit 79baeaa in a clean clone with an empty HOME in
+82 minutes 33 seconds, beside both sign-off runs of run 020 at six jobs
+each, the hand-off views and two function runs, a load of 40 to 50 on 15
+cores; on commit a368362, beside four constraint audits alone, it took 27
+minutes 42 seconds. Both are over the 20 minutes that CI aims at. The
+mutant checks of its six function runs are its longest steps.
 
 Other targets:
 
@@ -259,11 +304,11 @@ Other targets:
 | `make eco2-model`, `make eco2-spares`, `make eco2-views` and the other `eco2-` checks | the three protocol models on the patched copy with the status model's two faults, the spare finder on release 1.3 with its fault, the views of release 1.3, and each project check on the ECO 2 level |
 | `make m112-proof`, `make m112-proof-fault` | the proof that release 1.0's mutant 112 changes no port, and its planted faults |
 | `make spares-tables`, `make doc/images/eco2_changes.png` | the reach and tie tables of the spare plan in `runs/`, and the picture of ECO 2's change |
-| `make signoff` | the seven levels from a clean checkout: release 1.0, ECO 1, the spares, ECO 2, the 1,200 MHz grade and the two repair levels, with their layouts, views and the project's own checks; the sign-off runs are queued as their layouts are built and started by a scheduler in the background, at most three at once and each only with 13 GB of headroom after the running runs' reserve; each run's time and peak memory go to `build/signoff/pool_usage.txt`; 4 hours 41 minutes for the first five levels in run 018, most of it the sign-off command's constraint audits (2.0 to 3.0 hours a run); `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS`, `SPARES_SIGNOFF_FLAGS`, `ECO2_SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS`, `ECO3_SIGNOFF_FLAGS` and `GRADE_ECO1_SIGNOFF_FLAGS` to one |
+| `make signoff` | the seven levels from a clean checkout: release 1.0, ECO 1, the spares, ECO 2, the 1,200 MHz grade and releases 1.5 and 2.2, with their layouts, views and the project's own checks; the sign-off runs are queued as their layouts are built and started by a scheduler in the background, at most three at once and each only with 13 GB of headroom after the running runs' reserve; each run's time and peak memory go to `build/signoff/pool_usage.txt`; 4 hours 41 minutes for the first five levels in run 018, most of it the sign-off command's constraint audits (2.0 to 3.0 hours a run); `SIGNOFF_FLAGS` applies to every run (`--record` writes the record, `--release` applies the release bars), `RELEASE_SIGNOFF_FLAGS`, `ECO1_SIGNOFF_FLAGS`, `SPARES_SIGNOFF_FLAGS`, `ECO2_SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS`, `ECO4_SIGNOFF_FLAGS` and `GRADE_ECO2_SIGNOFF_FLAGS` to one |
 | `make grade-synth`, `make grade-layout`, `make grade-equivalence` | the 1,200 MHz grade: synthesis of its patched copy (`build/grade/src`) at 0.8333 ns, its layout with release 1.3's pins and its spare clusters into `build/grade/layout/` and `build/grade/spares/`, and its placed netlist against its RTL |
 | `make grade-views`, `make grade-budget`, `make grade-tables`, `make grade-pictures` and the other `grade-` checks | the views of release 2.0, the stage budgets of release 1.3 and the grade at 0.8333 ns, the grade's spare reach table, its pictures, and each project check on the grade |
-| `make eco3-synth`, `make eco3-layout`, `make grade-eco1-synth`, `make grade-eco1-layout` | the repair levels: synthesis of the patched copy (`build/eco3/src`, `build/grade_eco1/src`) at the grade's period and the layout with release 1.3's pins and spare clusters into `build/eco3/` and `build/grade_eco1/` |
-| `make eco3-views`, `make grade-eco1-views`, `make repair-pictures` and the other `eco3-` and `grade-eco1-` checks | the views of releases 1.4 and 2.1 with one SDC a mode and corner, their pictures, and each project check of the grade on them |
+| `make eco4-synth`, `make eco4-layout`, `make grade-eco2-synth`, `make grade-eco2-layout` | the repair levels: synthesis of the patched copy (`build/eco4/src`, `build/grade_eco2/src`) at the grade's period and the layout with release 1.3's pins and spare clusters into `build/eco4/` and `build/grade_eco2/`; releases 1.4 and 2.1 have the same targets as `eco3-` and `grade-eco1-` up to commit 5ba04a3 |
+| `make eco4-views`, `make grade-eco2-views`, `make repair-pictures` and the other `eco4-` and `grade-eco2-` checks | the views of releases 1.5 and 2.2 with one SDC a mode and corner, their pictures, and each project check of the grade on them |
 | `make model` | the two Murphi protocol models of the release (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
@@ -289,11 +334,12 @@ not. The ASAP7 kit and OpenROAD-flow-scripts are read from
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset tables of the seven releases, release notes |
+| `doc/` | specification, ports and registers, integration notes, design review, protocol models, scheduled-offset tables of the releases, release notes |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `eco/` | ECO 1: RTL, bench and model patches, its make include, design file and count proof; `eco/eco2/`: ECO 2's patches on top of ECO 1's, make include and design file; `eco/formal/`: the count proof and the proof of mutant 112 |
 | `grade/` | the 1,200 MHz grade: RTL patch on ECO 2's copy, bench patch of the clk_core generator, design file and make include |
-| `eco/eco3/`, `grade/eco1/` | the repair of both grades: RTL and bench patches and the make include of both levels, and each level's design file |
+| `eco/eco4/`, `grade/eco2/` | the repair of both grades (releases 1.5 and 2.2): RTL and bench patches and the make include of both levels, and each level's design file |
+| `eco/eco3/`, `grade/eco1/` | the first repair (releases 1.4 and 2.1), outside the build and CI; its targets run at commit 5ba04a3 |
 | `tb/` | self-checking testbench and the project's own macro models |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | bench cases written by the case generator |
