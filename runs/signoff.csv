@@ -89,6 +89,21 @@ pandanus_rpi_eco3,setup_slack_ns,0.027292
 pandanus_rpi_eco3,synth_cells,44218
 pandanus_rpi_eco3,timed_endpoints,52537
 pandanus_rpi_eco3,wire_length_um,674955
+pandanus_rpi_eco4,bench_cycles,7051
+pandanus_rpi_eco4,bench_replay_mcps,250
+pandanus_rpi_eco4,cell_area_um2,8879.5
+pandanus_rpi_eco4,core_area_um2,45722.9
+pandanus_rpi_eco4,die_area_um2,47701.1
+pandanus_rpi_eco4,excepted_endpoints,1070
+pandanus_rpi_eco4,exceptions,22
+pandanus_rpi_eco4,hold_slack_ns,0.006817
+pandanus_rpi_eco4,max_delays_ns,12.9375
+pandanus_rpi_eco4,period_ns,0.9375
+pandanus_rpi_eco4,power_mw,139.61
+pandanus_rpi_eco4,setup_slack_ns,0.021806
+pandanus_rpi_eco4,synth_cells,44106
+pandanus_rpi_eco4,timed_endpoints,52641
+pandanus_rpi_eco4,wire_length_um,671921
 pandanus_rpi_spares,bench_cycles,6933
 pandanus_rpi_spares,bench_replay_mcps,250
 pandanus_rpi_spares,cell_area_um2,8897.77
