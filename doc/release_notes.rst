@@ -909,20 +909,22 @@ Static IR drop                           1.39% (estimate)                      1
 Floorplan check                          56.2%                                 57.04%, over the 57% bound
 =======================================  ====================================  ====================================
 
-The slack is that of the sign-off runs' timing reports, whose verdicts are
-still to come (section 7.2).
+The slack is that of the sign-off runs' timing reports; release 2.2's
+verdict is still to come (section 7.2).
 
 7.2 Sign-off
 ------------
 
 Run 020 built both levels in run 019's working build, from the RTL of
 commit c8aa185 and the settings of commit 72fe774, and started one
-sign-off run of each with ``--record``. Neither run had reached its
-verdict when the work was landed: each had passed 24 checks, among them
-slack, equiv, rtl, bench (18 of 18), drc, lvs, ir and frozen (release 1.3's
-ports, pins, pin order and outline unchanged, 4 of 4), and was in its four
-constraint audits. The releases are therefore not signed off, and the runs
-must be repeated. The own checks passed (run 020, section 4) but the
+sign-off run of each with ``--record``. Release 1.5 passed (SIGNOFF PASS,
+29 checks, 15 figures written to the record): its frozen check found
+release 1.3's ports, pins, pin order and outline unchanged (4 of 4), and
+its sdc, constrained and exceptions audits passed. Release 2.2's run had
+not reached its verdict when the work was landed: it had passed 24 checks,
+among them slack, equiv, rtl, bench (18 of 18), drc, lvs, ir and frozen,
+and was in its four constraint audits. Release 2.2 is therefore not signed
+off, and its run must be repeated. The own checks passed (run 020, section 4) but the
 floorplan check of release 2.2, whose utilization is 57.04% against the
 57% bound. The layout targets took the full-load power of the power runs
 in place of the sign-off report.
@@ -983,8 +985,8 @@ The weaknesses of releases 1.4 and 2.1 hold for releases 1.5 and 2.2,
 except the lost events at the start of a pclk reset. The items below are
 added or changed.
 
-- **Sign-off not finished.** Neither sign-off run has a verdict (section
-  7.2).
+- **Sign-off of release 2.2 not finished.** Its sign-off run has no
+  verdict (section 7.2).
 - **Utilization of release 2.2.** It fills 57.04% of the core, 19.3 um2
   over the floorplan check's 57% bound; release 2.1 filled 56.8%. The
   item stands in ``signoff/pending`` (run 020, section 2).

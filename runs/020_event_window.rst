@@ -19,25 +19,42 @@ six jobs a sign-off run.
 0 Verdicts
 ==========
 
-Neither level has a verdict. Both sign-off runs started at 21:06 with six
-jobs each and ``--record``, after an earlier start of both had been
-stopped for the bench's chaining (section 1). When the session's work was
-landed, about four hours into the runs, each had passed 24 checks and was in its
-four constraint audits (clocks, constrained, exceptions and sdc), which
-time each of the 1,291 ports alone in both modes. At 00:48 the audits of
-release 1.5 had written 604 and 623 (function and shift) of the about
-1,326 entries of their last per-port pass, and those of release 2.2 290
-and 227, at about seven entries a minute, so they would have ended after
-02:30 and 03:00. The audits of run 019 took 2 h 51 min a mode on a less
-loaded machine. No record was written, and both runs must be started
+Release 1.5 passed; release 2.2 has no verdict. Both sign-off runs started
+at 21:06 with six jobs each and ``--record``, after an earlier start of
+both had been stopped for the bench's chaining (section 1). Release 1.5's
+run ended with SIGNOFF PASS, 29 checks, and wrote its first record
+(15 figures in ``runs/signoff.csv``). When the session's work was landed,
+release 2.2's run had passed 24 checks and was in its four constraint
+audits (clocks, constrained, exceptions and sdc), which time each of the
+1,291 ports alone in both modes, 609 and 581 (function and shift) of the
+about 1,326 entries of their last per-port pass at 01:24, at about ten
+entries a minute. No record was written for it, and its run must be started
 again.
 
 ======================  ===========================  =====================================
-Level                   Release                      State when landed
+Level                   Release                      Verdict
 ======================  ===========================  =====================================
-pandanus_rpi_eco4       1.5                          24 passed, 4 audits running, no verdict
-pandanus_rpi_1200_eco2  2.2                          24 passed, 4 audits running, no verdict
+pandanus_rpi_eco4       1.5, writing its record      SIGNOFF PASS, 29 passed, 15 figures
+pandanus_rpi_1200_eco2  2.2                          none: 24 passed, 4 audits running
 ======================  ===========================  =====================================
+
+The last lines of release 1.5's run (``build/signoff/pandanus_rpi_eco4.log``)
+are listed below.
+
+::
+
+          note: survivor 90 (control): ../../var/cache/pandanus/b11/eco4/src/rtl/injection_port.sv:160: '~emu_crossing_reset' stuck at 1, in the logic of u_injection_port.fetch
+  PASS  clocks       16 of 16 items passed, 15391 s
+  PASS  constrained  19 of 19 items passed, 15391 s
+          note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_emu_n, rst_pclk_n
+  PASS  exceptions   3 of 3 items passed, 15391 s
+  PASS  sdc          23 of 23 items passed, 15394 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_replay_mcps=250 bench_cycles=7051 synth_cells=44106 die_area_um2=47701 core_area_um2=45723 cell_area_um2=8879.5 wire_length_um=6.7192e+05 power_mw=139.61 period_ns=0.9375 setup_slack_ns=0.021806 hold_slack_ns=0.006817 timed_endpoints=52641 exceptions=22 excepted_endpoints=1070 max_delays_ns=12.938
+  SIGNOFF PASS pandanus_rpi_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The worst slacks of the sign-off runs' timing reports (check slack, 36 of
 36 items passed at both levels), in ps:
@@ -205,8 +222,9 @@ grade's floorplan check:
   was repeated.
 
 The layout targets (``make eco4-check-targets``, ``grade-eco2-check-targets``)
-and their faults passed with the full-load power of the power runs, since
-``make signoff`` hands them the sign-off report, which neither run wrote:
+and their faults passed with the full-load power of the power runs, where
+``make signoff`` hands them the sign-off report, which release 2.2's run
+did not write:
 insertion 322.4 and 298.3 ps, every skew at or under 66.6 ps, offset errors
 at or under 7.0 ps and hold buffers at 3.7% of the cell area.
 
@@ -214,7 +232,7 @@ at or under 7.0 ps and hold buffers at 3.7% of the cell area.
 5 Not run
 =========
 
-- The verdicts of both sign-off runs (section 0).
+- The verdict of release 2.2's sign-off run (section 0).
 - ``make signoff`` end to end: its seven levels would take about seven
   hours. CI (``.ci/run``) passed on a clean clone of commit 79baeaa with an
   empty HOME in 82 minutes 33 seconds, beside both sign-off runs, the views

@@ -55,7 +55,7 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 020   ECO 4, first form (h)      947969a      +12.8     0         +6.0      --        0      8,989 um2   020_event_window.rst
 020   grade ECO 2, first (h)     947969a      +30.2     0         +5.0      --        0      9,252 um2   020_event_window.rst
 020   grade ECO 2 trial (i)      947969a      +10.4     0         +4.9      --        0      9,199 um2   020_event_window.rst
-020   ECO 4, release 1.5 (j)     72fe774      +21.8     0         +6.8      67 (f)    0      8,880 um2   020_event_window.rst
+020   ECO 4, release 1.5: PASS   72fe774      +21.8     0         +6.8      67 (f)    0      8,880 um2   020_event_window.rst
 020   grade ECO 2, 2.2 (j)       72fe774      +38.8     0         +4.4      162 (f)   0      9,252 um2   020_event_window.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
@@ -90,9 +90,9 @@ review found the form faulty.
 (i) The grade's ECO 2 with timing-driven placement's repair left virtual,
 stopped at the spare step; the flow's slack and area before the spares.
 
-(j) Slack of the sign-off runs' timing reports; neither run had reached a
-verdict when the work was landed (run 020's record, section 0). The
-grade's ECO 2 fills 57.04% of the core, over the floorplan check's bound.
+(j) Slack of the sign-off run's timing reports; the grade's ECO 2 had not
+reached a verdict when the work was landed (run 020's record, section 0),
+and fills 57.04% of the core, over the floorplan check's bound.
 
 The slack of runs 005, 007, 008, 010 to 015, 018 and the passing rows of
 019 is sign-off's, worst of both modes; that of run 017 and of run 019's
@@ -111,7 +111,7 @@ written by the sign-off command (``signoff run --record``) and holds the
 figures of run 010 for release 1.0, of run 012 for ECO 1, of run 013
 for the spare level, of run 015 for the ECO 2 level, of run 018 for the
 grade and of run 019 for the two repair levels, with which later whole
-runs are compared; run 020 wrote none. The netlist column gives
+runs are compared, and of run 020 for release 1.5. The netlist column gives
 the time of day of the synthesis that the run placed, and from run 006 on
 the commit that the run was built from (run 010 built commit 04cb474 and
 run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5; run

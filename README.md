@@ -24,15 +24,17 @@ two speed grades of the same outline, pins and function:
 
 ![Placed cells by unit, macros and pin edges of release 2.2](doc/images/grade_eco2_layout.png)
 
-**Status: releases 1.5 and 2.2, the second repair of both grades, are laid
-out and checked in run 020 but not yet signed off.** Their sign-off runs
-passed 24 checks each (among them slack at every mode and corner, equiv,
-rtl, bench, DRC, LVS, IR and frozen) and were still in the four constraint
-audits (clocks, constrained, exceptions and sdc, which time each port
-alone, about three hours a level) when this work was landed, so both runs
-must be repeated to give a verdict. All own checks of both levels pass but
-one: release 2.2 fills 57.04% of the core against the floorplan check's 57%
-bound, 19.3 um2 over, which stands in `signoff/pending`. Run 020
+**Status: release 1.5, ECO 4 of the 1,066.7 MHz grade, is signed off
+(SIGNOFF PASS) in run 020 with its first record. Release 2.2, ECO 2 of the
+1,200 MHz grade, is laid out and checked but not yet signed off.** Release
+1.5 passed 29 checks (sign-off slack +21.8 ps at SS, hold +6.8 ps at FF).
+Release 2.2's sign-off run passed 24 checks (among them slack at every mode
+and corner, equiv, rtl, bench, DRC, LVS, IR and frozen) and was still in
+its four constraint audits (clocks, constrained, exceptions and sdc, which
+time each port alone) when this work was landed, so it must be repeated to
+give a verdict. All own checks of both levels pass but one: release 2.2
+fills 57.04% of the core against the floorplan check's 57% bound, 19.3 um2
+over, which stands in `signoff/pending`. Run 020
 ([runs/020_event_window.rst](runs/020_event_window.rst)) laid out both
 levels from the RTL of commit c8aa185 and the settings of commit 72fe774 in
 run 019's working build, in which releases 1.0 to 1.3 and 2.0 had been
@@ -75,8 +77,8 @@ estimates.
 |---|---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at the grade's period (0.9375 / 0.8333 ns) | +21.8 ps function, TNS 0; +4.79 ns shift | +38.8 ps function, TNS 0; +4.82 ns shift | sign-off slack |
 | Hold at SS, TT and FF | slack >= 0 | +8.8 ps function and +6.8 ps shift at FF; +16.0 ps at TT and +24.0 ps at SS (shift) | +9.0 ps function and +4.4 ps shift at FF; +7.6 ps at TT and +15.2 ps at SS (shift) | sign-off slack |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | not judged yet: the audits were running | not judged yet | sign-off sdc, constrained, exceptions |
-| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | not judged yet (clocks audit running) | not judged yet | sign-off clocks |
+| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | not judged yet: the audits were running | sign-off sdc, constrained, exceptions |
+| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | 7.7 ps, clk_core at SS; clock slew 32.4 ps at TT (limit 60 ps) | not judged yet (clocks audit running) | sign-off clocks |
 | clk_core insertion delay, root gates included | <= 350 ps | 322.4 ps, flow report at SS | 298.3 ps | `checks/targets_check.py` |
 | Skew per domain, SS / FF | <= 80 ps | clk_core 64.1 / 43.8 ps, clk_emu 57.5 / 40.9 ps, pclk 6.1 / 7.4 ps, scan_clk over the three trees 66.6 / 48.6 ps | clk_core 65.2 / 50.4 ps, clk_emu 54.3 / 37.3 ps, pclk 4.9 / 3.8 ps, scan_clk over the three trees 65.2 / 53.2 ps | flow clock report, `checks/targets_check.py` |
 | Scheduled macro clock offsets, intended against achieved | within 15 ps of 50 ps (SS) and 33 ps (FF) | worst 5.6 ps (SS), 4.5 ps (FF), 27 pins | worst 7.0 ps (SS), 6.9 ps (FF), 27 pins | [doc/clock_offsets_eco4.rst](doc/clock_offsets_eco4.rst), [doc/clock_offsets_1200_eco2.rst](doc/clock_offsets_1200_eco2.rst) |
@@ -88,7 +90,7 @@ estimates.
 | Static IR drop per rail | <= 2.5% (block's share 1.5%) | 1.39% (VSS), 1.18% (VDD) (estimate) | 1.49% (VSS), 1.26% (VDD) (estimate) | sign-off ir |
 | DRC and LVS | no error beyond a stock block's | passed (drc 3 of 3, 100 of 496 windows); LVS passed (7 of 7) | the same | sign-off drc, lvs |
 | Sustained replay | >= 250 M design cycles/s | 250 (bench 18 of 18) | 250 (bench 18 of 18 at 1,200 MHz) | bench run workload |
-| Placed instances | about 48,000 (ceiling 96,000) | 57,079 with 1,288 spare cells; 44,125 synthesized | 60,196 with 1,260 spare cells; 45,554 synthesized | flow report and synthesis log; sign-off placement, size passed |
+| Placed instances | about 48,000 (ceiling 96,000) | 57,079 with 1,288 spare cells; 44,106 synthesized | 60,196 with 1,260 spare cells; 45,554 in the synthesis log | flow report and synthesis log; sign-off placement, size passed |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.65% and 99.28%, 26 of 30 and 19 of 20 | 99.65% and 99.29%, 26 of 30 and 19 of 20 | sign-off coverage, mutants |
 | Equivalence | netlist against RTL | sign-off equiv and rtl; the equivalence tool proves the placed netlist against the RTL (EQUIVALENT) | the same (EQUIVALENT) | sign-off equiv, rtl; `make eco4-equivalence`, `make grade-eco2-equivalence` |
 | Spare reach | every standard cell within 25 um of a cluster; every clock's unused spare flops within 25 um | 20.63 um, 92 clusters; unused spare flops per clock, worst: clk_core 20.47 um, clk_emu 18.20 um, pclk 21.06 um | 21.14 um, 90 clusters; clk_core 19.98 um, clk_emu 19.28 um, pclk 18.68 um | `checks/spare_finder.py` |
@@ -146,16 +148,14 @@ match. The other two are project targets:
 
 The items below are open, rest on estimates or are known weaknesses.
 
-- **Sign-off of releases 1.5 and 2.2 unfinished.** Both sign-off runs of
-  run 020 (`signoff run signoff/pandanus_rpi_eco4.toml` and
-  `signoff/pandanus_rpi_1200_eco2.toml`, six jobs each, with `--record`)
-  started at 21:06 and had passed 24 checks each, with rebuilt, antenna and
-  the level-only checks not applicable, when the session's work was landed
-  about four hours into them. The four constraint audits were about half
-  way through their per-port pass for release 1.5 and a fifth for release
-  2.2, at a rate that would have ended them after 02:30 and 03:00. No verdict and no record exist for either level, so
-  neither is signed off; `make eco4-layout` and `make grade-eco2-layout`
-  rebuild the same layouts, and the runs must be started again.
+- **Sign-off of release 2.2 unfinished.** Its sign-off run of run 020
+  (`signoff run signoff/pandanus_rpi_1200_eco2.toml`, six jobs, with
+  `--record`) started at 21:06 and had passed 24 checks, with rebuilt,
+  antenna and the level-only checks not applicable, when the session's work
+  was landed; its four constraint audits were a little under half way
+  through their per-port pass. No verdict and no record exist for it, so
+  release 2.2 is not signed off; `make grade-eco2-layout` rebuilds the same
+  layout, and the run must be started again.
 - **make signoff of seven levels.** `make signoff` builds and signs off
   seven levels: releases 1.0 to 1.3, 2.0, 1.5 and 2.2. It has not been run
   in one piece since the repair levels were added; at about three hours a
