@@ -924,10 +924,10 @@ its sdc, constrained and exceptions audits passed. Release 2.2's run had
 not reached its verdict when the work was landed: it had passed 24 checks,
 among them slack, equiv, rtl, bench (18 of 18), drc, lvs, ir and frozen,
 and was in its four constraint audits. Release 2.2 is therefore not signed
-off, and its run must be repeated. The own checks passed (run 020, section 4) but the
-floorplan check of release 2.2, whose utilization is 57.04% against the
-57% bound. The layout targets took the full-load power of the power runs
-in place of the sign-off report.
+off, and its run must be repeated. All own checks passed (run 020,
+section 4) except the floorplan check of release 2.2, whose utilization is
+57.04% against the 57% bound. The layout targets took the full-load power
+of the power runs in place of the sign-off report.
 
 The SHA-256 of the files of each level, as run 020 built them, are listed
 below.
