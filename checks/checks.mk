@@ -293,6 +293,32 @@ check-reset-x-fault: $(CHECK_CELLS)
 	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/reset_x_fault SIM_TOP=reset_xcheck_tb
 	python3 checks/reset_xcheck.py judge --expect-fail "inj_valid is" $(CHECK_DIR)/reset_x_fault
 
+# The level's bench with the pclk reset reaching clk_core one cycle late, as
+# a synchronizer may take it: every bench test must pass (design review
+# R-8). CROSSING_SRC names the level's patched tree.
+CROSSING_SRC   :=
+CROSSING_TESTS := workload idle seek host diverge errors disarm backpressure reset_alone \
+  reset_all reset_sweep registers count_read count_reset pclk_reset_event core_reset_idle \
+  apb_reset_access quiet_log top_window event_chain
+
+.PHONY: check-crossing-late check-crossing-late-fault
+
+check-crossing-late: $(CHECK_CELLS)
+	test -n "$(CROSSING_SRC)"
+	python3 checks/crossing_late.py prepare $(CHECK_CELLS) $(CROSSING_SRC) $(CHECK_DIR)/crossing_late $(CROSSING_TESTS)
+	for test in $(CROSSING_TESTS); do \
+	  $(SIMULATE) SIM_DIR=$(CHECK_DIR)/crossing_late/$$test SIM_TOP=pandanus_rpi_tb || exit 1; \
+	done
+	python3 checks/crossing_late.py judge $(CHECK_DIR)/crossing_late $(CROSSING_TESTS)
+
+# The same with the older slot left out of the restore must fail event_chain.
+check-crossing-late-fault: $(CHECK_CELLS)
+	test -n "$(CROSSING_SRC)"
+	python3 checks/crossing_late.py prepare --damage $(CHECK_CELLS) $(CROSSING_SRC) \
+	  $(CHECK_DIR)/crossing_late_fault event_chain
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/crossing_late_fault/event_chain SIM_TOP=pandanus_rpi_tb
+	python3 checks/crossing_late.py judge --expect-fail event_chain $(CHECK_DIR)/crossing_late_fault event_chain
+
 # ------------------------------------------------------------------------------
 # Checks and views of the ECO 1 layout
 # ------------------------------------------------------------------------------

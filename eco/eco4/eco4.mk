@@ -49,16 +49,28 @@ $(addprefix eco4-,$(REPAIR_TARGETS)):
 $(addprefix grade-eco2-,$(REPAIR_TARGETS)):
 	$(MAKE) --no-print-directory grade-$(patsubst grade-eco2-%,%,$@) $(GRADE_ECO2_LEVEL) $(addprefix -o ,$(REPAIR_OLD))
 
+# The level's bench with the pclk reset crossing into clk_core one cycle
+# late, and its fault twin (design review R-8)
+.PHONY: eco4-check-crossing-late eco4-check-crossing-late-fault \
+  grade-eco2-check-crossing-late grade-eco2-check-crossing-late-fault
+
+eco4-check-crossing-late eco4-check-crossing-late-fault: eco4-%: eco4-sources
+	$(MAKE) --no-print-directory $* CHECK_DIR=build/eco4/checks CROSSING_SRC=build/eco4/src
+
+grade-eco2-check-crossing-late grade-eco2-check-crossing-late-fault: grade-eco2-%: grade-eco2-sources
+	$(MAKE) --no-print-directory $* CHECK_DIR=build/grade_eco2/checks CROSSING_SRC=build/grade_eco2/src
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# As the grade in CI: placed with release 1.0's pins once ci-release has
+# As the grade in CI, with the bench's run with the pclk reset crossing late
+# and its fault twin: placed with release 1.0's pins once ci-release has
 # placed release 1.0, then the floorplan check, the equivalence of the placed
 # netlist and the early run on the placed database.
 .PHONY: ci-eco4 ci-grade-eco2
 
-ci-eco4 ci-grade-eco2: ci-%: %-lock %-synth %-function
+ci-eco4 ci-grade-eco2: ci-%: %-lock %-synth %-function %-check-crossing-late %-check-crossing-late-fault
 	while [ ! -e build/ci-placed.rc ]; do sleep 10; done
 	test "$$(cat build/ci-placed.rc)" = 0
 	$(MAKE) --no-print-directory $*-place GRADE_PIN_DEF=$(CI_PIN_DEF) REPAIR_OLD=$(CI_PIN_DEF)
