@@ -978,7 +978,8 @@ The findings of both reviews are listed below.
        in which the divergence reached pclk before the fall first.
      - ``event_chain`` fails on the accumulating mutant with ERROR.LOG set
        again. A zero-delay bench never crosses the reset one cycle late,
-       so the older slot is unchecked (listed in the release notes).
+       so the bench leaves the older slot unchecked; the own check of
+       R-8 runs it one cycle late.
    * - R-7
      - The derivation was loose: the window did not count from each
        acknowledge, the edge before the last one lies at least 41 cycles
@@ -996,9 +997,15 @@ The findings of both reviews are listed below.
        old bits into it, passes ``event_chain`` and ``pclk_reset_event``;
        with the reset's crossing held back one cycle the first fails.
      - medium
-     - None in the RTL.
-     - -- (listed in the release notes); a bench that delays the reset's
-       crossing into clk_core by one cycle would
+     - None in the RTL. An own check runs the bench with a third stage in
+       the synchronizer u_pclk_reset_core, which brings the reset into
+       clk_core one cycle late.
+     - own check ``make grade-eco2-check-crossing-late`` (and ``eco4-``):
+       20 of 20 tests pass at both repair levels; its fault twin, the
+       older slot left out of the restore, fails ``event_chain`` in 2 of
+       61 checks (run 021). Old bits merged into the older slot still
+       pass it: that fault shows only with three acknowledges within one
+       window, which no test makes (listed in the release notes).
    * - R-9
      - The bench accepts windows of 36 to 41 cycles over both grades. At
        41 an event set on the edge before the last one would be restored

@@ -993,8 +993,13 @@ added or changed.
 - **Kept slots.** Of the two kept slots of core_control, the older one is
   used only when the pclk reset reaches clk_core a cycle after the
   acknowledge of an event set on the third edge after the fall, which a
-  zero-delay bench never shows; a fault in it passes the bench (design
-  review, R-8). The bench accepts windows of 36 to 41 cycles (R-9).
+  zero-delay bench never shows (design review, R-8). An own check runs the
+  bench with that crossing one cycle late at both repair levels: all 20
+  tests pass, and with the older slot left out of the restore
+  ``event_chain`` fails (run 021). Old bits merged into the older slot
+  pass both the bench and that check, since that fault shows only with
+  three acknowledges within one window, which no test makes. The bench
+  accepts windows of 36 to 41 cycles (R-9).
 - **Set again on the last edge.** An event set on the last pclk edge
   before rst_pclk_n falls is set again after the reset, unless the
   synchronizer takes the fall one edge late.
