@@ -319,6 +319,27 @@ check-crossing-late-fault: $(CHECK_CELLS)
 	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/crossing_late_fault/event_chain SIM_TOP=pandanus_rpi_tb
 	python3 checks/crossing_late.py judge --expect-fail event_chain $(CHECK_DIR)/crossing_late_fault event_chain
 
+# core_control alone with three events acknowledged close together and the
+# pclk reset 1 to 50 cycles after the last: each event acknowledged in the
+# 40 cycles before must be restored, and no other (specification, section
+# 16). KEPT_RTL names the level's RTL.
+KEPT_RTL :=
+
+.PHONY: check-kept-slots check-kept-slots-fault
+
+check-kept-slots:
+	test -n "$(KEPT_RTL)"
+	python3 checks/kept_slots.py prepare $(KEPT_RTL) $(CHECK_DIR)/kept_slots
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/kept_slots SIM_TOP=kept_slots_tb
+	python3 checks/kept_slots.py judge $(CHECK_DIR)/kept_slots
+
+# The same with the older slot merging the recent bits into its own must fail.
+check-kept-slots-fault:
+	test -n "$(KEPT_RTL)"
+	python3 checks/kept_slots.py prepare --damage $(KEPT_RTL) $(CHECK_DIR)/kept_slots_fault
+	$(SIMULATE) SIM_DIR=$(CHECK_DIR)/kept_slots_fault SIM_TOP=kept_slots_tb
+	python3 checks/kept_slots.py judge --expect-fail $(CHECK_DIR)/kept_slots_fault
+
 # ------------------------------------------------------------------------------
 # Checks and views of the ECO 1 layout
 # ------------------------------------------------------------------------------

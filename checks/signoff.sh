@@ -321,6 +321,8 @@ step "ECO 4 reset X on netlist"     make eco4-check-reset-x-netlist
 step "ECO 4 reset X fault"          make eco4-check-reset-x-fault
 step "ECO 4 crossing late"          make eco4-check-crossing-late
 step "ECO 4 crossing late fault"    make eco4-check-crossing-late-fault
+step "ECO 4 kept slots"             make eco4-check-kept-slots
+step "ECO 4 kept slots fault"       make eco4-check-kept-slots-fault
 step "ECO 4 spare reach"            make eco4-spares-reach
 step "ECO 4 spare finder fault"     make eco4-spares-finder-fault
 step "ECO 4 spare flop reach"       make eco4-spares-flop-reach
@@ -339,6 +341,8 @@ step "grade ECO 2 reset X on netlist" make grade-eco2-check-reset-x-netlist
 step "grade ECO 2 reset X fault"    make grade-eco2-check-reset-x-fault
 step "grade ECO 2 crossing late"    make grade-eco2-check-crossing-late
 step "grade ECO 2 crossing late fault" make grade-eco2-check-crossing-late-fault
+step "grade ECO 2 kept slots"       make grade-eco2-check-kept-slots
+step "grade ECO 2 kept slots fault" make grade-eco2-check-kept-slots-fault
 step "grade ECO 2 spare reach"      make grade-eco2-spares-reach
 step "grade ECO 2 spare finder fault" make grade-eco2-spares-finder-fault
 step "grade ECO 2 spare flop reach" make grade-eco2-spares-flop-reach

@@ -60,17 +60,30 @@ eco4-check-crossing-late eco4-check-crossing-late-fault: eco4-%: eco4-sources
 grade-eco2-check-crossing-late grade-eco2-check-crossing-late-fault: grade-eco2-%: grade-eco2-sources
 	$(MAKE) --no-print-directory $* CHECK_DIR=build/grade_eco2/checks CROSSING_SRC=build/grade_eco2/src
 
+# core_control's kept slots alone, with three events close together, and
+# the fault twin
+.PHONY: eco4-check-kept-slots eco4-check-kept-slots-fault \
+  grade-eco2-check-kept-slots grade-eco2-check-kept-slots-fault
+
+eco4-check-kept-slots eco4-check-kept-slots-fault: eco4-%: eco4-sources
+	$(MAKE) --no-print-directory $* CHECK_DIR=build/eco4/checks KEPT_RTL=build/eco4/src/rtl
+
+grade-eco2-check-kept-slots grade-eco2-check-kept-slots-fault: grade-eco2-%: grade-eco2-sources
+	$(MAKE) --no-print-directory $* CHECK_DIR=build/grade_eco2/checks KEPT_RTL=build/grade_eco2/src/rtl
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# As the grade in CI, with the bench's run with the pclk reset crossing late
-# and its fault twin: placed with release 1.0's pins once ci-release has
-# placed release 1.0, then the floorplan check, the equivalence of the placed
-# netlist and the early run on the placed database.
+# As the grade in CI, with the bench's run with the pclk reset crossing
+# late, the kept-slot bench and their fault twins: placed with release 1.0's
+# pins once ci-release has placed release 1.0, then the floorplan check, the
+# equivalence of the placed netlist and the early run on the placed
+# database.
 .PHONY: ci-eco4 ci-grade-eco2
 
-ci-eco4 ci-grade-eco2: ci-%: %-lock %-synth %-function %-check-crossing-late %-check-crossing-late-fault
+ci-eco4 ci-grade-eco2: ci-%: %-lock %-synth %-function %-check-crossing-late %-check-crossing-late-fault \
+  %-check-kept-slots %-check-kept-slots-fault
 	while [ ! -e build/ci-placed.rc ]; do sleep 10; done
 	test "$$(cat build/ci-placed.rc)" = 0
 	$(MAKE) --no-print-directory $*-place GRADE_PIN_DEF=$(CI_PIN_DEF) REPAIR_OLD=$(CI_PIN_DEF)
