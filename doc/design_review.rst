@@ -1003,9 +1003,10 @@ The findings of both reviews are listed below.
      - own check ``make grade-eco2-check-crossing-late`` (and ``eco4-``):
        20 of 20 tests pass at both repair levels; its fault twin, the
        older slot left out of the restore, fails ``event_chain`` in 2 of
-       61 checks (run 021). Old bits merged into the older slot still
-       pass it: that fault shows only with three acknowledges within one
-       window, which no test makes (listed in the release notes).
+       61 checks (run 021). Old bits merged into the older slot pass it,
+       since that fault shows only with three acknowledges close together;
+       the own check ``make grade-eco2-check-kept-slots`` (and ``eco4-``)
+       drives core_control alone with three and fails on it (run 021)
    * - R-9
      - The bench accepts windows of 36 to 41 cycles over both grades. At
        41 an event set on the edge before the last one would be restored
@@ -1018,5 +1019,6 @@ The findings of both reviews are listed below.
 Not checked: gate-level simulation, real metastability and the rst_pclk_n
 synchronizer taking the fall one edge late, sweeps of the clock phases, a
 trial of rst_core_n overlapping rst_pclk_n with an event in the window,
-three events close together in simulation, a pclk reset during an ARM or
+three events close together in the whole design's simulation (run 021's
+kept-slot bench drives core_control alone), a pclk reset during an ARM or
 a refused ARM, and a host write of ERROR racing a bit set again.

@@ -998,8 +998,11 @@ added or changed.
   tests pass, and with the older slot left out of the restore
   ``event_chain`` fails (run 021). Old bits merged into the older slot
   pass both the bench and that check, since that fault shows only with
-  three acknowledges within one window, which no test makes. The bench
-  accepts windows of 36 to 41 cycles (R-9).
+  three acknowledges close together. A second own check drives
+  core_control alone with three events and the pclk reset 1 to 50 cycles
+  after the last, and fails on that fault and on windows of 39 and 41
+  cycles; it does not run in the whole design. The bench accepts windows of
+  36 to 41 cycles (R-9).
 - **Set again on the last edge.** An event set on the last pclk edge
   before rst_pclk_n falls is set again after the reset, unless the
   synchronizer takes the fall one edge late.

@@ -181,9 +181,11 @@ The items below are open, rest on estimates or are known weaknesses.
   kept slots is never used by the bench (design review, R-8). The own
   check `make grade-eco2-check-crossing-late` (and `eco4-`) runs all 20
   bench tests with that crossing one cycle late, and fails when the older
-  slot is left out of the restore (run 021); old bits merged into the
-  older slot pass it, since that fault needs three acknowledges within one
-  window, which no test makes. The bench also accepts windows of 36 to 41 cycles,
+  slot is left out of the restore (run 021). Old bits merged into the
+  older slot pass it, since that fault needs three acknowledges close
+  together; `make grade-eco2-check-kept-slots` (and `eco4-`) drives
+  core_control alone with three events and fails on that fault, but no
+  test makes three in the whole design. The bench also accepts windows of 36 to 41 cycles,
   where 41 would restore an event set on the second-last edge before the
   fall when the two crossings resolve a cycle apart (R-9). An event set on the last edge
   before the fall is set again only if the synchronizer takes the fall on
@@ -312,7 +314,7 @@ Other targets:
 | `make grade-synth`, `make grade-layout`, `make grade-equivalence` | the 1,200 MHz grade: synthesis of its patched copy (`build/grade/src`) at 0.8333 ns, its layout with release 1.3's pins and its spare clusters into `build/grade/layout/` and `build/grade/spares/`, and its placed netlist against its RTL |
 | `make grade-views`, `make grade-budget`, `make grade-tables`, `make grade-pictures` and the other `grade-` checks | the views of release 2.0, the stage budgets of release 1.3 and the grade at 0.8333 ns, the grade's spare reach table, its pictures, and each project check on the grade |
 | `make eco4-synth`, `make eco4-layout`, `make grade-eco2-synth`, `make grade-eco2-layout` | the repair levels: synthesis of the patched copy (`build/eco4/src`, `build/grade_eco2/src`) at the grade's period and the layout with release 1.3's pins and spare clusters into `build/eco4/` and `build/grade_eco2/`; releases 1.4 and 2.1 have the same targets as `eco3-` and `grade-eco1-` up to commit 5ba04a3 |
-| `make eco4-views`, `make grade-eco2-views`, `make repair-pictures` and the other `eco4-` and `grade-eco2-` checks | the views of releases 1.5 and 2.2 with one SDC a mode and corner, their pictures, and each project check of the grade on them; `make eco4-check-crossing-late` and `make grade-eco2-check-crossing-late` run the level's 20 bench tests with the pclk reset reaching clk_core one cycle late, with a fault twin (`-fault`) that must fail |
+| `make eco4-views`, `make grade-eco2-views`, `make repair-pictures` and the other `eco4-` and `grade-eco2-` checks | the views of releases 1.5 and 2.2 with one SDC a mode and corner, their pictures, and each project check of the grade on them; `make eco4-check-crossing-late` and `make grade-eco2-check-crossing-late` run the level's 20 bench tests with the pclk reset reaching clk_core one cycle late, and `make eco4-check-kept-slots` and `make grade-eco2-check-kept-slots` drive core_control alone with three events acknowledged close together and the pclk reset after them; each has a fault twin (`-fault`) that must fail |
 | `make model` | the two Murphi protocol models of the release (outside CI; needs the Debian package rumur) |
 | `make check-scan`, `make check-reset-x`, `make check-targets`, `make check-floorplan` | the project's own checks on the final layout, each with a fault twin that must fail |
 
