@@ -19,7 +19,12 @@ section 7.2).
 0 Verdict
 =========
 
-VERDICT_PENDING
+The sign-off run (``signoff run signoff/pandanus_rpi_1200_eco2.toml -j 8
+--record``) started at 02:07 from the checkout of commit 03db051; later
+commits changed own checks and documents only. By 03:30 it had passed 24
+checks, with rebuilt and antenna not applicable, and was in its four
+constraint audits (clocks, constrained, exceptions and sdc), which time
+each port alone in both modes. It has no verdict yet.
 
 
 1 Late crossing of the pclk reset
