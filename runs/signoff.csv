@@ -44,6 +44,21 @@ pandanus_rpi_1200_eco1,setup_slack_ns,0.02752
 pandanus_rpi_1200_eco1,synth_cells,47190
 pandanus_rpi_1200_eco1,timed_endpoints,54641
 pandanus_rpi_1200_eco1,wire_length_um,698122
+pandanus_rpi_1200_eco2,bench_cycles,7800
+pandanus_rpi_1200_eco2,bench_replay_mcps,250
+pandanus_rpi_1200_eco2,cell_area_um2,9252.19
+pandanus_rpi_1200_eco2,core_area_um2,45722.9
+pandanus_rpi_1200_eco2,die_area_um2,47701.1
+pandanus_rpi_1200_eco2,excepted_endpoints,1070
+pandanus_rpi_1200_eco2,exceptions,22
+pandanus_rpi_1200_eco2,hold_slack_ns,0.004423
+pandanus_rpi_1200_eco2,max_delays_ns,12.8333
+pandanus_rpi_1200_eco2,period_ns,0.8333
+pandanus_rpi_1200_eco2,power_mw,150.003
+pandanus_rpi_1200_eco2,setup_slack_ns,0.038815
+pandanus_rpi_1200_eco2,synth_cells,45535
+pandanus_rpi_1200_eco2,timed_endpoints,54745
+pandanus_rpi_1200_eco2,wire_length_um,723547
 pandanus_rpi_eco1,bench_cycles,6933
 pandanus_rpi_eco1,bench_replay_mcps,250
 pandanus_rpi_eco1,cell_area_um2,8743.35
