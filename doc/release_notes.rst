@@ -921,13 +921,14 @@ sign-off run of each with ``--record``. Release 1.5 passed (SIGNOFF PASS,
 29 checks, 15 figures written to the record): its frozen check found
 release 1.3's ports, pins, pin order and outline unchanged (4 of 4), and
 its sdc, constrained and exceptions audits passed. Release 2.2's run had
-not reached its verdict when the work was landed: it had passed 24 checks,
-among them slack, equiv, rtl, bench (18 of 18), drc, lvs, ir and frozen,
-and was in its four constraint audits. Release 2.2 is therefore not signed
-off, and its run must be repeated. All own checks passed (run 020,
-section 4) except the floorplan check of release 2.2, whose utilization is
-57.04% against the 57% bound. The layout targets took the full-load power
-of the power runs in place of the sign-off report.
+not reached its verdict when that work was landed. Run 021 rebuilt release
+2.2's layout unchanged and signed it off from the start: SIGNOFF PASS, 29
+checks, 15 figures written to the record, with frozen 4 of 4 and the sdc,
+constrained, exceptions and clocks audits passed. All own checks passed
+(runs 020 and 021) except the floorplan check of release 2.2, whose
+utilization is 57.04% against the 57% bound. The layout targets of both
+levels passed again with their sign-off reports in place of the power
+runs' (run 021, section 0).
 
 The SHA-256 of the files of each level, as run 020 built them, are listed
 below.
@@ -985,11 +986,10 @@ The weaknesses of releases 1.4 and 2.1 hold for releases 1.5 and 2.2,
 except the lost events at the start of a pclk reset. The items below are
 added or changed.
 
-- **Sign-off of release 2.2 not finished.** Its sign-off run has no
-  verdict (section 7.2).
 - **Utilization of release 2.2.** It fills 57.04% of the core, 19.3 um2
   over the floorplan check's 57% bound; release 2.1 filled 56.8%. The
-  item stands in ``signoff/pending`` (run 020, section 2).
+  item stands in ``signoff/pending`` (run 020, section 2); three more
+  trials gave no area back (run 021, section 3).
 - **Kept slots.** Of the two kept slots of core_control, the older one is
   used only when the pclk reset reaches clk_core a cycle after the
   acknowledge of an event set on the third edge after the fall, which a

@@ -19,7 +19,8 @@ six jobs a sign-off run.
 0 Verdicts
 ==========
 
-Release 1.5 passed; release 2.2 has no verdict. Both sign-off runs started
+Release 1.5 passed; release 2.2 has no verdict in this run (run 021 signed
+it off on the same layout). Both sign-off runs started
 at 21:06 with six jobs each and ``--record``, after an earlier start of
 both had been stopped for the bench's chaining (section 1). Release 1.5's
 run ended with SIGNOFF PASS, 29 checks, and wrote its first record

@@ -8,9 +8,9 @@ Run 021: sign-off of release 2.2, kept-slot checks and area trials
 
 Run 021 repeated the sign-off run of ECO 2 of the 1,200 MHz grade (release
 2.2, ``pandanus_rpi_1200_eco2``), which run 020 had left without a verdict,
-added two own checks of the kept slots of core_control at both repair
-levels (design review, R-8), and tried three settings against release
-2.2's utilization miss. It ran in run 020's working build, whose layouts
+and signed it off, added two own checks of the kept slots of core_control
+at both repair levels (design review, R-8), and tried three settings
+against release 2.2's utilization miss. It ran in run 020's working build, whose layouts
 ``make grade-eco2-layout`` rebuilt unchanged from the checkout of commit
 03db051 (the final DEF's SHA-256 bae9ed42... as in the release notes,
 section 7.2).
@@ -19,12 +19,57 @@ section 7.2).
 0 Verdict
 =========
 
-The sign-off run (``signoff run signoff/pandanus_rpi_1200_eco2.toml -j 8
---record``) started at 02:07 from the checkout of commit 03db051; later
-commits changed own checks and documents only. By 03:30 it had passed 24
-checks, with rebuilt and antenna not applicable, and was in its four
-constraint audits (clocks, constrained, exceptions and sdc), which time
-each port alone in both modes. It has no verdict yet.
+Release 2.2 passed. Its sign-off run (``signoff run
+signoff/pandanus_rpi_1200_eco2.toml -j 8 --record``) started at 02:07
+from the checkout of commit 03db051, whose sign-off inputs later commits
+of the run left unchanged (they changed own checks and documents only),
+and ended at 05:57 after 13,788 s with SIGNOFF PASS, 29 checks, and wrote
+its first record (15 figures in ``runs/signoff.csv``). Its constraint
+audits took from about 02:20 to 05:57, two single-thread processes timing
+each port alone in each mode (1,291 and 1,323 entries in their last
+per-port pass, function and shift).
+
+======================  ===========================  =====================================
+Level                   Release                      Verdict
+======================  ===========================  =====================================
+pandanus_rpi_1200_eco2  2.2, writing its record      SIGNOFF PASS, 29 passed, 15 figures
+======================  ===========================  =====================================
+
+The last lines of the run (``build/signoff/pandanus_rpi_1200_eco2.log``)
+are listed below.
+
+::
+
+  PASS  clocks       16 of 16 items passed, 13784 s
+  PASS  constrained  19 of 19 items passed, 13785 s
+          note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_emu_n, rst_pclk_n
+  PASS  exceptions   3 of 3 items passed, 13785 s
+  PASS  sdc          23 of 23 items passed, 13788 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_replay_mcps=250 bench_cycles=7800 synth_cells=45535 die_area_um2=47701 core_area_um2=45723 cell_area_um2=9252.2 wire_length_um=7.2355e+05 power_mw=150 period_ns=0.8333 setup_slack_ns=0.038815 hold_slack_ns=0.004423 timed_endpoints=54745 exceptions=22 excepted_endpoints=1070 max_delays_ns=12.833
+  SIGNOFF PASS pandanus_rpi_1200_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The checks that passed are lock, placement, size, structure, grid, design,
+crossings, frozen (4 of 4), lvs, equiv, electrical, parasitics, corners,
+slack (36 of 36), bench (18 of 18), coverage, power, rtl, ir, routing,
+gatesim, macros, drc, mutants, clocks, constrained, exceptions, sdc and
+goals. The worst slacks of its timing reports, the same as in run 020's
+stopped run, are setup +38.8 ps (function, SS), +186.0 ps (TT) and
++247.6 ps (FF); hold +9.0 ps (function, FF) and +4.4 ps (shift, FF);
+shift setup +4.82 ns at SS. The
+clocks audit found the port registers of clk_core within 6.7 ps of their
+mean arrival at SS (limit 41.7 ps) and the worst clock slew 39.1 ps at TT
+(limit 60 ps). The rtl check leaves 44 compare points of the divergence
+checker's CRC state to 20,000 random cycles, and mutants 14, 21, 22, 28
+and 90 survive the mutant check, as in release 1.5.
+
+``make grade-eco2-check-targets`` with this run's report in place of the
+power run's passed (TARGETS CHECK PASS: idle 1.70 mW against 31.81 mW,
+5.3%), and so did ``make eco4-check-targets`` with release 1.5's sign-off
+report of run 020 (1.60 mW against 28.05 mW, 5.7%).
 
 
 1 Late crossing of the pclk reset
@@ -131,8 +176,9 @@ grade's first trials. No trial was kept, and the miss stays in
 The early run of ECO 1 on its synthesized netlist (``signoff run
 signoff/pandanus_rpi_eco1.toml --early build/eco1/synth/pandanus_rpi.v``,
 sign-off command 1.6d) again failed the four scan port exceptions of the
-function-mode SDC (lines 119 to 122) as matching no path, so the three
-``early/*:exceptions:paths`` rows stay.
+function-mode SDC (lines 119 to 122) as matching no path, and so did the
+early runs of ECO 1, the spare level and ECO 2 in CI on commit 3678364
+(section 5), so the three ``early/*:exceptions:paths`` rows stay.
 
 
 5 Continuous integration

@@ -57,6 +57,7 @@ Run   Stage reached              Netlist      WNS core  TNS core  Hold WNS  Over
 020   grade ECO 2 trial (i)      947969a      +10.4     0         +4.9      --        0      9,199 um2   020_event_window.rst
 020   ECO 4, release 1.5: PASS   72fe774      +21.8     0         +6.8      67 (f)    0      8,880 um2   020_event_window.rst
 020   grade ECO 2, 2.2 (j)       72fe774      +38.8     0         +4.4      162 (f)   0      9,252 um2   020_event_window.rst
+021   grade ECO 2, 2.2: PASS (k) 72fe774      +38.8     0         +4.4      162 (f)   0      9,252 um2   021_kept_slots.rst
 ====  =========================  ===========  ========  ========  ========  ========  =====  ==========  =================================
 
 (a) Congested gcells in the placement estimate, before the clock tree.
@@ -94,6 +95,11 @@ stopped at the spare step; the flow's slack and area before the spares.
 reached a verdict when the work was landed (run 020's record, section 0),
 and fills 57.04% of the core, over the floorplan check's bound.
 
+(k) Run 020's layout of release 2.2, rebuilt unchanged by ``make
+grade-eco2-layout``, signed off again from the start: SIGNOFF PASS with
+its first record. It still fills 57.04% of the core, over the floorplan
+check's bound (``signoff/pending``).
+
 The slack of runs 005, 007, 008, 010 to 015, 018 and the passing rows of
 019 is sign-off's, worst of both modes; that of run 017 and of run 019's
 trials is the flow's, at the level's period. Run 012 has two rows: release 1.0 rebuilt and signed off with
@@ -106,12 +112,14 @@ same clean checkout. Run 019 has four: the first layouts of both repair levels a
 the two that were signed off, with releases 1.0 to 1.3 and 2.0 rebuilt
 byte for byte in the same build. Run 020 has five: the first form of the
 second repair at both levels, a trial of the grade's ECO 2, and the two
-levels whose sign-off runs were started. Run 017 has two of the grade's trial layouts. The file runs/signoff.csv beside this table is
+levels whose sign-off runs were started. Run 021 has one: release 2.2's
+sign-off on run 020's layout. Run 017 has two of the grade's trial layouts. The file runs/signoff.csv beside this table is
 written by the sign-off command (``signoff run --record``) and holds the
 figures of run 010 for release 1.0, of run 012 for ECO 1, of run 013
 for the spare level, of run 015 for the ECO 2 level, of run 018 for the
 grade and of run 019 for the two repair levels, with which later whole
-runs are compared, and of run 020 for release 1.5. The netlist column gives
+runs are compared, of run 020 for release 1.5 and of run 021 for release
+2.2. The netlist column gives
 the time of day of the synthesis that the run placed, and from run 006 on
 the commit that the run was built from (run 010 built commit 04cb474 and
 run 011, release 1.0, commit 373779d, whose RTL is that of 61c6da5; run

@@ -25,22 +25,21 @@ two speed grades of the same outline, pins and function:
 ![Placed cells by unit, macros and pin edges of release 2.2](doc/images/grade_eco2_layout.png)
 
 **Status: release 1.5, ECO 4 of the 1,066.7 MHz grade, is signed off
-(SIGNOFF PASS) in run 020 with its first record. Release 2.2, ECO 2 of the
-1,200 MHz grade, is laid out and checked but not yet signed off.** Release
-1.5 passed 29 checks (sign-off slack +21.8 ps at SS, hold +6.8 ps at FF).
-Release 2.2's sign-off run passed 24 checks (among them slack at every mode
-and corner, equiv, rtl, bench, DRC, LVS, IR and frozen) and was still in
-its four constraint audits (clocks, constrained, exceptions and sdc, which
-time each port alone) when this work was landed, so it must be repeated to
-give a verdict. All own checks of both levels pass but one: release 2.2
-fills 57.04% of the core against the floorplan check's 57% bound, 19.3 um2
-over, which stands in `signoff/pending`. Run 020
-([runs/020_event_window.rst](runs/020_event_window.rst)) laid out both
+(SIGNOFF PASS) in run 020, and release 2.2, ECO 2 of the 1,200 MHz grade,
+in run 021, each with its first record.** Release 1.5 passed 29 checks
+(sign-off slack +21.8 ps at SS, hold +6.8 ps at FF) and release 2.2 29
+checks (+38.8 ps at SS, hold +4.4 ps at FF). All own checks of both levels
+pass but one: release 2.2 fills 57.04% of the core against the floorplan
+check's 57% bound, 19.3 um2 over, which stands in `signoff/pending`. Run
+020 ([runs/020_event_window.rst](runs/020_event_window.rst)) laid out both
 levels from the RTL of commit c8aa185 and the settings of commit 72fe774 in
 run 019's working build, in which releases 1.0 to 1.3 and 2.0 had been
-rebuilt byte for byte; `make signoff` of all seven levels was not run in
-one piece (open items). Releases 1.0 to 1.4, 2.0 and 2.1 are left as
-released.
+rebuilt byte for byte; run 021
+([runs/021_kept_slots.rst](runs/021_kept_slots.rst)) rebuilt release 2.2's
+layout unchanged from commit 03db051, signed it off, and added two own
+checks of core_control's kept slots at both levels. `make signoff` of all
+seven levels was not run in one piece (open items). Releases 1.0 to 1.4,
+2.0 and 2.1 are left as released.
 
 Releases 1.5 and 2.2 are releases 1.3 and 2.0 with four defects of the RTL
 mended (specification, section 16): a CHECKSUM record waits while its row
@@ -66,7 +65,8 @@ spare cells, and release 1.1 is release 1.0 with ECO 1. Release notes:
 The table below gives each target of the specification against release 1.5
 (the 1,066.7 MHz grade) and release 2.2 (the 1,200 MHz grade), both from
 run 020, built from commit c8aa185's RTL with the flow and settings of
-commit 72fe774 (records in [runs/index.rst](runs/index.rst)). Releases
+commit 72fe774, and release 2.2's sign-off from run 021 on the same layout
+(records in [runs/index.rst](runs/index.rst)). Releases
 1.0 to 1.4, 2.0 and 2.1 are in runs 015, 018 and 019 and in the release
 notes. Each grade's limits are the block's with its clk_core period. The
 design is flat, so its timing is flat timing. Figures that rest on the
@@ -77,8 +77,8 @@ estimates.
 |---|---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at the grade's period (0.9375 / 0.8333 ns) | +21.8 ps function, TNS 0; +4.79 ns shift | +38.8 ps function, TNS 0; +4.82 ns shift | sign-off slack |
 | Hold at SS, TT and FF | slack >= 0 | +8.8 ps function and +6.8 ps shift at FF; +16.0 ps at TT and +24.0 ps at SS (shift) | +9.0 ps function and +4.4 ps shift at FF; +7.6 ps at TT and +15.2 ps at SS (shift) | sign-off slack |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | not judged yet: the audits were running | sign-off sdc, constrained, exceptions |
-| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | 7.7 ps, clk_core at SS; clock slew 32.4 ps at TT (limit 60 ps) | not judged yet (clocks audit running) | sign-off clocks |
+| Uncertainty, derates, port budgets, drivers, loads | as the limits file | passed: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | the same | sign-off sdc, constrained, exceptions |
+| Port registers against the mean clock arrival | 5% of the period (46.9 / 41.7 ps) | 7.7 ps, clk_core at SS; clock slew 32.4 ps at TT (limit 60 ps) | 6.7 ps, clk_core at SS; clock slew 39.1 ps at TT | sign-off clocks |
 | clk_core insertion delay, root gates included | <= 350 ps | 322.4 ps, flow report at SS | 298.3 ps | `checks/targets_check.py` |
 | Skew per domain, SS / FF | <= 80 ps | clk_core 64.1 / 43.8 ps, clk_emu 57.5 / 40.9 ps, pclk 6.1 / 7.4 ps, scan_clk over the three trees 66.6 / 48.6 ps | clk_core 65.2 / 50.4 ps, clk_emu 54.3 / 37.3 ps, pclk 4.9 / 3.8 ps, scan_clk over the three trees 65.2 / 53.2 ps | flow clock report, `checks/targets_check.py` |
 | Scheduled macro clock offsets, intended against achieved | within 15 ps of 50 ps (SS) and 33 ps (FF) | worst 5.6 ps (SS), 4.5 ps (FF), 27 pins | worst 7.0 ps (SS), 6.9 ps (FF), 27 pins | [doc/clock_offsets_eco4.rst](doc/clock_offsets_eco4.rst), [doc/clock_offsets_1200_eco2.rst](doc/clock_offsets_1200_eco2.rst) |
@@ -129,7 +129,8 @@ each fails the four scan port exceptions as matching no path, although the
 command's help says that it does not judge this before the chains are
 stitched; the same exceptions match on the stitched layout in CI's release
 run and in the whole sign-off runs. All three rows were tried again in CI
-at commit 1af4831 and fail the same way. The grade and the repair levels
+at commit 1af4831, and in run 021 at commit 3678364 with sign-off command
+1.6d, and fail the same way. The grade and the repair levels
 run their early runs in CI on their placed databases, where the exceptions
 match. The other two are project targets:
 
@@ -140,7 +141,10 @@ match. The other two are project targets:
   filled 56.8%. The mend's 26 registers take about 13 um2; the rest comes
   from a larger synthesized netlist, timing-driven placement's repair and
   hold repair (run 020, section 2). Both forms of the mend gave the same
-  area, and two placement trials gave none back.
+  area, and two placement trials gave none back, nor did power recovery,
+  a 3 ps hold margin or hold repair left to global routing (run 021,
+  section 3): the hold buffers, about three for each of 1,029 endpoints
+  after the clock tree, come back whatever the margin.
 - **Spare flop reach of release 2.1.** Its pclk flop
   `u_pclk_reset.stage[0]` lies 27.2 um from the nearest unused pclk spare
   flop, against 25 um (specification, section 15.8). Release 2.2 reaches
@@ -148,14 +152,6 @@ match. The other two are project targets:
 
 The items below are open, rest on estimates or are known weaknesses.
 
-- **Sign-off of release 2.2 unfinished.** Its sign-off run of run 020
-  (`signoff run signoff/pandanus_rpi_1200_eco2.toml`, six jobs, with
-  `--record`) started at 21:06 and had passed 24 checks, with rebuilt,
-  antenna and the level-only checks not applicable, when the session's work
-  was landed; its four constraint audits were a little under half way
-  through their per-port pass. No verdict and no record exist for it, so
-  release 2.2 is not signed off; `make grade-eco2-layout` rebuilds the same
-  layout, and the run must be started again.
 - **make signoff of seven levels.** `make signoff` builds and signs off
   seven levels: releases 1.0 to 1.3, 2.0, 1.5 and 2.2. It has not been run
   in one piece since the repair levels were added; at about three hours a
@@ -166,7 +162,8 @@ The items below are open, rest on estimates or are known weaknesses.
   in commit 1af4831). Run 019 rebuilt those five levels byte for byte in
   the working build in which run 020 laid out releases 1.5 and 2.2 and ran
   every own check of theirs that `make signoff` runs, one target at a
-  time. The scheduler reserves 13 GB a run, while runs reached
+  time; run 021 ran the four new checks of the kept slots the same way. The
+  scheduler reserves 13 GB a run, while runs reached
   15 to 19 GB at their peaks in run 018.
 - **Defects of the earlier releases.** Releases 1.0 to 1.3 and 2.0 keep
   the four RTL defects that releases 1.5 and 2.2 mend, and releases 1.4 and
@@ -291,7 +288,9 @@ in CI. It passed on commit 79baeaa in a clean clone with an empty HOME in
 82 minutes 33 seconds, beside both sign-off runs of run 020 at six jobs
 each, the hand-off views and two function runs, a load of 40 to 50 on 15
 cores; on commit a368362, beside four constraint audits alone, it took 27
-minutes 42 seconds. Both are over the 20 minutes that CI aims at. The
+minutes 42 seconds, and on commit 3678364 (run 021), beside release 2.2's
+sign-off run, 29 minutes 16 seconds. All are over the 20 minutes that CI
+aims at. The
 mutant checks of its six function runs are its longest steps.
 
 Other targets:
