@@ -191,7 +191,9 @@ It passed again on a clean clone of commit 3678364, with the kept-slot
 checks, in 29 minutes 16 seconds beside the sign-off run; all four checks
 of each repair level and their fault twins passed, and the early runs of
 ECO 1 and the spare level were again open on the scan port exceptions
-alone.
+alone. On commit cb32d40, which adds the sign-off record and documents,
+it passed again in 24 minutes 5 seconds with nothing else running,
+over the 20 minutes that CI aims at.
 
 
 6 Not run

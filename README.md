@@ -288,8 +288,9 @@ in CI. It passed on commit 79baeaa in a clean clone with an empty HOME in
 82 minutes 33 seconds, beside both sign-off runs of run 020 at six jobs
 each, the hand-off views and two function runs, a load of 40 to 50 on 15
 cores; on commit a368362, beside four constraint audits alone, it took 27
-minutes 42 seconds, and on commit 3678364 (run 021), beside release 2.2's
-sign-off run, 29 minutes 16 seconds. All are over the 20 minutes that CI
+minutes 42 seconds; on commit 3678364 (run 021), beside release 2.2's
+sign-off run, 29 minutes 16 seconds; and on commit cb32d40, with nothing
+else running, 24 minutes 5 seconds. All are over the 20 minutes that CI
 aims at. The
 mutant checks of its six function runs are its longest steps.
 
